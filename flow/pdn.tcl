@@ -50,14 +50,18 @@ proc obstruct {layer_name box} {
 }
 
 # Straps that meet the keep-out also stop short of the ring band beyond it,
-# where they would only be stubs on the ring
+# where they would only be stubs on the ring. The segments' own lanes stay
+# blocked through the core ring's band as well: a strap that ran in a lane
+# ends in the core, but pdngen still drew its stub from the core edge to
+# the core ring there, across the other supply's segment (a VDD to VSS
+# short and TopMetal spacing errors at both joints of the first layouts).
 set margin_tm1 [dict get $keepout_ring_margin TopMetal1]
 set margin_tm2 [dict get $keepout_ring_margin TopMetal2]
 set band_obstructions [list \
   [obstruct TopMetal1 [list [expr {$keepout_x0 - $ring_reach - $margin_tm1}] [expr {$keepout_y0 - $ring_reach - $margin_tm1}] \
-                            $keepout_x0 $core_y1]] \
+                            $keepout_x0 [expr {$core_y1 + $ring_reach}]]] \
   [obstruct TopMetal2 [list [expr {$keepout_x0 - $ring_reach - $margin_tm2}] [expr {$keepout_y0 - $ring_reach - $margin_tm2}] \
-                            $core_x1 $keepout_y0]] \
+                            [expr {$core_x1 + $ring_reach}] $keepout_y0]] \
   [obstruct TopMetal1 [list $keepout_x0 $core_y1 $core_x1 [expr {$core_y1 + $ring_reach}]]] \
   [obstruct TopMetal2 [list $core_x1 $keepout_y0 [expr {$core_x1 + $ring_reach}] $core_y1]]]
 
