@@ -237,10 +237,16 @@ SIGNOFF_BUILT  := $(SYNTH_OUT)/synth.v $(LAYOUT_OUT)/12_final.odb $(LAYOUT_OUT)/
                   $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/final.gds
 SIGNOFF_FINAL  := CHECK_DEF=$(LAYOUT_OUT)/final.def SCAN_DB=$(LAYOUT_OUT)/12_final.odb $(addprefix -o ,$(SIGNOFF_BUILT))
 
+# SIGNOFF_ARGS passes words to the sign-off command, such as --record to
+# renew runs/signoff.csv from a whole run. SIGNOFF_JOBS sets its parallel
+# jobs; the layout keeps THREADS, on which its results depend.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
+
 .PHONY: signoff
 signoff: $(SIGNOFF_BUILT)
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_FINAL) || { echo "signoff: $$check failed"; status=1; }; \
