@@ -51,6 +51,9 @@ OP_END, OP_HEADER, OP_RESET, OP_WRITE, OP_READ, OP_POLL = 0x00, 0x01, 0x02, 0x03
 OP_LINE, OP_SYNC_PIXEL, OP_SYNC_IDLE, OP_WAIT, OP_LINK_PERIOD = 0x06, 0x07, 0x08, 0x09, 0x0A
 OP_BACKGROUND, OP_CHECK_RECORD, OP_DROP_REC, OP_RESET_PHASE = 0x0B, 0x0C, 0x0D, 0x0E
 OP_FIGURE, OP_ALIGN, OP_WINDOW, OP_MARK, OP_ELAPSED = 0x0F, 0x10, 0x11, 0x12, 0x13
+OP_BIST_TIMED = 0x14
+
+BIST_COARSE, BIST_NARROW, BIST_FILLED = 0, 1, 2
 
 FLAG_OPTIONAL, FLAG_COUNTED = 1, 2
 
@@ -224,10 +227,7 @@ class Case:
             self.running = bool(value & 1)
         elif address == CMD:
             if value & CMD_BIST:
-                self.bist = True
-                self.running = False
-                self.tables = [False, False]
-                self.chip.set_run(0)
+                self._bist_start()
             if value & CMD_CORE:
                 self.cut()
                 self.chip.core_reset()
@@ -244,6 +244,12 @@ class Case:
                     self.tables[self.table_address >> 10] = True
         elif address in (DELAY, SHIFT, LEARN, CFAR_K, MIN_RESP):
             self.chip.write_register(address, value)
+
+    def _bist_start(self):
+        self.bist = True
+        self.running = False
+        self.tables = [False, False]
+        self.chip.set_run(0)
 
     def read(self, address, expect, mask=0xFFFF, die=DUT, differs=False):
         self._ring(OP_READ, address, die, mask, expect & mask, int(differs))
@@ -328,9 +334,22 @@ class Case:
         exactly the macros of failed (bit i for STATUS bit 2 + i); slack
         covers the wait for a line in progress and the poll's own step."""
         self.poll(STATUS, 0x0003, 0x0001, BIST_US)
+        self._bist_result(slack, failed)
+
+    def _bist_result(self, slack, failed):
         self.elapsed(round(0.9 * BIST_CYCLES), round(1.1 * BIST_CYCLES) + POLL_CYCLES + slack)
         self.read(STATUS, 0x0001 | failed << 2, 0x1FFF)
         self.bist = False
+
+    def bist_timed(self, mode, failed=0):
+        """BIST command from an idle chip, its end timed against the
+        command frame: located to one poll step (coarse), the window halved
+        (narrow), or required to come later than that window (filled, for a
+        command sent right behind a fill of channel 1). Then as wait_bist."""
+        self.words.append(OP_BIST_TIMED << 56 | mode)
+        self._busy(BIST_CYCLES * CORE_NS)
+        self._bist_start()
+        self._bist_result(0, failed)
 
     def fill(self, channel, gain, offset):
         self.write(TAB_ADDR, channel << 10)
@@ -972,8 +991,10 @@ def run_soft_reset(orientations):
 def run_bist(orientations):
     """BIST after reset and by command, started in mid-line and during a
     fill; table contents lost after it, and the chip set up again with low
-    thresholds. Two more BIST runs find the macro faults that the run's
-    +sram_fault plusarg injects."""
+    thresholds. Later BIST runs find the macro faults that the run's
+    +sram_fault plusarg injects, locate the end of an idle BIST to a few
+    ring cycles, and show that a BIST commanded right behind a fill of
+    channel 1 ends after that."""
     case = Case("bist", orientations, seed=29, watchdog_us=3000)
     case.start(ctrl=0x1 | 0x4 | 0x8, delay=2, shift=6, min_resp=150)
 
@@ -1038,12 +1059,18 @@ def run_bist(orientations):
     warm_up(case, 28)
     case.finish(end=False)
 
-    # macro faults of the run's plusargs, in two sets that appear at the
-    # third and the fourth BIST
-    for failed in (FAULTS_THIRD, FAULTS_THIRD | FAULTS_FOURTH):
-        case.write(CMD, CMD_BIST)
-        case.mark()
-        case.wait_bist(failed=failed)
+    # Macro faults of the run's plusargs, in two sets that appear at the
+    # third and the fourth BIST and stay. The end of these idle BIST runs is
+    # located to a few ring cycles after the command, and a BIST commanded in
+    # the frame after a fill of channel 1 must end later, because entry
+    # waits for the fill.
+    both = FAULTS_THIRD | FAULTS_FOURTH
+    case.bist_timed(BIST_COARSE, FAULTS_THIRD)
+    for _ in range(3):
+        case.bist_timed(BIST_NARROW, both)
+    case.write(TAB_ADDR, 1 << 10)
+    case.write(TAB_FILL, 500 << 6 | 7, posted=True)
+    case.bist_timed(BIST_FILLED, both)
     case.words.append(OP_END << 56)
     return case
 
