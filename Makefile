@@ -231,7 +231,10 @@ check_clock: $(LAYOUT_OUT)/final.def
 # final layout. Each runs even where one before it failed, and the target
 # fails if any of them did. The checks take the files that sign-off judged
 # as they stand: a source edited during the run would otherwise rebuild
-# the layout under them, and they would check another one.
+# the layout under them, and they would check another one. Held files
+# count as old, so the scan shift netlist is removed first and written
+# again from the judged database (a kept one had come from an earlier
+# layout and failed the shift of its chains).
 SIGNOFF_CHECKS += check_clock check_floorplan scan_sim xprop check_em
 SIGNOFF_BUILT  := $(SYNTH_OUT)/synth.v $(LAYOUT_OUT)/12_final.odb $(LAYOUT_OUT)/final.odb \
                   $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/final.gds
@@ -247,6 +250,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff: $(SIGNOFF_BUILT)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	rm -rf $(SCAN_OUT)/placed.v $(SCAN_OUT)/placed; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_FINAL) || { echo "signoff: $$check failed"; status=1; }; \

@@ -30,7 +30,7 @@ $(SCAN_OUT)/cells.v: $(TYP_CELL_LIB) $(TYP_IO_LIB)
 	$(YOSYS) -q -l $(SCAN_OUT)/cells.log -p "read_liberty -ignore_miss_func $(TYP_CELL_LIB); \
 	  read_liberty -ignore_miss_func $(TYP_IO_LIB); write_verilog -noattr $@"
 
-$(SCAN_OUT)/placed.v: $(SCAN_DB) signoff/scan_shift.tcl
+$(SCAN_OUT)/placed.v: $(SCAN_DB) $(SCAN_CHAINS) signoff/scan_shift.tcl
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$@ SCAN_STUBS=$(SCAN_OUT)/stubs.v \
 	  $(PNR) -no_init -exit signoff/scan_shift.tcl > $(SCAN_OUT)/placed.log 2>&1 \
