@@ -26,3 +26,10 @@ route_o4_gates,2026-12-25,9753e8a,route_global,1.219,0.000,0.090,57,,1022756,510
 route_o4_gates,2026-12-25,9753e8a,route_detail,,,,,4,,,the same 4 grid markers at the keep-out ring
 route_o4_gates,2026-12-25,9753e8a,final,1.280,0.000,0.086,,4,1022815,51106,extracted; sign-off slack setup +1.365 hold +0.096; electrical 28 of 28; clocks 27 of 27; clock check 30 of 30 on sign-off's parasitics
 signoff_second,2026-12-25,9753e8a,signoff,1.365,,0.096,,4,1022800,41410,SIGNOFF FAIL (23 passed); no timing miss; stale pending rows for scan input holds and fill spaces; TM1.b and TM2.b at the keep-out ring; own checks all pass (clock 30 of 30 on its parasitics)
+route_o4_pdnfix,2026-12-25,8cfc251,place_detail,1.040,0.000,-0.700,,,969891,47965,keep-out lanes blocked through the core ring band; CFAR registers packed; 8 chains of 1247 to 1261 flops
+route_o4_pdnfix,2026-12-25,8cfc251,cts,0.486,0.000,0.053,,,1024236,51391,insertion 2.27 to 2.78 ns at slow
+route_o4_pdnfix,2026-12-25,8cfc251,route_global,0.974,0.000,0.074,8,,1026511,51676,overflow over the adjusted capacity only; every edge has free tracks
+route_o4_pdnfix,2026-12-25,8cfc251,route_detail,,,,,0,,,no marker at the keep-out ring joints
+route_o4_pdnfix,2026-12-25,8cfc251,final,1.219,0.000,0.073,,0,1026555,51684,extracted; electrical 28 of 28
+signoff_third,2026-12-25,8cfc251,signoff,1.279,,0.072,,0,1026555,41277,SIGNOFF FAIL (24 passed); misses: routing top layer (limit) and mutants 22 of 30; five stale pending rows; scan shift passes on the rewritten netlist (b7bd674)
+signoff_third_bench,2026-12-25,74e860d,bench,,,,,,,,partial run after the timed BIST: gatesim 25 of 25 runs; mutants 23 of 30 and 16 of 20
