@@ -252,7 +252,7 @@ are bypassed to ``rst_n``. The following table gives the scan set-up.
 Item                     Value
 ======================== ==================================================================
 Chains                   8, chain k from ``lnk_dark[k]`` to ``rpt_data[k]``
-Length                   about 1,250 flip-flops each, 9,973 in all
+Length                   about 1,250 flip-flops each, 9,999 in all
 Shift                    ``scan_en`` = 1, ``clk`` at up to 20 MHz (50 ns)
 Port timing in shift     inputs valid 20 ns after the ``clk`` edge, outputs valid 20 ns
                          before the next edge

@@ -54,8 +54,8 @@ Orientations Standard cells   Above 31,000
 ============ ================ ==================
 
 Flip-flops take about two thirds of the standard-cell area, so the count
-follows the register count (9,973 flip-flops at four orientations) more
-than the filters.
+follows the register count (9,999 flip-flops at four orientations in the
+frozen netlist) more than the filters.
 
 2 Hierarchy
 ===========
@@ -410,15 +410,15 @@ The core is square at 53% utilization, counting standard cells and macros
 over the whole core, keep-out included. The standard-cell area is that of the
 synthesized netlist (pads and macros aside), plus the growth of the scan swap,
 times 1.18 for the clock tree, timing repair and hold repair, which add 15 to
-20% on this kit. For the netlist of four orientations (778,204 um2 of
-standard cells, 9,973 flip-flops whose swap adds 144,737 um2) the side is
-derived as follows.
+20% on this kit. For the frozen netlist of four orientations (section 7.6:
+776,659 um2 of standard cells, 9,999 flip-flops whose swap adds 145,132 um2)
+the side is derived as follows.
 
 .. code-block:: text
 
-   A_cells  = (778,204 + 144,737) x 1.18                   = 1,089,070 um2
+   A_cells  = (776,659 + 145,132) x 1.18                   = 1,087,714 um2
    A_macros = 8 x 784.48 x 191.34 + 2 x 784.48 x 118.78    = 1,387,180 um2
-   side     = sqrt((1,089,070 + 1,387,180) / 0.53)         = 2,161.5 um
+   side     = sqrt((1,087,714 + 1,387,180) / 0.53)         = 2,160.9 um
 
 The side in use is frozen at the multiple of 30.24 um nearest the derived
 side. 30.24 um is the least common multiple of the site width (0.48 um) and
@@ -445,10 +445,10 @@ The outline that results is given in the following table.
 ================== ============ ===================================
 Figure             Value        Derivation
 ================== ============ ===================================
-Derived side       2,161.5 um   above
+Derived side       2,160.9 um   above
 Core side          2,147.04 um  71 x 30.24 um
 Core area          4.610 mm2    2,147.04 um squared
-Utilization        53.7%        2,476,250 / 4,609,781 um2
+Utilization        53.7%        2,474,894 / 4,609,781 um2
 Margin             362.88 um    12 x 30.24 um
 Die side           2,872.80 um  2,147.04 + 2 x 362.88 um
 Die area           8.253 mm2    2,872.80 um squared
@@ -620,6 +620,31 @@ TopMetal2  supply straps, core ring on the north and south sides, keep-out ring 
 The tracks of Metal1 to Metal5 lie on the cells' own grid (0.48 um across,
 0.42 um along the rows). The core clock's trunk is routed on Metal1 to Metal5
 at twice the width and spacing (section 9.4).
+
+7.6 RTL freeze
+--------------
+
+The RTL is frozen at commit ad248db, the last change to ``rtl/`` (the
+CFAR's registers as packed vectors). Its netlist is the one that section 7.1
+sizes, and the outline is fixed by it. The figures of the frozen netlist
+and of its routed layout are given in the following table.
+
+=========================== ================ ====================================
+Figure                      Value            Source
+=========================== ================ ====================================
+Standard cells, synthesized 41,277           sign-off size check
+Flip-flops                  9,999            synthesis
+Standard-cell area          776,659 um2      synthesis, pads and macros aside
+Cell area, routed           1,026,555 um2    sign-off, clock tree and repair in
+Utilization, routed         52.4%            cells and macros over the core
+Core side                   2,147.04 um      section 7.1
+Die side                    2,872.80 um      section 7.1
+=========================== ================ ====================================
+
+A change to ``rtl/`` after the freeze must repeat the derivation of the
+outline (section 7.1). The floorplan stage prints the derived side of the
+netlist it reads, so a netlist that needs another side on the 30.24 um grid
+shows there.
 
 8 Power
 =======

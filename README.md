@@ -16,30 +16,37 @@ SRAM macros in a 73-pad ring.
 the west, bitmaps on the south, the keep-out in the northeast corner.
 Drawn by `make doc_picture` from the routed layout of the flow.*
 
-**The chip is not signed off.** The first whole sign-off run of the routed,
-filled and sealed chip ended SIGNOFF FAIL with 22 checks passed; its misses
-stand in `signoff/pending` with their figures and causes (runs record
-`runs/signoff_first.rst`).
+**The chip is not signed off.** The third whole sign-off run of the routed,
+filled and sealed chip (commit 8cfc251, runs record
+`runs/signoff_third.rst`) ended SIGNOFF FAIL with 24 checks passed. Timing,
+DRC, LVS, the rtl check and the gate-level bench pass. Two misses remain in
+`signoff/pending`: the mutant score, and the routing check's top layer, whose
+locked limit misstates the requirement for a padded die. The figures below
+are from that run unless the table names another.
+
+The RTL is frozen at commit ad248db (specification, section 7.6).
 
 ## Targets and results
 
 The following table gives the specification's targets and what has been
-measured so far, with the run and commit that gave each figure.
+measured, with the run and commit that gave each figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +0.067 ns worst, extracted, 5% OCV | `signoff_first`, 5321b72 |
-| Hold | 50 ps uncertainty, every mode and corner | +0.096 ns (setup +1.365 ns) after the scan input gates | `signoff_second`, 9753e8a |
-| Throughput | 1,024 core cycles a line | `FIGURE line_cycles 1024` | `signoff_first` bench, 5321b72 |
-| Standard cells | about 31,000 (ceiling 62,000) | 41,392 at four orientations; no count from 2 to 6 within 10% | `signoff_first`, 5321b72 |
-| Utilization | 53% square core | 52.2% routed (core 2,147.04 um, die 2,872.80 um) | `signoff_first`, 5321b72 |
-| Core clock insertion delay | under 3.5 ns from the pad, slow corner | 2.58 ns (2.78 ns in shift) | `signoff_first`, 5321b72 |
-| Static IR drop | 1.6% at peak power | 0.68% VDD, 0.79% VSS at 135.89 mW | `signoff_first`, 5321b72 |
-| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.397 of the allowed half limit | `signoff_first`, 5321b72 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 of 58 supply wires closer | `signoff_first`, 5321b72 |
-| DRC | clean, with fill and seal ring | 24 markers: 20 fill spacings, 4 TopMetal at the keep-out ring joints | `signoff_first`, 5321b72 |
-| LVS | clean | 1 supply short at the keep-out ring joint | `signoff_first`, 5321b72 |
-| Memory BIST | passes in simulation on the final netlist | passes on RTL and on both netlists (gate-level bench) | `signoff_first`, 5321b72 |
+| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +1.279 ns worst, extracted, 5% OCV | `signoff_third`, 8cfc251 |
+| Hold | 50 ps uncertainty, every mode and corner | +0.072 ns worst (func, fast corner) | `signoff_third`, 8cfc251 |
+| Throughput | 1,024 core cycles a line | `FIGURE line_cycles 1024` | `signoff_third` bench, 8cfc251 |
+| Standard cells | about 31,000 (ceiling 62,000) | 41,277 at four orientations; no count from 2 to 6 within 10% | `signoff_third`, 8cfc251 |
+| Utilization | 53% square core | 52.4% routed (core 2,147.04 um, die 2,872.80 um) | `signoff_third`, 8cfc251 |
+| Core clock insertion delay | under 3.5 ns from the pad, slow corner | 2.64 ns (2.76 ns in shift) | `signoff_third`, 8cfc251 |
+| Static IR drop | 1.6% at peak power | 0.79% at 135.44 mW | `signoff_third`, 8cfc251 |
+| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.445 of the allowed half limit | `signoff_third`, 8cfc251 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 of 57 supply wires closer | `signoff_third`, 8cfc251 |
+| DRC | clean, with fill and seal ring | 0 markers (the kit's extra rules not run) | `signoff_third`, 8cfc251 |
+| LVS | clean | clean | `signoff_third`, 8cfc251 |
+| Scan | 8 chains, shift on the final netlist | 9,999 flops, 10,689 bits shifted, 0 wrong | `signoff_third`, b7bd674 |
+| Memory BIST | passes in simulation on the final netlist | passes on RTL and on both netlists, with SRAM faults injected | `signoff_third_bench`, 74e860d |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), 16 of 20 | `signoff_third_bench`, 74e860d |
 
 ## Status
 
@@ -65,22 +72,21 @@ Closed:
   electromigration; each is seen to fail on its bad inputs.
 - Hand-off views by `make views` (GDS, LEF, Liberty per corner, netlist,
   SPEF, SDC, pad list), read back by `make check_views`.
+- Sign-off of timing in every mode and corner, DRC, LVS, the rtl check and
+  the gate-level bench on the routed chip (third whole run).
+- RTL freeze at commit ad248db, with the frozen netlist's cell area and
+  the outline it gives (specification, section 7.6).
 
 Open (each with its figure and cause in `signoff/pending`):
 
-- Mutants: 22 of 30 caught where 26 are needed; the survivors and why no
-  pin shows them are listed.
-- The supply grid's joint of the keep-out ring (a VDD to VSS short and four
-  TopMetal spacings).
-- The rtl check: 8 registers of the coincidence unit still differ from the
-  RTL as sign-off reads it (388 before the one-bit arrays became packed
-  vectors).
-- Gate-level bench runs on the netlists (the `bist` run with SRAM faults
-  injected).
-- The routing check's top layer: the ports sit on TopMetal2 bond pads; the
-  locked limit misstates the requirement for a padded die.
-- RTL freeze is not declared yet: the next whole run must first confirm the
-  array rewrite.
+- Mutants: 23 of 30 caught where 26 are needed, after three rounds of bench
+  work. The seven survivors change no output that the specification fixes;
+  each is listed with its reason.
+- The routing check's top layer: the 53 signal ports sit on TopMetal2 bond
+  pads, so the locked limit of Metal5 misstates the requirement for a padded
+  die. No signal wire runs above Metal5 (floorplan check).
+- The kit's extra DRC rules are left out of the sign-off run for a design of
+  this size.
 
 ## Building and testing
 
