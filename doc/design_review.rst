@@ -125,7 +125,8 @@ The findings are listed in the order in which they were raised.
        least 40) um, rounded to the row grid (design spec section 7).
      - Floorplan stage with pads and the placement check; the first whole
        sign-off run's DRC found no seal ring or pad rule broken (its misses
-       are fill spacing and the keep-out ring joints).
+       are fill spacing and the keep-out ring joints), and the third found
+       no DRC marker at all.
    * - R13
      - The orientation rule had no unique answer.
      - low
