@@ -381,6 +381,60 @@ close $chain_file
 puts "scan: $total flops in $scan_chain_count chains, $lockups lockup latches, $ties_freed idle tie cells removed"
 
 # ----------------------------------------------------------------------------
+# Cells left without a load
+# ----------------------------------------------------------------------------
+
+# Global placement buffers the tie nets of the scan output muxes like any
+# other net, so the muxes' moved inputs can leave a buffer or inverter that
+# drives nothing (one inverter stayed in the third layout and left its net
+# out of the hand-off SPEF). Such cells are removed, those that fed only
+# them as well.
+proc unloaded_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} {
+      continue
+    }
+    set outputs 0
+    set loaded  0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+        set loaded 1
+      }
+    }
+    if {$outputs > 0 && !$loaded} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set unloaded_removed 0
+for {set cells [unloaded_cells]} {[llength $cells] > 0} {set cells [unloaded_cells]} {
+  foreach inst $cells {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr unloaded_removed
+  }
+}
+puts "scan: $unloaded_removed cells without a load removed"
+
+# ----------------------------------------------------------------------------
 # Clock gate test enables
 # ----------------------------------------------------------------------------
 
