@@ -33,3 +33,9 @@ route_o4_pdnfix,2026-12-25,8cfc251,route_detail,,,,,0,,,no marker at the keep-ou
 route_o4_pdnfix,2026-12-25,8cfc251,final,1.219,0.000,0.073,,0,1026555,51684,extracted; electrical 28 of 28
 signoff_third,2026-12-25,8cfc251,signoff,1.279,,0.072,,0,1026555,41277,SIGNOFF FAIL (24 passed); misses: routing top layer (limit) and mutants 22 of 30; five stale pending rows; scan shift passes on the rewritten netlist (b7bd674)
 signoff_third_bench,2026-12-25,74e860d,bench,,,,,,,,partial run after the timed BIST: gatesim 25 of 25 runs; mutants 23 of 30 and 16 of 20
+route_o4_nodead,2026-12-25,97c9204,scan_stitch,1.054,0.000,-0.695,,,969884,47964,one inverter without a load removed after the stitch
+route_o4_nodead,2026-12-25,97c9204,cts,0.486,0.000,0.052,,,1018089,50680,insertion 2.12 to 2.77 ns at slow (own check)
+route_o4_nodead,2026-12-25,97c9204,route_global,0.931,0.000,0.073,15,,1022656,51196,overflow over the adjusted capacity only; every edge has free tracks
+route_o4_nodead,2026-12-25,97c9204,route_detail,,,,,0,,,no marker
+route_o4_nodead,2026-12-25,97c9204,final,1.258,0.000,0.072,,0,1022726,51209,extracted; views read back with every driver annotated
+signoff_fourth,2026-12-25,97c9204,signoff,1.311,,0.077,,0,1022726,41277,SIGNOFF OPEN (28 passed); open: routing top layer (limit) and mutants 23 of 30; own checks pass; a fresh clone gave the same figures

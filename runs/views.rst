@@ -198,3 +198,31 @@ parent design. Whether a port path relies on the exceptions that the models
 leave out was not examined. The clock note is the flow's own reading of the
 constraints. The views were built in ``build/views/layout``, not in the
 default layout folder.
+
+9 Views of the fourth layout
+============================
+
+``make views check_views`` was run again in the default layout folder on the
+layout of the fourth whole sign-off run (sources of 97c9204), with the
+layout's files held. Held files count as old to make, so the views folder
+was removed first. On the third layout the read-back had failed one item a
+corner: the net of ``rebuffer2167``, an inverter that drove nothing, had no
+parasitics in the SPEF.
+
+.. code-block:: text
+
+   PASS parasitics slow: 1 drivers unannotated, 0 in part     (third layout: FAIL)
+   PASS parasitics slow: 0 drivers unannotated, 0 in part     (fourth layout)
+
+The inverter was left by global placement's repair of a tie net of the scan
+output muxes, whose inputs the scan stitch then moves to the chain ends. The
+stitch now removes every cell left without a load (commit 97c9204), and no
+such cell remains in the final database. Every check passed on the fourth
+layout, in 1 min 8 s.
+
+.. code-block:: text
+
+   views_check: 0 failed
+   PASS timing slow: setup 1.260 ns, hold 0.232 ns, as the view's session read (1.258, 0.232)
+   PASS timing typ: setup 2.450 ns, hold 0.139 ns, as the view's session read (2.449, 0.139)
+   PASS timing fast: setup 3.134 ns, hold 0.072 ns, as the view's session read (3.132, 0.072)

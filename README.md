@@ -16,13 +16,14 @@ SRAM macros in a 73-pad ring.
 the west, bitmaps on the south, the keep-out in the northeast corner.
 Drawn by `make doc_picture` from the routed layout of the flow.*
 
-**The chip is not signed off.** The third whole sign-off run of the routed,
-filled and sealed chip (commit 8cfc251, runs record
-`runs/signoff_third.rst`) ended SIGNOFF FAIL with 24 checks passed. Timing,
-DRC, LVS, the rtl check and the gate-level bench pass. Two misses remain in
+**The chip is not signed off.** The fourth whole sign-off run of the routed,
+filled and sealed chip (commit 97c9204, runs record
+`runs/signoff_fourth.rst`) ended SIGNOFF OPEN with 28 checks passed. Timing
+in every mode and corner, DRC, LVS, the rtl check, the gate-level bench and
+every check of the project's own pass. Two misses remain in
 `signoff/pending`: the mutant score, and the routing check's top layer, whose
-locked limit misstates the requirement for a padded die. The figures below
-are from that run unless the table names another.
+locked limit misstates the requirement for a padded die. The same target on
+a fresh clone with an empty HOME gave the same figures to the last digit.
 
 The RTL is frozen at commit ad248db (specification, section 7.6).
 
@@ -33,20 +34,20 @@ measured, with the run and commit that gave each figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +1.279 ns worst, extracted, 5% OCV | `signoff_third`, 8cfc251 |
-| Hold | 50 ps uncertainty, every mode and corner | +0.072 ns worst (func, fast corner) | `signoff_third`, 8cfc251 |
-| Throughput | 1,024 core cycles a line | `FIGURE line_cycles 1024` | `signoff_third` bench, 8cfc251 |
-| Standard cells | about 31,000 (ceiling 62,000) | 41,277 at four orientations; no count from 2 to 6 within 10% | `signoff_third`, 8cfc251 |
-| Utilization | 53% square core | 52.4% routed (core 2,147.04 um, die 2,872.80 um) | `signoff_third`, 8cfc251 |
-| Core clock insertion delay | under 3.5 ns from the pad, slow corner | 2.64 ns (2.76 ns in shift) | `signoff_third`, 8cfc251 |
-| Static IR drop | 1.6% at peak power | 0.79% at 135.44 mW | `signoff_third`, 8cfc251 |
-| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.445 of the allowed half limit | `signoff_third`, 8cfc251 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 of 57 supply wires closer | `signoff_third`, 8cfc251 |
-| DRC | clean, with fill and seal ring | 0 markers (the kit's extra rules not run) | `signoff_third`, 8cfc251 |
-| LVS | clean | clean | `signoff_third`, 8cfc251 |
-| Scan | 8 chains, shift on the final netlist | 9,999 flops, 10,689 bits shifted, 0 wrong | `signoff_third`, b7bd674 |
-| Memory BIST | passes in simulation on the final netlist | passes on RTL and on both netlists, with SRAM faults injected | `signoff_third_bench`, 74e860d |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), 16 of 20 | `signoff_third_bench`, 74e860d |
+| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +1.311 ns worst, extracted, 5% OCV | `signoff_fourth`, 97c9204 |
+| Hold | 50 ps uncertainty, every mode and corner | +0.077 ns worst | `signoff_fourth`, 97c9204 |
+| Throughput | 1,024 core cycles a line | `FIGURE line_cycles 1024` | `signoff_fourth` bench, 97c9204 |
+| Standard cells | about 31,000 (ceiling 62,000) | 41,277 at four orientations; no count from 2 to 6 within 10% | `signoff_fourth`, 97c9204 |
+| Utilization | 53% square core | 52.3% routed (core 2,147.04 um, die 2,872.80 um) | `signoff_fourth`, 97c9204 |
+| Core clock insertion delay | under 3.5 ns from the pad, slow corner | 2.65 ns (2.77 ns in shift) | `signoff_fourth`, 97c9204 |
+| Static IR drop | 1.6% at peak power | 0.79% at 135.53 mW | `signoff_fourth`, 97c9204 |
+| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.453 of the allowed half limit | `signoff_fourth`, 97c9204 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 supply wire pairs closer | `signoff_fourth`, 97c9204 |
+| DRC | clean, with fill and seal ring | 0 markers (the kit's extra rules not run) | `signoff_fourth`, 97c9204 |
+| LVS | clean | clean | `signoff_fourth`, 97c9204 |
+| Scan | 8 chains, shift on the final netlist | 9,999 flops, 10,689 bits shifted, 0 wrong | `signoff_fourth`, 97c9204 |
+| Memory BIST | passes in simulation on the final netlist | passes on RTL and on both netlists, with SRAM faults injected | `signoff_fourth`, 97c9204 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), 16 of 20 | `signoff_fourth`, 97c9204 |
 
 ## Status
 
@@ -73,7 +74,7 @@ Closed:
 - Hand-off views by `make views` (GDS, LEF, Liberty per corner, netlist,
   SPEF, SDC, pad list), read back by `make check_views`.
 - Sign-off of timing in every mode and corner, DRC, LVS, the rtl check and
-  the gate-level bench on the routed chip (third whole run).
+  the gate-level bench on the routed chip (fourth whole run).
 - RTL freeze at commit ad248db, with the frozen netlist's cell area and
   the outline it gives (specification, section 7.6).
 
