@@ -80,6 +80,9 @@ section 9).
 4 Not checked
 =============
 
-The kit's extra DRC rules were not run. The stricter antenna deck of the
-flow notes, which counts drivers that only a higher metal joins, was not
-run on this GDS.
+The kit's extra DRC rules were not run in the whole run. The sign-off
+command's antenna check and the kit's antenna deck pass a net whose gates
+are joined to a driver only through a higher metal, as at an SRAM's pins,
+where the macro abstract carries no antenna values. A copy of the kit's
+antenna deck that counts no such driver as a diode was therefore run on the
+final GDS with KLayout (21 minutes). It reported no marker.
