@@ -80,7 +80,17 @@ section 9).
 4 Not checked
 =============
 
-The kit's extra DRC rules were not run in the whole run. The sign-off
+The kit's extra DRC rules were not run in the whole run, whose
+configuration leaves them out for a design of this size. A copy of the
+configuration with ``extra_rules = true`` then ran the DRC check alone on
+the same GDS, which passed in 3,617 s.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3617 s
+           note: not counted: 894 markers inside black boxes, where a bond pad meets its I/O cell
+
+The sign-off
 command's antenna check and the kit's antenna deck pass a net whose gates
 are joined to a driver only through a higher metal, as at an SRAM's pins,
 where the macro abstract carries no antenna values. A copy of the kit's

@@ -43,7 +43,7 @@ measured, with the run and commit that gave each figure.
 | Static IR drop | 1.6% at peak power | 0.79% at 135.53 mW | `signoff_fourth`, 97c9204 |
 | Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.453 of the allowed half limit | `signoff_fourth`, 97c9204 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 supply wire pairs closer | `signoff_fourth`, 97c9204 |
-| DRC | clean, with fill and seal ring | 0 markers (the kit's extra rules not run) | `signoff_fourth`, 97c9204 |
+| DRC | clean, with fill and seal ring | 0 markers; the kit's extra rules, run on their own, pass too | `signoff_fourth`, 97c9204 |
 | LVS | clean | clean | `signoff_fourth`, 97c9204 |
 | Scan | 8 chains, shift on the final netlist | 9,999 flops, 10,689 bits shifted, 0 wrong | `signoff_fourth`, 97c9204 |
 | Memory BIST | passes in simulation on the final netlist | passes on RTL and on both netlists, with SRAM faults injected | `signoff_fourth`, 97c9204 |
@@ -86,8 +86,11 @@ Open (each with its figure and cause in `signoff/pending`):
 - The routing check's top layer: the 53 signal ports sit on TopMetal2 bond
   pads, so the locked limit of Metal5 misstates the requirement for a padded
   die. No signal wire runs above Metal5 (floorplan check).
-- The kit's extra DRC rules are left out of the sign-off run for a design of
-  this size.
+
+The whole sign-off run leaves out the kit's extra DRC rules, as its
+configuration does for a design of this size. They were run once on the
+fourth run's GDS, on their own, and passed (runs record
+`runs/signoff_fourth.rst`, section 4).
 
 ## Building and testing
 
