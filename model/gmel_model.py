@@ -491,7 +491,7 @@ class Chip:
     low and a restart pending.
     """
 
-    def __init__(self, orientations=4, debug_depth=16):
+    def __init__(self, orientations=2, debug_depth=16):
         self.orientations = orientations
         self.kernels = kernels(orientations)
         self.registers = Registers()
@@ -860,12 +860,12 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="gmelinite-dfp reference model")
     commands = parser.add_subparsers(dest="command", required=True)
     show = commands.add_parser("kernels", help="print the kernel tables, row 6 (newest) first")
-    show.add_argument("-n", "--orientations", type=int, default=4)
+    show.add_argument("-n", "--orientations", type=int, default=2)
     run = commands.add_parser("run", help="run a command script and print the records",
                               epilog=SCRIPT_HELP,
                               formatter_class=argparse.RawDescriptionHelpFormatter)
     run.add_argument("script", help="script file, - for standard input")
-    run.add_argument("-n", "--orientations", type=int, default=4)
+    run.add_argument("-n", "--orientations", type=int, default=2)
     args = parser.parse_args(argv)
 
     if args.command == "kernels":

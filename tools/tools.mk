@@ -9,7 +9,7 @@ PNR          ?= laypnr
 PYTHON       ?= python3
 
 TOP          := gmel_chip
-ORIENTATIONS ?= 4
+ORIENTATIONS ?= 2
 THREADS      ?= 4
 SYNTH_OUT    ?= build/gmelinite
 SYNTH_SDC    ?= constraints/gmel_func.sdc

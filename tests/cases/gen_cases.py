@@ -82,12 +82,12 @@ MASK32 = 0xFFFFFFFF
 
 
 def default_orientations():
-    """ORIENTATIONS as the RTL sets it, else the plan's four."""
+    """ORIENTATIONS as the RTL sets it; the generator stops if no default is found."""
     for path in sorted((ROOT / "rtl").glob("*.sv")):
         found = re.search(r"\bORIENTATIONS\s*=\s*(\d)", path.read_text())
         if found:
             return int(found[1])
-    return 4
+    raise SystemExit("gen_cases: no default ORIENTATIONS found in the RTL")
 
 
 # ----------------------------------------------------------------------------
@@ -805,7 +805,7 @@ def run_lines(orientations):
     case = Case("lines", orientations, seed=13, watchdog_us=3000)
     case.start(ctrl=0x1 | 0x4 | 0x8, delay=4, shift=6, min_resp=150)
     first = case.rows
-    short_verticals(case, 0, first + 6, 84, (880, 903, 950, 985, 998, 1012))
+    short_verticals(case, 0, first + 8, 84, (880, 903, 950, 985, 998, 1012))
     short_verticals(case, 1, first + 8, 84, (890, 930, 968, 990, 1004, 1018))
     case.scratch(0, first + 20, 860, 40, 45, amount=100)
     case.scratch(0, first + 60, 20, 20, 135, amount=110)

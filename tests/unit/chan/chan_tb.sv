@@ -4,7 +4,7 @@
 
 module chan_tb;
 
-  parameter int    ORIENTATIONS = 4;
+  parameter int    ORIENTATIONS = 2;
   parameter string VECTORS      = "vec";
 
   localparam int COLUMNS  = 1024;

@@ -128,7 +128,7 @@ def write_channel(orientations, seed, folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("what", choices=("kernels", "channel"))
-    parser.add_argument("-n", "--orientations", type=int, default=4)
+    parser.add_argument("-n", "--orientations", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -4,7 +4,7 @@
 
 module mfilt_tb;
 
-  parameter int    ORIENTATIONS = 4;
+  parameter int    ORIENTATIONS = 2;
   parameter string KERNEL_FILE  = "kernels.hex";
 
   import gmel_pkg::*;

@@ -70,7 +70,7 @@ module ring_tb;
     logic [1:0]       tab_rvalid;
     logic [1:0][15:0] tab_rdata;
 
-    gmel_regs #(.ORIENTATIONS(4)) u_regs (
+    gmel_regs #(.ORIENTATIONS(2)) u_regs (
       .clk            (clk[d]),
       .rst_n          (core_rst_n),
       .req_toggle     (req_toggle),
@@ -214,7 +214,7 @@ module ring_tb;
 
     // Identity and reset values
     for (int d = 0; d < DIES; d++) begin
-      check_reg(d, 8'h00, 16'h6D04);
+      check_reg(d, 8'h00, 16'h6D02);
       check_reg(d, 8'h04, 16'h0004);
       check_reg(d, 8'h05, 16'h0010);
       check_reg(d, 8'h08, 16'h0001);
