@@ -20,16 +20,16 @@
 #
 # The side in use is the frozen outline, the multiple of 30.24 um (the
 # least common multiple of the site, 0.48 um, and the row, 3.78 um) nearest
-# the derived side. The netlist of four orientations has 41,510 standard
-# cells of 778,204 um2 and 9,973 flops, whose swap adds 144,737 um2:
+# the derived side. The netlist of two orientations has 36,645 standard
+# cells of 718,412 um2 and 9,615 flops, whose swap adds 139,558 um2:
 #
-#   A_cells = (778,204 + 144,737) x 1.18  = 1,089,070 um2
-#   side    = sqrt(2,476,250 / 0.53)      = 2,161.5 um
-#   in use  = 71 x 30.24                  = 2,147.04 um (53.7%)
+#   A_cells = (718,412 + 139,558) x 1.18  = 1,012,404 um2
+#   side    = sqrt(2,399,584 / 0.53)      = 2,127.8 um
+#   in use  = 70 x 30.24                  = 2,116.80 um (53.6%)
 set core_utilization    0.53
 set tree_repair_growth  0.18
 set core_grid           30.24
-set core_side           2147.04
+set core_side           2116.80
 
 # ----------------------------------------------------------------------------
 # Margins from the core edge to the die edge
@@ -38,7 +38,7 @@ set core_side           2147.04
 # Core ring band of at least 40 um (the ring takes 35 um, see the grid
 # settings, and 5 um to the pads). The whole margin is then rounded up to
 # 30.24 um, so that the core origin lies on the site, row and track grids:
-# 362.88 um, and the die is 2,872.80 um on a side.
+# 362.88 um, and the die is 2,842.56 um on a side.
 set ring_band           40.0
 set pad_height          180.0
 set bond_pad_size       70.0

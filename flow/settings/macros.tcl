@@ -44,16 +44,21 @@ set clock_channel_width 60.0
 # detection band              u_cfar, u_coinc, u_record, the rest
 # bitmap (191.34, pins up)    bottom of the core
 #
-# The bands share what the macros leave of the core height, 2,147.04 -
-# 924.14 = 1,222.90 um. The correction band holds the gain product and the
+# The bands share what the macros leave of the core height, 2,116.80 -
+# 924.14 = 1,192.66 um. The correction band holds the gain product and the
 # noise floor, the window band the window registers and the adder trees of
-# every orientation, and the detection band (about 500 um, the rest) the
-# CFAR of both channels, the coincidence, the records and the report FIFO.
-# Each band is about 785 um wide in each column; the macro stage reports
-# the area of the named cells of each band against the band's area.
-set correction_band     300.0
+# both orientations, and the detection band (the rest, about 470 um) the
+# CFAR of both channels, the coincidence, the records, the report FIFO and
+# the logic that no band names. Each band is about 785 um wide in each
+# column; the macro stage reports the area of the named cells of each band
+# against the band's area. At two orientations the named cells of the
+# three bands take 108,071, 93,474 and 127,238 um2 (macro stage of the
+# netlist of two orientations), so the correction and window bands get
+# about 300 um each and the detection band, which also takes the unnamed
+# logic, the rest: about 23%, 18% and 17% of each band in named cells.
+set correction_band     340.0
 set stats_channel       40.0
-set window_band         420.0
+set window_band         340.0
 
 # ----------------------------------------------------------------------------
 # Halos
