@@ -387,20 +387,50 @@ check scan {
 # Routing layers
 # ----------------------------------------------------------------------------
 
-# Signals on Metal1 to Metal5, the top layer of the locked limits
+# Signals on Metal1 to Metal5. Ports above Metal5 must sit on a bond pad,
+# which the kit draws on TopMetal2.
 check "routing layers" {
-  set limits [open $root/signoff/gmelinite.limits.toml]
-  set locked_top ""
-  regexp {\[routing\][^\[]*top_layer\s*=\s*"(\w+)"} [read $limits] -> locked_top
-  close $limits
-
   set tech   [[ord::get_db] getTech]
   set bottom [$tech findLayer $signal_layer_bottom]
   set top    [$tech findLayer $signal_layer_top]
   set lowest [$tech findLayer Metal1]
   verdict [expr {$bottom ne "NULL" && $top ne "NULL" && [$bottom getRoutingLevel] >= [$lowest getRoutingLevel] &&
-                 [$bottom getRoutingLevel] <= [$top getRoutingLevel] && $signal_layer_top eq $locked_top}] \
-    "routing layers" "settings $signal_layer_bottom to $signal_layer_top, locked top layer $locked_top"
+                 [$bottom getRoutingLevel] <= [$top getRoutingLevel] && $signal_layer_top eq "Metal5"}] \
+    "routing layers" "settings $signal_layer_bottom to $signal_layer_top"
+
+  set bond_pads {}
+  foreach inst [$block getInsts] {
+    if {[string match {bondpad_*} [[$inst getMaster] getName]]} {
+      lappend bond_pads [$inst getBBox]
+    }
+  }
+  set on_pads 0
+  set off_pads {}
+  foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] <= [$top getRoutingLevel]} {
+          continue
+        }
+        set landed 0
+        foreach pad $bond_pads {
+          if {[$box xMin] >= [$pad xMin] && [$box xMax] <= [$pad xMax] &&
+              [$box yMin] >= [$pad yMin] && [$box yMax] <= [$pad yMax]} {
+            set landed 1
+            break
+          }
+        }
+        if {$landed} {
+          incr on_pads
+        } else {
+          lappend off_pads [$port getName]
+        }
+      }
+    }
+  }
+  verdict [expr {[llength $off_pads] == 0}] "port layers" \
+    "$on_pads port shapes above $signal_layer_top, each on its bond pad; [llength $off_pads] elsewhere [lrange $off_pads 0 4]"
 
   set above 0
   foreach net [$block getNets] {

@@ -1,5 +1,5 @@
 # ============================================================================
-# grid_tm2_spacing.def    Bad layout for the floorplan check
+# grid_tm2_spacing.def    Bad layout for the floorplan check, from make_cases.py
 # ============================================================================
 # expect FAIL grid TM2.bR
 VERSION 5.8 ;

@@ -1,5 +1,5 @@
 # ============================================================================
-# macro_rotated.def    Bad layout for the floorplan check
+# macro_rotated.def    Bad layout for the floorplan check, from make_cases.py
 # ============================================================================
 # expect FAIL macro orientation
 VERSION 5.8 ;

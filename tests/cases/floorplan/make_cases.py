@@ -27,9 +27,10 @@ def dbu(value):
     return round(value * 1000)
 
 
-def layout(name, expect, components, pins, nets, special_nets=()):
+def layout(name, expect, components, pins, nets, special_nets=(), core_side=core_side):
     # The first and the last row span the core, the last one ending at the
     # keep-out as in the flow
+    die = core_side + 2 * margin
     last = round(core_side / row_height) - 1
     keepout_sites = round(setting("keepout_size") / site_width)
     rows = [f"ROW ROW_0 CoreSite {dbu(margin)} {dbu(margin)} N "
@@ -38,7 +39,7 @@ def layout(name, expect, components, pins, nets, special_nets=()):
             f"DO {round(core_side / site_width) - keepout_sites} BY 1 STEP {dbu(site_width)} 0 ;"]
     text = [
         "# " + "=" * 76,
-        f"# {name}.def    Bad layout for the floorplan check",
+        f"# {name}.def    Bad layout for the floorplan check, from make_cases.py",
         "# " + "=" * 76,
         f"# expect FAIL {expect}",
         "VERSION 5.8 ;",
@@ -102,3 +103,12 @@ layout("wire_above_top", "signal wires",
        [], [], [f"- stray ( PIN stray ) + ROUTED TopMetal1 ( {dbu(margin + 100.0)} {dbu(margin + 100.0)} )"
                 f" ( * {dbu(margin + 400.0)} ) ;"],
        [])
+
+# The outline of the netlist of four orientations, 71 x 30.24 um
+layout("old_outline", "core outline", [], [], [], core_side=2147.04)
+
+# A signal port on TopMetal2 away from any bond pad
+layout("port_off_pad", "port layers",
+       [], [f"- stray + NET stray + DIRECTION INPUT + USE SIGNAL + LAYER TopMetal2 ( -5000 -5000 ) ( 5000 5000 )"
+            f" + FIXED ( {dbu(margin + 200.0)} {dbu(margin + 200.0)} ) N ;"],
+       ["- stray ( PIN stray ) + USE SIGNAL ;"])

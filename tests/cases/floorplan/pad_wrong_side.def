@@ -1,5 +1,5 @@
 # ============================================================================
-# pad_wrong_side.def    Bad layout for the floorplan check
+# pad_wrong_side.def    Bad layout for the floorplan check, from make_cases.py
 # ============================================================================
 # expect FAIL pin side: rpt_clk
 VERSION 5.8 ;

@@ -1,5 +1,5 @@
 # ============================================================================
-# wire_above_top.def    Bad layout for the floorplan check
+# wire_above_top.def    Bad layout for the floorplan check, from make_cases.py
 # ============================================================================
 # expect FAIL signal wires
 VERSION 5.8 ;

@@ -1,5 +1,5 @@
 # ============================================================================
-# wire_in_keepout.def    Bad layout for the floorplan check
+# wire_in_keepout.def    Bad layout for the floorplan check, from make_cases.py
 # ============================================================================
 # expect FAIL keep-out wires
 VERSION 5.8 ;
