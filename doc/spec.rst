@@ -35,14 +35,13 @@ This document gives the processing, exactly enough for the reference model
 
 ``ORIENTATIONS`` sets the number of matched-filter orientations per channel.
 Values from 2 to 6 are accepted. Each orientation has its own adder tree, so
-throughput does not depend on it. The value is set to the one whose
-synthesized standard-cell count (pads and macros aside) comes nearest 31,000,
-a tie going to fewer orientations, provided that it comes within 10% of
-that figure. Otherwise the planned four orientations are kept, so that the
-function stays whole.
+throughput does not depend on it. The value is the one whose synthesized
+standard-cell count (pads and macros aside) comes nearest the planned 31,000,
+a tie going to fewer orientations. No function is cut or added to approach
+that figure.
 
-The first synthesis of the whole chip gave the following counts, none within
-10% of 31,000, so ``ORIENTATIONS`` is 4.
+The first synthesis of the whole chip gave the following counts, so
+``ORIENTATIONS`` is 2 and the ID register reads 0x6D02.
 
 ============ ================ ==================
 Orientations Standard cells   Above 31,000
@@ -53,8 +52,9 @@ Orientations Standard cells   Above 31,000
 5            42,970           39%
 ============ ================ ==================
 
+The planned size is therefore about 36,600 synthesized standard cells.
 Flip-flops take about two thirds of the standard-cell area, so the count
-follows the register count (9,999 flip-flops at four orientations in the
+follows the register count (9,615 flip-flops at two orientations in the
 frozen netlist) more than the filters.
 
 2 Hierarchy
@@ -410,15 +410,15 @@ The core is square at 53% utilization, counting standard cells and macros
 over the whole core, keep-out included. The standard-cell area is that of the
 synthesized netlist (pads and macros aside), plus the growth of the scan swap,
 times 1.18 for the clock tree, timing repair and hold repair, which add 15 to
-20% on this kit. For the frozen netlist of four orientations (section 7.6:
-776,659 um2 of standard cells, 9,999 flip-flops whose swap adds 145,132 um2)
+20% on this kit. For the frozen netlist of two orientations (section 7.6:
+718,412 um2 of standard cells, 9,615 flip-flops whose swap adds 139,558 um2)
 the side is derived as follows.
 
 .. code-block:: text
 
-   A_cells  = (776,659 + 145,132) x 1.18                   = 1,087,714 um2
+   A_cells  = (718,412 + 139,558) x 1.18                   = 1,012,404 um2
    A_macros = 8 x 784.48 x 191.34 + 2 x 784.48 x 118.78    = 1,387,180 um2
-   side     = sqrt((1,087,714 + 1,387,180) / 0.53)         = 2,160.9 um
+   side     = sqrt((1,012,404 + 1,387,180) / 0.53)         = 2,127.8 um
 
 The side in use is frozen at the multiple of 30.24 um nearest the derived
 side. 30.24 um is the least common multiple of the site width (0.48 um) and
@@ -445,19 +445,20 @@ The outline that results is given in the following table.
 ================== ============ ===================================
 Figure             Value        Derivation
 ================== ============ ===================================
-Derived side       2,160.9 um   above
-Core side          2,147.04 um  71 x 30.24 um
-Core area          4.610 mm2    2,147.04 um squared
-Utilization        53.7%        2,474,894 / 4,609,781 um2
+Derived side       2,127.8 um   above
+Core side          2,116.80 um  70 x 30.24 um
+Core area          4.481 mm2    2,116.80 um squared
+Utilization        53.6%        2,399,584 / 4,480,842 um2
 Margin             362.88 um    12 x 30.24 um
-Die side           2,872.80 um  2,147.04 + 2 x 362.88 um
-Die area           8.253 mm2    2,872.80 um squared
+Die side           2,842.56 um  2,116.80 + 2 x 362.88 um
+Die area           8.080 mm2    2,842.56 um squared
 ================== ============ ===================================
 
-Placed on this outline, the netlist of four orientations takes 51.1% of the
-core before the clock tree and repair (run ``place_o4_core2147`` in
-``runs/runs.csv``). The earlier trials of the run record "Outline and
-placement, first netlists" used a core of 2,116.80 um.
+The die area of 8,080,147 um2 meets the goal of at most 8,080,148 um2 in
+the sign-off limits. The netlist of four orientations, which was routed on a
+core of 2,147.04 um before the sizing rule was settled, is recorded in the
+run records "Third whole sign-off run, routed chip" and "Fourth whole sign-off
+run, routed chip".
 
 7.2 Macro columns and bands
 ---------------------------
@@ -479,16 +480,20 @@ column at x = 0, channel 1's at x = 844.80 um).
 ============== ================= ====== ========= ==================
 Macro          Size (um)         Orient y (um)    Pins face
 ============== ================= ====== ========= ==================
-u_gain         784.48 x 118.78   R0     2,026.08  correction band
-u_stats        784.48 x 191.34   MX     1,534.68  correction band
-u_lbuf_even    784.48 x 191.34   R0     1,300.32  window band
-u_lbuf_odd     784.48 x 191.34   MX     687.96    window band
+u_gain         784.48 x 118.78   R0     1,995.84  correction band
+u_stats        784.48 x 191.34   MX     1,462.86  correction band
+u_lbuf_even    784.48 x 191.34   R0     1,228.50  window band
+u_lbuf_odd     784.48 x 191.34   MX     695.52    window band
 u_bitmap[j]    784.48 x 191.34   MX     0         detection band
 ============== ================= ====== ========= ==================
 
 The positions are snapped down to the 3.78 um rows from the band heights of
-the macro settings (correction 300 um, statistics channel 40 um, window
-420 um). The detection band takes the rest. Rows are cut 10 um to each side
+the macro settings (correction 340 um, statistics channel 40 um, window
+340 um). The detection band takes the rest. At two orientations the named
+cells of the correction, window and detection bands take 108,071, 93,474 and
+127,238 um2 (macro stage), so the first two bands are about equal and the
+detection band, which also holds the logic that no band names, is the
+largest. Rows are cut 10 um to each side
 of a macro and 20 um above and below it, which keeps the pin edge clear for
 the 340 signal pins of each macro. The following table gives the bands, with
 their heights between macros and, in parentheses, between the halos.
@@ -496,10 +501,10 @@ their heights between macros and, in parentheses, between the halos.
 ============== ========== ========== ================= ===================================
 Band           Bottom     Top        Height (um)       Logic
 ============== ========== ========== ================= ===================================
-Correction     1,726.02   2,026.08   300.06 (260.06)   ``u_ffc``, ``u_noise``
-Stats channel  1,491.66   1,534.68   43.02             routes only
-Window         879.30     1,300.32   421.02 (381.02)   ``u_window``, ``u_mfilt``
-Detection      191.34     687.96     496.62 (456.62)   ``u_cfar`` of both channels,
+Correction     1,654.20   1,995.84   341.64 (301.64)   ``u_ffc``, ``u_noise``
+Stats channel  1,419.84   1,462.86   43.02             routes only
+Window         886.86     1,228.50   341.64 (301.64)   ``u_window``, ``u_mfilt``
+Detection      191.34     695.52     504.18 (464.18)   ``u_cfar`` of both channels,
                                                        ``u_coinc``, ``u_record``,
                                                        report FIFO
 ============== ========== ========== ================= ===================================
@@ -551,19 +556,19 @@ Strip              From x     To x       Width (um)
 Channel 0 column   0          784.48     784.48
 Clock channel      784.48     844.80     60.32
 Channel 1 column   844.80     1,629.28   784.48
-East strip         1,629.28   2,147.04   517.76
+East strip         1,629.28   2,116.80   487.52
 ================== ========== ========== ==========
 
 7.3 Keep-out
 ------------
 
 A keep-out of 300 x 300 um fills the northeast corner of the core (x and y
-from 1,847.04 to 2,147.04 um in core coordinates). It is reserved for the
+from 1,816.80 to 2,116.80 um in core coordinates). It is reserved for the
 process monitor of a later mask set. It blocks placement (rows end at its
 west edge), every layer from Metal1 to TopMetal2, the power grid and the
 density fill. Supply current flows around it on a ring segment (section 8.2).
 The macro stage stops if a macro with its halo reaches the keep-out. Channel
-1's column ends 217.76 um west of it.
+1's column ends 187.52 um west of it.
 
 7.4 Pad ring
 ------------
@@ -944,7 +949,11 @@ to 1.07 ns of hold at a fast clock edge, and more as the edge slows, which no
 register's own clock-to-output covers. Every macro is therefore clocked
 0.70 ns (within 0.12 ns) ahead of the registers around it at the slow corner,
 on a branch of the core tree of its own, delayed to its lead by buffers at its
-clock pins.
+clock pins. The branch is built of the strongest clock buffer with one
+cluster a column of five macros: on the core of 2,116.80 um the register tree
+is about 0.3 ns shorter than on the larger core, and a branch of mixed
+buffers left the macros only 0.50 to 0.54 ns ahead, while this one gives
+0.63 to 0.67 ns.
 The lead adds 0.70 ns to the read path and takes it off the input hold. It
 costs the inputs the same in setup, which they have to spare, since every
 input is registered and the macro's setup is mostly negative. The hold that

@@ -153,12 +153,13 @@ foreach sram $srams {
 detailed_placement -max_displacement $detail_max_displacement
 
 clock_tree_synthesis \
-  -clk_nets             sram_clk \
-  -buf_list             $clock_buffers \
-  -root_buf             $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size \
-  -max_skew             $clock_max_skew \
-  -apply_ndr            none
+  -clk_nets                     sram_clk \
+  -buf_list                     $sram_branch_buffer \
+  -root_buf                     $clock_root_buffer \
+  -sink_clustering_size         $sram_cluster_size \
+  -sink_clustering_max_diameter $sram_cluster_diameter \
+  -max_skew                     $clock_max_skew \
+  -apply_ndr                    none
 
 # Both clock pins of a macro lie side by side and share its leaf net
 foreach sram $srams {

@@ -38,6 +38,12 @@ set port_skew_max       {func 0.20 shift 1.00 mbist 0.20}
 # clock pins.
 set sram_cells          {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set sram_clock_pins     {A_CLK A_BIST_CLK}
+# The branch's ten macros stand in two columns of five: one cluster a
+# column of the strongest buffer keeps the branch two levels shorter than
+# the register tree's mix, which the 2,116.80 um core needs for the lead.
+set sram_branch_buffer    sg13g2_buf_16
+set sram_cluster_size     5
+set sram_cluster_diameter 2200
 set sram_lead           0.70
 set sram_lead_tolerance 0.12
 set sram_delay_buffer   sg13g2_buf_4
