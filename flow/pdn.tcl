@@ -180,19 +180,27 @@ foreach {net_name layer_name box} $keepout_segments {
 # and south, where the ring is TopMetal2, and TopMetal2 on the east and
 # west. A VDD joint is TopMetal2 everywhere and ends in the pad's TopMetal2
 # pin. Each joint keeps clear of the other supply's strap ends in the ring
-# band, by 5 um on TopMetal2 for TM2.bR.
+# band, by 5 um on TopMetal2 for TM2.bR. It either overlaps a strap of its
+# own supply or keeps the same gap from it, since a slot narrower than the
+# spacing rule between two shapes of one net is a spacing error too.
 proc clear_of {net_name layer_name gap x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
   set gap   [microns_to_dbu $gap]
-  foreach swire [[$block findNet $other] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
-        continue
-      }
-      if {[$box xMax] + $gap > [microns_to_dbu $x0] && [$box xMin] - $gap < [microns_to_dbu $x1] &&
-          [$box yMax] + $gap > [microns_to_dbu $y0] && [$box yMin] - $gap < [microns_to_dbu $y1]} {
-        return 0
+  set x0    [microns_to_dbu $x0]
+  set y0    [microns_to_dbu $y0]
+  set x1    [microns_to_dbu $x1]
+  set y1    [microns_to_dbu $y1]
+  foreach net [list $other $net_name] {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        set apart [expr {max([$box xMin] - $x1, $x0 - [$box xMax], [$box yMin] - $y1, $y0 - [$box yMax])}]
+        if {$apart < $gap && ($net eq $other || $apart > 0)} {
+          return 0
+        }
       }
     }
   }
