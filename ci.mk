@@ -6,14 +6,15 @@ CI_OUT       ?= build/ci
 CI_DEF       := $(LAYOUT_OUT)/7_place_detail.def
 CI_NETLIST   := $(LAYOUT_OUT)/7_place_detail.v
 
-.PHONY: ci ci_model ci_units ci_bench ci_layout ci_floorplan ci_early ci_eqcheck
+.PHONY: ci ci_model ci_units ci_bench ci_layout ci_floorplan ci_early ci_eqcheck ci_reset
 
 # Model, bench and mutants first, as they need only the sources; then the
 # layout through global placement, scan stitching and legalization, its own
 # checks, the early sign-off of the placed design and the equivalence of
-# its netlist. Cells of a global placement may still lie over the keep-out,
-# so the checks read the legalized stage.
-ci: ci_model ci_bench ci_layout ci_floorplan ci_early ci_eqcheck
+# its netlist, and last the reset sweep over the clock crossings. Cells of
+# a global placement may still lie over the keep-out, so the checks read the
+# legalized stage.
+ci: ci_model ci_bench ci_layout ci_floorplan ci_early ci_eqcheck ci_reset
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -51,3 +52,10 @@ ci_early: ci_layout
 ci_eqcheck: ci_layout
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_NETLIST) EQ_NAME=placed \
 	  EQ_CONSTANTS="scan_en: 0, test_mode: 0"
+
+# ----------------------------------------------------------------------------
+# Resets swept over the ring handshake and the link FIFO pointers
+# ----------------------------------------------------------------------------
+
+ci_reset:
+	$(MAKE) --no-print-directory -C tests/unit/reset all
