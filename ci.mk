@@ -6,7 +6,7 @@ CI_OUT       ?= build/ci
 CI_DEF       := $(LAYOUT_OUT)/7_place_detail.def
 CI_NETLIST   := $(LAYOUT_OUT)/7_place_detail.v
 
-.PHONY: ci ci_model ci_units ci_bench ci_layout ci_floorplan ci_early ci_eqcheck ci_reset
+.PHONY: ci ci_model ci_bench ci_layout ci_floorplan ci_early ci_eqcheck ci_reset
 
 # Model, bench and mutants first, as they need only the sources; then the
 # layout through global placement, scan stitching and legalization, its own
