@@ -263,3 +263,4 @@ signoff: $(SIGNOFF_BUILT)
 
 include ci.mk
 include flow/views.mk
+include flow/pins.mk

@@ -1,0 +1,66 @@
+# ============================================================================
+# pins.mk    Pin timing and power tables from sign-off
+# ============================================================================
+
+# The targets read the output of a whole sign-off run of the layout in
+# LAYOUT_OUT, and rewrite committed tables.
+SIGNOFF_OUT    ?= build/signoff/gmelinite
+PINS_OUT       ?= build/pins
+
+.PHONY: pin_timing pin_timing_cases
+
+# ----------------------------------------------------------------------------
+# Timing at the pins, one corner a session
+# ----------------------------------------------------------------------------
+
+PIN_SDC        ?= constraints/gmel_func.sdc
+PIN_CORNERS    := slow_1p08V_125C fast_1p32V_m40C
+PIN_FIGURES    := $(foreach corner,$(PIN_CORNERS),$(PINS_OUT)/$(corner).tsv)
+PIN_TABLES     := doc/pin_timing_table.rst doc/ring_chain_table.rst
+
+PIN_ENV         = SIGNOFF_DIR=$(SIGNOFF_OUT) PIN_SDC=$(PIN_SDC) THREADS=$(THREADS)
+
+$(PINS_OUT)/%.tsv: flow/pin_timing.tcl $(SDC_FILES) $(SIGNOFF_OUT)/report.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(PIN_ENV) PIN_CORNER=$* PIN_OUT=$@ $(OPENROAD) -no_init -exit flow/pin_timing.tcl > $(PINS_OUT)/$*.log 2>&1 \
+	  || { tail -5 $(PINS_OUT)/$*.log; exit 1; }
+	@grep -h "^pin_timing: " $(PINS_OUT)/$*.log
+
+pin_timing: $(PIN_FIGURES) flow/pin_table.py
+	$(PYTHON) flow/pin_table.py --slow $(word 1,$(PIN_FIGURES)) --fast $(word 2,$(PIN_FIGURES)) \
+	  --signoff $(SIGNOFF_OUT) --layout $(LAYOUT_OUT) --pins $(word 1,$(PIN_TABLES)) --chain $(word 2,$(PIN_TABLES))
+
+# Each case must fail with the line that it expects. A case names a
+# parasitics file, constraints, slow-corner figures or a layout folder to
+# use in place of the run's own; @SIGNOFF@ stands for SIGNOFF_OUT. Cases
+# that change neither parasitics nor constraints reuse the figures of the
+# run.
+PIN_CASES      := tests/cases/pins
+PIN_CASES_OUT  ?= $(PINS_OUT)/cases
+
+pin_timing_cases: $(PIN_FIGURES)
+	@rm -rf $(PIN_CASES_OUT)
+	@mkdir -p $(PIN_CASES_OUT)
+	@for case in $(PIN_CASES)/*.case; do \
+	  name=$$(basename $$case .case); \
+	  field() { sed -n "s/^# $$1 //p" $$case | sed "s|@SIGNOFF@|$(SIGNOFF_OUT)|g"; }; \
+	  expect=$$(field expect); spef=$$(field spef); sdc=$$(field sdc); layout=$$(field layout); \
+	  figures=$$(field figures); \
+	  test -n "$$expect" || { echo "pin_timing_cases: $$name states no expected line"; exit 1; }; \
+	  log=$(PIN_CASES_OUT)/$$name.log; slow=$${figures:-$(word 1,$(PIN_FIGURES))}; status=0; : > $$log; \
+	  if [ -n "$$spef$$sdc" ]; then \
+	    slow=$(PIN_CASES_OUT)/$$name.tsv; \
+	    env $(PIN_ENV) PIN_CORNER=$(word 1,$(PIN_CORNERS)) PIN_OUT=$$slow $${sdc:+PIN_SDC=$$sdc} $${spef:+PIN_SPEF=$$spef} \
+	      $(OPENROAD) -no_init -exit flow/pin_timing.tcl > $$log 2>&1 || status=1; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then \
+	    $(PYTHON) flow/pin_table.py --slow $$slow --fast $(word 2,$(PIN_FIGURES)) --signoff $(SIGNOFF_OUT) \
+	      --layout $${layout:-$(LAYOUT_OUT)} --pins $(PIN_CASES_OUT)/$$name.pins.rst \
+	      --chain $(PIN_CASES_OUT)/$$name.chain.rst >> $$log 2>&1 || status=1; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then echo "pin_timing_cases: $$name passed"; exit 1; fi; \
+	  line=$$(grep -m1 -F "$$expect" $$log); \
+	  test -n "$$line" || { echo "pin_timing_cases: $$name failed, but not with '$$expect'"; tail -3 $$log; exit 1; }; \
+	  echo "pin_timing_cases: $$name fails as it must: $$line"; \
+	done
