@@ -196,23 +196,47 @@ is to be set to its segment of the head, since records carry it.
 6.2 Timing between dies
 -----------------------
 
-A die takes ``ring_sin`` and ``ring_din`` valid as late as 20 ns after the
-rising edge of ``ring_clk`` at its pins, and its ``ring_sout`` and
-``ring_dout`` are valid at the latest 20 ns before the next edge, that is
-30 ns after the edge. When one die drives the next directly, the sender's
-actual delay from ``ring_clk`` to its output, the board trace and the skew of
-``ring_clk`` between the two dies must together stay within the receiver's
-20 ns. The pin budgets alone do not guarantee that, so the chain closes on
-the dies' actual output delays, which the sign-off run will give. The outputs
-change after the edge, so ``ring_clk`` is to reach the dies with less skew
-than the least of those output delays, which keeps hold at the receiving die.
+A die samples ``ring_sin`` and ``ring_din`` on the rising edge of
+``ring_clk`` at its pins and launches ``ring_sout`` and ``ring_dout`` from
+the same edge. Every die registers a frame before it forwards it, and no
+path leads from a ring input to a ring output without a register, so each
+pair of adjacent dies is timed on its own and the length of the chain adds
+nothing.
+
+For a sender and the die that it drives, let t_co be the sender's change of
+``ring_sout`` or ``ring_dout`` after ``ring_clk`` at its pins, t_tr the delay
+of the board trace to the receiver's input, t_su and t_h the receiver's
+setup and hold times at its pins, s the skew of ``ring_clk`` between the two
+dies (the difference of its arrival times at their pins, whichever comes
+first), and T the period of 50 ns. A late clock at the sender costs setup
+and a late clock at the receiver costs hold, so the pair transfers every
+frame when::
+
+   setup:  t_co,max + t_tr,max + s  <  T - t_su
+   hold:   t_co,min + t_tr,min - s  >  t_h
+
+A trace has no negative delay, so with t_tr,min = 0 the hold condition
+bounds the skew to s < t_co,min - t_h, and the setup condition bounds the
+longest trace to t_tr,max < T - t_su - t_co,max - s. The figures are those of
+section 7, each at the corner that gives the narrower bound, so a sender
+and a receiver at different corners are covered too.
+
+.. include:: ring_chain_table.rst
+
+Hold sets the narrow bound, so ``ring_clk`` is to reach adjacent dies with
+less skew than the table gives, for example over matched traces from one
+driver. Any practical trace meets the setup bound. The figures carry the
+clock uncertainty of section 4 and the derates of sign-off, so a board that
+keeps within both bounds keeps those as its margin. The controller's links
+to die 0 and from die 3 are timed with the same figures of section 7
+against the controller's own.
 
 7 Link and report timing at the pins
 ====================================
 
-The following table gives the timing at the pins (interface specification,
-sections 3.1, 4.1 and 5.1). Each budget is the part of the period that lies
-outside the die.
+The following table gives the budgets at the pins (interface
+specification, sections 3.1, 4.1 and 5.1). Each budget is the part of the
+period that lies outside the die.
 
 ============================= ========== ========================================================
 Pins                          Clock      At the pins
@@ -226,6 +250,20 @@ ring_sout, ring_dout          ring_clk   change after the rising edge, valid 20 
                                          next one
 ============================= ========== ========================================================
 
+The figures below are those that the final layout reaches at its pins in
+sign-off timing, each at the slow corner (1.08 V, 125 C) and the fast
+corner (1.32 V, -40 C) with that corner's extracted parasitics, the pad
+delays and the board load of section 2. Each figure is the budget less the
+sign-off slack of the worst pin of its row, so it includes the derates and
+the clock uncertainty of the constraints, and is rounded outward to 10 ps.
+``rpt_clk`` leaves the die with its data, so the report outputs count from
+the edge at the ``rpt_clk`` pin. ``make pin_timing`` measures them and
+writes both tables of this section and the table of section 6.2.
+
+.. include:: pin_timing_table.rst
+
+A negative hold time allows the input to change that long before the edge.
+
 The link has no flow control. A line is the run of ``lnk_clk`` cycles with
 ``lnk_lval`` high, at most 1,024 pixels, and ``lnk_lval`` must be low for at
 least one cycle between lines. After the link domain leaves reset, the first
@@ -235,11 +273,12 @@ second edge on.
 The report port has no flow control either. A record takes three beats of
 ``rpt_clk``, with ``rpt_sop`` high on the first, and the port sends at most
 one record every six core cycles (51 ns). The receiver must take every beat.
-On an idle beat ``rpt_sop`` is low and ``rpt_data`` is zero. The die holds its
-report outputs only until the sampling edge at its pins, with no hold time
-beyond it, so the ``rpt_clk`` trace is to be matched to the data traces, and
-a receiver's own hold time has to come from the board, for example from
-slightly longer data traces.
+On an idle beat ``rpt_sop`` is low and ``rpt_data`` is zero. The report
+outputs are held after each rising edge of ``rpt_clk`` at the pins for at
+least the earliest change of the table, which is the least at the fast
+corner. With the ``rpt_clk`` trace matched to the data traces, a receiver
+whose hold time is within that needs nothing more. A longer hold time has
+to come from the board, for example from slightly longer data traces.
 
 8 Test
 ======
