@@ -7,7 +7,7 @@
 SIGNOFF_OUT    ?= build/signoff/gmelinite
 PINS_OUT       ?= build/pins
 
-.PHONY: pin_timing pin_timing_cases
+.PHONY: pin_timing pin_timing_cases power_groups power_groups_cases
 
 # ----------------------------------------------------------------------------
 # Timing at the pins, one corner a session
@@ -63,4 +63,41 @@ pin_timing_cases: $(PIN_FIGURES)
 	  line=$$(grep -m1 -F "$$expect" $$log); \
 	  test -n "$$line" || { echo "pin_timing_cases: $$name failed, but not with '$$expect'"; tail -3 $$log; exit 1; }; \
 	  echo "pin_timing_cases: $$name fails as it must: $$line"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Workload power by group and unit
+# ----------------------------------------------------------------------------
+
+POWER_TABLES   := runs/power_tables.rst
+POWER_LEFS     := $(KIT_LEFS)
+
+power_groups: flow/power_groups.py
+	$(PYTHON) flow/power_groups.py --signoff $(SIGNOFF_OUT) --lef $(POWER_LEFS) --out $(POWER_TABLES)
+
+# The committed cases must equal their generator's output, and each must
+# end as its file "expect" says
+POWER_CASES     := tests/cases/power
+POWER_CASES_OUT ?= $(PINS_OUT)/power_cases
+
+power_groups_cases:
+	@rm -rf $(POWER_CASES_OUT)
+	@mkdir -p $(POWER_CASES_OUT)/cases
+	@$(PYTHON) $(POWER_CASES)/make_cases.py $(POWER_CASES_OUT)/cases
+	@diff -r -x make_cases.py -x __pycache__ $(POWER_CASES) $(POWER_CASES_OUT)/cases \
+	  || { echo "power_groups_cases: $(POWER_CASES) differs from its generator's output"; exit 1; }
+	@for case in $(POWER_CASES)/*/; do \
+	  name=$$(basename $$case); \
+	  expect=$$(cat $$case/expect); \
+	  test -n "$$expect" || { echo "power_groups_cases: $$name states no expected line"; exit 1; }; \
+	  $(PYTHON) flow/power_groups.py --signoff $$case --lef $(POWER_LEFS) --out $(POWER_CASES_OUT)/$$name.rst \
+	    > $(POWER_CASES_OUT)/$$name.log 2>&1; \
+	  status=$$?; \
+	  case "$$expect" in "power_groups: "*"agrees"*) want=0 ;; *) want=1 ;; esac; \
+	  if [ $$status -ne $$want ]; then \
+	    echo "power_groups_cases: $$name ended with $$status, not $$want"; tail -3 $(POWER_CASES_OUT)/$$name.log; exit 1; \
+	  fi; \
+	  line=$$(grep -m1 -F "$$expect" $(POWER_CASES_OUT)/$$name.log); \
+	  test -n "$$line" || { echo "power_groups_cases: $$name did not print '$$expect'"; tail -3 $(POWER_CASES_OUT)/$$name.log; exit 1; }; \
+	  echo "power_groups_cases: $$name ends as it must: $$line"; \
 	done
