@@ -20,7 +20,12 @@ PIN_TABLES     := doc/pin_timing_table.rst doc/ring_chain_table.rst
 
 PIN_ENV         = SIGNOFF_DIR=$(SIGNOFF_OUT) PIN_SDC=$(PIN_SDC) THREADS=$(THREADS)
 
-$(PINS_OUT)/%.tsv: flow/pin_timing.tcl $(SDC_FILES) $(SIGNOFF_OUT)/report.json
+# The figures are measured again when the script, the constraints, the
+# sign-off run or the folder that it is read from change
+$(PINS_OUT)/pins.stamp: content_check
+	$(call content_stamp,flow/pin_timing.tcl $(SDC_FILES) $(SIGNOFF_OUT)/report.json,$(SIGNOFF_OUT) $(PIN_SDC))
+
+$(PINS_OUT)/%.tsv: $(PINS_OUT)/pins.stamp
 	@mkdir -p $(@D)
 	@rm -f $@
 	$(PIN_ENV) PIN_CORNER=$* PIN_OUT=$@ $(OPENROAD) -no_init -exit flow/pin_timing.tcl > $(PINS_OUT)/$*.log 2>&1 \
