@@ -34,6 +34,19 @@ foreach {supply master_name} $supply_masters {
   dict set supply_ports $master_name $supply
 }
 
+# A supply is the core's where a standard cell or a macro is on it, else
+# the pad ring's
+proc supply_type {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isCore] || [$master isBlock]} {
+      return "core supply"
+    }
+  }
+  return "pad ring supply"
+}
+set supply_types [dict create]
+
 set rows {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -57,7 +70,10 @@ foreach inst [$block getInsts] {
   # A signal pad's pad pin must be on its port's net, and a supply pad must
   # be of its supply's kind
   if {[$bterm getSigType] in {POWER GROUND}} {
-    set kind supply
+    if {![dict exists $supply_types $port]} {
+      dict set supply_types $port [supply_type [$bterm getNet]]
+    }
+    set kind [dict get $supply_types $port]
     if {![dict exists $supply_ports [$master getName]] || [dict get $supply_ports [$master getName]] ne $port} {
       error "pads_list: $name ([$master getName]) lies under the $port pin"
     }
@@ -98,20 +114,24 @@ foreach inst [$block getInsts] {
 set rows [lsort -real -index 1 $rows]
 set rows [lsort -integer -index 0 $rows]
 
+# Order counts from 1 on each side, in the direction given above
 set file [open $::env(PADS_LIST) w]
-puts $file "pad,cell,port,kind,side,x_um,y_um,orient,bond_x_um,bond_y_um"
+puts $file "side,order,pad,cell,net,type,bond_x_um,bond_y_um,x_um,y_um,orient"
 set counts [dict create]
 foreach row $rows {
   lassign $row order along name master port kind side x y orient bond_x bond_y
-  puts $file [format "%s,%s,%s,%s,%s,%.3f,%.3f,%s,%.3f,%.3f" \
-                $name $master $port $kind $side $x $y $orient $bond_x $bond_y]
   dict incr counts "$side $kind"
+  dict incr counts $side
+  puts $file [format "%s,%d,%s,%s,%s,%s,%.3f,%.3f,%.3f,%.3f,%s" \
+                $side [dict get $counts $side] $name $master $port $kind $bond_x $bond_y $x $y $orient]
 }
 close $file
 
 puts "pads_list: [llength $rows] pads"
 foreach side {west north east south} {
-  set signal [expr {[dict exists $counts "$side signal"] ? [dict get $counts "$side signal"] : 0}]
-  set supply [expr {[dict exists $counts "$side supply"] ? [dict get $counts "$side supply"] : 0}]
-  puts "pads_list: $side $signal signal, $supply supply"
+  set line "pads_list: $side"
+  foreach kind {signal "core supply" "pad ring supply"} {
+    append line [format " %d %s," [expr {[dict exists $counts "$side $kind"] ? [dict get $counts "$side $kind"] : 0}] $kind]
+  }
+  puts [string trimright $line ","]
 }

@@ -1,24 +1,33 @@
 # ============================================================================
-# views.mk    Hand-off views of the final layout
+# views.mk    Hand-off views of the signed-off layout
 # ============================================================================
-
-STA          ?= sta
 
 VIEWS_DIR    := $(LAYOUT_OUT)/views
 VIEW_CORNERS := slow typ fast
 VIEW_SDC     ?= constraints/gmel_func.sdc
-VIEW_MODES   := constraints/gmel_func.sdc constraints/gmel_shift.sdc constraints/gmel_mbist.sdc
+VIEW_MODES   := func shift mbist
+VIEW_SDC_func  := constraints/gmel_func.sdc
+VIEW_SDC_shift := constraints/gmel_shift.sdc
+VIEW_SDC_mbist := constraints/gmel_mbist.sdc
+
+# The sign-off run whose figures and parasitics the views carry, and the
+# name of each view corner in it
+SIGNOFF_OUT  ?= build/signoff/gmelinite
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ  := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 # Each mode's file with every file that it sources, to any depth
 sdc_closure   = $(foreach sdc,$(1),$(sdc) $(call sdc_closure,$(shell sed -n 's/^[[:space:]]*source[[:space:]]\+//p' $(sdc))))
-VIEW_SDCS    := $(sort $(call sdc_closure,$(VIEW_MODES)))
+VIEW_SDCS    := $(sort $(call sdc_closure,$(foreach mode,$(VIEW_MODES),$(VIEW_SDC_$(mode)))))
 
 VIEWS_ENV    := $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR)
 FINAL_DB     := $(LAYOUT_OUT)/12_final.odb
 
-VIEW_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+VIEW_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-                $(addprefix $(VIEWS_DIR)/,$(VIEW_SDCS)) $(VIEWS_DIR)/constraints/clocks.rst $(VIEWS_DIR)/pads.csv
+                $(addprefix $(VIEWS_DIR)/,$(VIEW_SDCS)) $(VIEWS_DIR)/constraints/clocks.rst \
+                $(VIEWS_DIR)/pads.csv $(VIEWS_DIR)/scan_chains.csv $(VIEWS_DIR)/scan_order.csv
 
 .PHONY: views check_views
 views: $(VIEW_FILES)
@@ -32,27 +41,32 @@ $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_OUT)/final.gds
 	cp $< $@
 
 # ----------------------------------------------------------------------------
-# Abstract, netlist and clock note
+# Abstract, netlists and clock note
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/constraints/clocks.rst &: $(FINAL_DB) flow/views.tcl \
-    flow/common.tcl flow/settings/place.tcl flow/scenes.tcl $(VIEW_SDCS)
-	@echo "views: abstract, netlist, clocks"
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_DIR)/constraints/clocks.rst &: \
+    $(FINAL_DB) flow/views.tcl flow/common.tcl flow/settings/place.tcl flow/scenes.tcl $(VIEW_SDCS)
+	@echo "views: abstract, netlists, clocks"
 	@mkdir -p $(VIEWS_DIR)/constraints
-	@rm -f $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/constraints/clocks.rst
+	@rm -f $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_DIR)/constraints/clocks.rst
 	$(VIEWS_ENV) $(PNR) -no_init -exit flow/views.tcl > $(LAYOUT_OUT)/views.log 2>&1 \
 	  || { tail -20 $(LAYOUT_OUT)/views.log; exit 1; }
 	@grep -h "^views: " $(LAYOUT_OUT)/views.log
 
 # ----------------------------------------------------------------------------
-# Timing model and parasitics, one corner a session
+# Parasitics and timing model, one corner a session
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DB) flow/views_timing.tcl flow/views_corners.tcl \
+# The parasitics are sign-off's own extraction of each corner
+.SECONDEXPANSION:
+$(VIEWS_DIR)/$(TOP)_%.spef: $(SIGNOFF_OUT)/parasitics/$$(SIGNOFF_CORNER_$$*).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(FINAL_DB) flow/views_timing.tcl flow/views_corners.tcl \
     flow/common.tcl $(VIEW_SDCS)
-	@echo "views: timing, $* corner"
-	@mkdir -p $(VIEWS_DIR)
-	@rm -f $(VIEWS_DIR)/$(TOP)_$*.lib $(VIEWS_DIR)/$(TOP)_$*.spef
+	@echo "views: timing model, $* corner"
+	@rm -f $@
 	$(VIEWS_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR) -no_init -exit flow/views_timing.tcl \
 	  > $(LAYOUT_OUT)/views_timing_$*.log 2>&1 || { tail -20 $(LAYOUT_OUT)/views_timing_$*.log; exit 1; }
 	@grep -h "^views_timing: " $(LAYOUT_OUT)/views_timing_$*.log
@@ -67,7 +81,7 @@ $(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # ----------------------------------------------------------------------------
-# Pad list
+# Pad list and scan chains
 # ----------------------------------------------------------------------------
 
 $(VIEWS_DIR)/pads.csv: $(FINAL_DB) flow/pads_list.tcl flow/common.tcl flow/settings/pads.tcl
@@ -77,27 +91,61 @@ $(VIEWS_DIR)/pads.csv: $(FINAL_DB) flow/pads_list.tcl flow/common.tcl flow/setti
 	  || { tail -20 $(LAYOUT_OUT)/pads_list.log; exit 1; }
 	@grep -h "^pads_list: " $(LAYOUT_OUT)/pads_list.log
 
+$(VIEWS_DIR)/scan_chains.csv $(VIEWS_DIR)/scan_order.csv &: $(FINAL_DB) flow/views_scan.tcl flow/common.tcl \
+    flow/settings/scan.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/scan_chains.csv $(VIEWS_DIR)/scan_order.csv
+	$(VIEWS_ENV) $(PNR) -no_init -exit flow/views_scan.tcl > $(LAYOUT_OUT)/views_scan.log 2>&1 \
+	  || { tail -20 $(LAYOUT_OUT)/views_scan.log; exit 1; }
+	@grep -h "^views_scan: " $(LAYOUT_OUT)/views_scan.log
+
 # ----------------------------------------------------------------------------
 # Check of the views
 # ----------------------------------------------------------------------------
 
-# Every part runs even where one before it failed, and the target fails
-# if any of them did
-check_views: $(VIEW_FILES) flow/views_check.tcl flow/views_check_timing.tcl
-	@status=0; \
-	VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) VIEW_CORNERS="$(VIEW_CORNERS)" LAYOUT_DEF=$(LAYOUT_OUT)/final.def \
-	  $(STA) -no_init -exit flow/views_check.tcl > $(LAYOUT_OUT)/views_check.log 2>&1 || status=1; \
-	grep -h "^PASS\|^FAIL\|^Error\|^views_check" $(LAYOUT_OUT)/views_check.log; \
-	for corner in $(VIEW_CORNERS); do \
-	  VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) \
-	    VIEWS_LOG=$(LAYOUT_OUT)/views_timing_$$corner.log \
-	    $(STA) -no_init -exit flow/views_check_timing.tcl > $(LAYOUT_OUT)/views_check_$$corner.log 2>&1 || status=1; \
-	  grep -h "^PASS\|^FAIL\|^Error\|^views_check" $(LAYOUT_OUT)/views_check_$$corner.log; \
-	done; \
-	exit $$status
+# Accepted verdicts of the sign-off run. A release takes PASS alone.
+VIEWS_VERDICTS ?= PASS
+
+# Slack of the read-back against sign-off's, and arrival at an output in
+# a timing model against the flat netlist, in ns
+VIEWS_SLACK_TOLERANCE   ?= 0.010
+VIEWS_ARRIVAL_TOLERANCE ?= 0.025
+
+# $(call check_views_run,VIEWS,FIGURES,SIGNOFF) reads back the views in
+# VIEWS: every corner and mode of the netlist, parasitics and constraints,
+# and every model in a wrapper, each in a session of its own that writes
+# its figures to FIGURES; then the judge compares everything with the
+# specifications, the layout and the sign-off run in SIGNOFF. The sessions
+# run even where one before them failed, and the judge fails on the
+# figures of any that did not finish.
+define check_views_run
+	@rm -rf $(2); mkdir -p $(2)
+	@for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    case $$mode in func) sdc=$(VIEW_SDC_func);; shift) sdc=$(VIEW_SDC_shift);; mbist) sdc=$(VIEW_SDC_mbist);; esac; \
+	    VIEWS_DIR=$(abspath $(1)) TOP=$(TOP) THREADS=$(THREADS) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=$$sdc \
+	      VIEWS_FIGURES=$(abspath $(2))/timing_$${corner}_$$mode.tsv \
+	      $(PNR) -no_init -exit flow/views_check_timing.tcl > $(2)/timing_$${corner}_$$mode.log 2>&1 \
+	      || echo "views_check: the timing session of $$corner, $$mode stopped (see $(2)/timing_$${corner}_$$mode.log)"; \
+	  done; \
+	  VIEWS_DIR=$(abspath $(1)) TOP=$(TOP) THREADS=$(THREADS) VIEW_CORNER=$$corner \
+	    VIEWS_FIGURES=$(abspath $(2))/model_$$corner.tsv VIEWS_WRAPPER=$(abspath $(2))/wrapper_$$corner.v \
+	    $(PNR) -no_init -exit flow/views_check_model.tcl > $(2)/model_$$corner.log 2>&1 \
+	    || echo "views_check: the model session of $$corner stopped (see $(2)/model_$$corner.log)"; \
+	done
+	$(PYTHON) flow/views_check.py --views $(1) --figures $(2) --signoff $(3) --layout $(LAYOUT_OUT) \
+	  --top $(TOP) --corners "$(foreach corner,$(VIEW_CORNERS),$(corner)=$(SIGNOFF_CORNER_$(corner)))" \
+	  --modes "$(foreach mode,$(VIEW_MODES),$(mode)=$(VIEW_SDC_$(mode)))" --lefs "$(KIT_LEFS)" \
+	  --config $(SIGNOFF_CONFIG) --verdicts "$(VIEWS_VERDICTS)" --slack-tolerance $(VIEWS_SLACK_TOLERANCE) \
+	  --arrival-tolerance $(VIEWS_ARRIVAL_TOLERANCE) --timing-logs $(LAYOUT_OUT) > $(2)/judge.log 2>&1; \
+	  status=$$?; grep -h "^PASS\|^FAIL\|^views_check" $(2)/judge.log; exit $$status
+endef
+
+check_views: $(VIEW_FILES) flow/views_check.py flow/views_check_timing.tcl flow/views_check_model.tcl
+	$(call check_views_run,$(VIEWS_DIR),$(LAYOUT_OUT)/views_check,$(SIGNOFF_OUT))
 
 # ----------------------------------------------------------------------------
-# Picture of the routed chip for the README
+# Pictures for the documents
 # ----------------------------------------------------------------------------
 
 # The 1,600-pixel view of the final layout, reduced to 640 pixels
@@ -106,3 +154,4 @@ doc_picture: $(LAYOUT_OUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT_OUT)/final.def PICTURE_PNG=$(LAYOUT_OUT)/final.png \
 	  $(OPENROAD) -gui -no_init flow/picture.tcl > $(LAYOUT_OUT)/final.picture.log 2>&1
 	convert $(LAYOUT_OUT)/final.png -resize 640x640 -strip PNG8:doc/layout.png
+

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl    Abstract, netlist and clock note for integration
+# views.tcl    Abstract, netlists and clock note for integration
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -18,7 +18,39 @@ set top   [$block getName]
 # Nothing is routed over a die, so each layer in use is blocked over the
 # whole die. TopMetal2 is blocked over the extent of its shapes, which takes
 # in the bond pads, so the pins serve for bonding but not for a router.
-write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+set lef $views_dir/$top.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+# The keep-out lies inside those blockages, so it is added as a rectangle
+# of its own on every layer from Metal1 to TopMetal2, where a reader of the
+# abstract can find it
+set file [open $lef]
+set text [read $file]
+close $file
+
+set keepout [format "%.3f %.3f %.3f %.3f" {*}[keepout_box]]
+set layers  {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set marked  {}
+set lines   {}
+set in_obs  0
+foreach line [split $text "\n"] {
+  lappend lines $line
+  if {[string trim $line] eq "OBS"} {
+    set in_obs 1
+  } elseif {$in_obs && [string trim $line] eq "END"} {
+    set in_obs 0
+  } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] && $layer in $layers} {
+    lappend lines "     RECT  $keepout ;"
+    lappend marked $layer
+  }
+}
+if {[lsort $marked] ne [lsort $layers]} {
+  error "views: the abstract's blockages hold $marked, not every layer of $layers"
+}
+set file [open $lef w]
+puts -nonewline $file [join $lines "\n"]
+close $file
+puts "views: abstract with the keep-out ($keepout um) blocked on $marked"
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -58,6 +90,20 @@ foreach inst [$block getInsts] {
 
 write_verilog -remove_cells [dict keys $removed_used] $views_dir/$top.v
 puts "views: netlist without $removed_count cells: $removed_used"
+
+# The netlist with supply pins keeps every cell but the plain fill cells,
+# which hold no device, so that it can stand against the GDS
+set empty_fill_pattern sg13g2_fill_*
+set empty_fill {}
+set empty_count 0
+foreach name [dict keys $removed_used] {
+  if {[string match $empty_fill_pattern $name]} {
+    lappend empty_fill $name
+    incr empty_count [dict get $removed_used $name]
+  }
+}
+write_verilog -include_pwr_gnd -remove_cells $empty_fill $views_dir/${top}_pg.v
+puts "views: netlist with supply pins without $empty_count fill cells ($empty_fill)"
 
 # ----------------------------------------------------------------------------
 # Clocks of each mode

@@ -7,63 +7,92 @@ source [file join [file dirname [info script]] views_corners.tcl]
 set views_dir $::env(VIEWS_DIR)
 set top       $::env(TOP)
 set corner    $::env(VIEW_CORNER)
-set failures  0
+set mode      $::env(VIEW_MODE)
+set sdc       $::env(VIEW_SDC)
+set_thread_count $::env(THREADS)
 
-# Slack that the timing view's own session read
-set view_setup ""
-set view_hold  ""
-set file [open $::env(VIEWS_LOG)]
-regexp "views_timing: $corner setup (\\S+) ns, hold (\\S+) ns" [read $file] -> view_setup view_hold
-close $file
-
-proc check {passed text} {
-  puts "[expr {$passed ? "PASS" : "FAIL"}] $text"
-  if {!$passed} {
-    incr ::failures
-  }
+# Figures go to a file of their own, which the judge reads. It ends with a
+# line of its own, so a session that stops early leaves a file that fails.
+set figures [open $::env(VIEWS_FIGURES) w]
+proc figure {args} {
+  puts $::figures [join $args "\t"]
+  flush $::figures
 }
+figure corner $corner
+figure mode $mode
 
 # ----------------------------------------------------------------------------
-# Netlist on the kit's libraries
+# Netlist on the corner's libraries
 # ----------------------------------------------------------------------------
 
-foreach lib [dict get $corner_libs $corner] {
-  read_liberty $lib
-}
+read_corner_libraries $corner
 read_verilog $views_dir/$top.v
-set linked [expr {![catch {link_design $top} message]}]
-check $linked "netlist $corner: linked to the kit's libraries[expr {$linked ? "" : " $message"}]"
+link_design $top
+figure linked [llength [get_cells *]]
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The bond pads are not in the netlist, while the parasitics keep their
-# metal on each port's net; the timer warns about them and annotates the rest
+# Sign-off's extraction holds no net between a port and its pad cell, which
+# is the bond pad's own metal, so exactly the port nets stay unannotated
 read_spef $views_dir/${top}_$corner.spef
-with_output_to_variable annotation {report_parasitic_annotation}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated -1
 set partial     -1
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-check [expr {$unannotated == 0 && $partial == 0}] \
-  "parasitics $corner: $unannotated drivers unannotated, $partial in part"
+set inner {}
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$section eq "" || $name eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {[llength $driver] == 0} {
+    set driver [get_ports -quiet $name]
+  }
+  if {[llength $driver] == 0 || [llength [get_ports -quiet -of_objects [get_nets -of_objects $driver]]] == 0} {
+    lappend inner $name
+  }
+}
+figure unannotated $unannotated
+figure partial $partial
+figure unannotated_inner [llength $inner] {*}[lrange $inner 0 4]
 
 # ----------------------------------------------------------------------------
-# Constraints
+# Constraints of the mode
 # ----------------------------------------------------------------------------
 
 # The copies are read from the views folder, where their source lines hold
 cd $views_dir
-set read [expr {![catch {read_sdc $::env(VIEW_SDC)} message]}]
-check $read "constraints $corner: read $::env(VIEW_SDC)[expr {$read ? "" : " $message"}]"
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-set setup [worst_slack -max]
-set hold  [worst_slack -min]
-check [expr {[string is double -strict $view_setup] && abs($setup - $view_setup) <= 0.01 && abs($hold - $view_hold) <= 0.01}] \
-  [format "timing %s: setup %.3f ns, hold %.3f ns, as the view's session read (%s, %s)" \
-     $corner $setup $hold $view_setup $view_hold]
+figure setup [format %.6f [worst_slack -max]]
+figure hold  [format %.6f [worst_slack -min]]
 
-puts "views_check_timing: $corner $failures failed"
-exit [expr {$failures > 0}]
+# ----------------------------------------------------------------------------
+# Arrival at the outputs
+# ----------------------------------------------------------------------------
+
+# Latest and earliest arrival at each output that a path reaches, counted
+# from its launching clock's edge at that clock's source port, for the
+# timing models to be compared with
+foreach port [lsort [lmap port [get_ports -filter "direction == output"] {get_full_name $port}]] {
+  foreach delay {max min} {
+    set path [find_timing_paths -to [get_ports $port] -path_delay $delay]
+    if {[llength $path] == 0} {
+      continue
+    }
+    set points [get_property $path points]
+    figure arrival_$delay $port [format %.6f [get_property [lindex $points end] arrival]]
+  }
+}
+
+figure complete
+close $figures

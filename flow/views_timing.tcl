@@ -1,5 +1,5 @@
 # ============================================================================
-# views_timing.tcl    Parasitics and timing model of one corner
+# views_timing.tcl    Timing model of one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -15,13 +15,8 @@ set sdc       $::env(VIEW_SDC)
 # One corner a session: with several loaded, the model of the fast corner
 # takes the slow corner's clock-to-output delays
 source $flow_dir/views_corners.tcl
-
-if {![dict exists $corner_libs $corner]} {
-  error "views_timing: no corner $corner, only [dict keys $corner_libs]"
-}
-foreach lib [dict get $corner_libs $corner] {
-  read_liberty $lib
-}
+read_corner_libraries $corner
+lassign [dict get $corner_conditions $corner] core_volts pad_volts temperature
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -60,11 +55,9 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The platform's rules hold a single process model, so the wires are the
-# same at every corner and only the cells differ
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $views_dir/${top}_$corner.spef
-read_spef  $views_dir/${top}_$corner.spef
+# The view's parasitics are sign-off's own extraction of this corner, so the
+# model is timed on the wires that the chip was signed off with
+read_spef $views_dir/${top}_$corner.spef
 
 puts [format "views_timing: %s setup %.3f ns, hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
 
@@ -72,4 +65,20 @@ puts [format "views_timing: %s setup %.3f ns, hold %.3f ns" $corner [worst_slack
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
+set model $views_dir/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $model
+
+# The writer maps every supply to the core voltage. The pad ring supplies
+# are set to the pad library's voltage of the corner instead.
+set file [open $model]
+set text [read $file]
+close $file
+set mapped [regsub -all {voltage_map\("IOVDD", [0-9.]+\);} $text \
+              [format {voltage_map("IOVDD", %.2f);} $pad_volts] text]
+if {$mapped != 1} {
+  error "views_timing: $mapped voltage maps of IOVDD in $model"
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+puts "views_timing: $corner model, core $core_volts V, pad ring $pad_volts V, $temperature C"
