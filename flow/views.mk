@@ -29,7 +29,7 @@ VIEW_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(T
                 $(addprefix $(VIEWS_DIR)/,$(VIEW_SDCS)) $(VIEWS_DIR)/constraints/clocks.rst \
                 $(VIEWS_DIR)/pads.csv $(VIEWS_DIR)/scan_chains.csv $(VIEWS_DIR)/scan_order.csv
 
-.PHONY: views check_views
+.PHONY: views check_views check_views_cases
 views: $(VIEW_FILES)
 
 # ----------------------------------------------------------------------------
@@ -143,6 +143,49 @@ endef
 
 check_views: $(VIEW_FILES) flow/views_check.py flow/views_check_timing.tcl flow/views_check_model.tcl
 	$(call check_views_run,$(VIEWS_DIR),$(LAYOUT_OUT)/views_check,$(SIGNOFF_OUT))
+
+# ----------------------------------------------------------------------------
+# Bad views
+# ----------------------------------------------------------------------------
+
+# Every case is a copy of the views with one file spoilt, or a sign-off
+# report that judged another layout. Each must fail check_views, on every
+# item that the case names.
+VIEWS_CASES_DIR := $(LAYOUT_OUT)/views_cases
+VIEWS_CASES     ?= $(shell $(PYTHON) tests/cases/views/make_cases.py --list)
+
+check_views_cases: $(VIEW_FILES) flow/views_check.py flow/views_check_timing.tcl flow/views_check_model.tcl \
+    tests/cases/views/make_cases.py
+	@rm -rf $(VIEWS_CASES_DIR)
+	@status=0; \
+	for case in $(VIEWS_CASES); do \
+	  dir=$(VIEWS_CASES_DIR)/$$case; \
+	  $(PYTHON) tests/cases/views/make_cases.py --case $$case --views $(VIEWS_DIR) --signoff $(SIGNOFF_OUT) \
+	    --out $$dir > $(VIEWS_CASES_DIR).$$case.log 2>&1 || { echo "check_views_cases: $$case not made"; \
+	    cat $(VIEWS_CASES_DIR).$$case.log; status=1; continue; }; \
+	  if $(MAKE) --no-print-directory check_views_case CASE_VIEWS=$$dir/views CASE_SIGNOFF=$$dir/signoff \
+	       CASE_FIGURES=$$dir/figures > $$dir/check.log 2>&1; then \
+	    echo "check_views_cases: $$case passed the check"; status=1; continue; \
+	  fi; \
+	  missed=0; \
+	  while read -r pattern; do \
+	    grep -Eq "^FAIL $$pattern" $$dir/check.log \
+	      || { echo "check_views_cases: $$case failed, but not on $$pattern"; missed=1; }; \
+	  done < $$dir/expect; \
+	  if [ $$missed = 0 ]; then \
+	    echo "check_views_cases: $$case fails as it must, on:"; \
+	    grep "^FAIL" $$dir/check.log | sed 's/^/    /'; \
+	  else \
+	    grep "^FAIL" $$dir/check.log | head -5; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The check of one case, with no prerequisite, so that make never rebuilds
+# a spoilt view
+.PHONY: check_views_case
+check_views_case:
+	$(call check_views_run,$(CASE_VIEWS),$(CASE_FIGURES),$(CASE_SIGNOFF))
 
 # ----------------------------------------------------------------------------
 # Pictures for the documents

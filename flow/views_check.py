@@ -549,8 +549,9 @@ def check_timing():
             inner = int(values["unannotated_inner"][0])
             partial = int(values["partial"][0])
             check(int(values["linked"][0]) > 0 and inner == 0 and partial == 0,
-                  f"{label}: {values['linked'][0]} cells linked, parasitics on every net but the "
-                  f"{values['unannotated'][0]} port nets ({inner} others unannotated, {partial} in part)")
+                  f"{label}: {values['linked'][0]} cells linked, parasitics on every net but those of the ports "
+                  f"({values['unannotated'][0]} drivers unannotated, {inner} of them on other nets, "
+                  f"{partial} in part)")
             setup, hold = float(values["setup"][0]), float(values["hold"][0])
             signed_setup = figures.get(f"setup_slack_{mode}_{name}_ns", math.nan)
             signed_hold = figures.get(f"hold_slack_{mode}_{name}_ns", math.nan)
