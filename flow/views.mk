@@ -188,6 +188,65 @@ check_views_case:
 	$(call check_views_run,$(CASE_VIEWS),$(CASE_FIGURES),$(CASE_SIGNOFF))
 
 # ----------------------------------------------------------------------------
+# Generated tables of the integration notes
+# ----------------------------------------------------------------------------
+
+DOC_TABLES     := pads.rst scan_chains.rst supply_currents.rst
+DOC_TABLES_DIR ?= doc/tables
+TABLES_ARGS     = --views $(VIEWS_DIR) --layout $(LAYOUT_OUT) --bond-lef $(PLATFORM_LEF)/bondpad_70x70.lef
+
+.PHONY: doc_tables check_doc_tables check_doc_tables_cases
+doc_tables: $(VIEW_FILES) flow/views_tables.py
+	$(PYTHON) flow/views_tables.py $(TABLES_ARGS) --signoff $(SIGNOFF_OUT) --out doc/tables
+
+# $(call doc_tables_compare,TABLES) writes the tables of the views as built
+# and compares the copies in TABLES with them
+define doc_tables_compare
+	@rm -rf $(LAYOUT_OUT)/doc_tables
+	$(PYTHON) flow/views_tables.py $(TABLES_ARGS) --signoff $(SIGNOFF_OUT) --out $(LAYOUT_OUT)/doc_tables
+	@status=0; for table in $(DOC_TABLES); do \
+	  if cmp -s $(LAYOUT_OUT)/doc_tables/$$table $(1)/$$table; then \
+	    echo "check_doc_tables: $$table matches the views"; \
+	  else \
+	    echo "check_doc_tables: $$table differs from the views (make doc_tables)"; \
+	    diff $(1)/$$table $(LAYOUT_OUT)/doc_tables/$$table | head -10; status=1; \
+	  fi; \
+	done; exit $$status
+endef
+
+# The committed tables must be those of the views as built
+check_doc_tables: $(VIEW_FILES) flow/views_tables.py
+	$(call doc_tables_compare,doc/tables)
+
+# Two bad inputs: tables with one bond pad moved by 1 um must differ, and a
+# sign-off report whose power the pad currents do not add up to must stop
+# the generator. The comparison of the case runs without prerequisites, so
+# that make rebuilds nothing under it.
+TABLES_CASE := $(LAYOUT_OUT)/doc_tables_case
+
+.PHONY: compare_doc_tables
+compare_doc_tables:
+	$(call doc_tables_compare,$(DOC_TABLES_DIR))
+
+check_doc_tables_cases: $(VIEW_FILES) flow/views_tables.py
+	@rm -rf $(TABLES_CASE); mkdir -p $(TABLES_CASE)/tables $(TABLES_CASE)/signoff/ir
+	@cp $(addprefix doc/tables/,$(DOC_TABLES)) $(TABLES_CASE)/tables
+	@sed -i '0,/ 105\.0 /s// 106.0 /' $(TABLES_CASE)/tables/pads.rst
+	@if $(MAKE) --no-print-directory compare_doc_tables DOC_TABLES_DIR=$(TABLES_CASE)/tables \
+	     > $(TABLES_CASE)/moved.log 2>&1; then \
+	  echo "check_doc_tables_cases: a moved bond pad passed"; exit 1; \
+	fi
+	@grep "differs" $(TABLES_CASE)/moved.log
+	@sed 's/"power_mw": \([0-9][0-9.]*\),/"power_mw": 1\1,/' $(SIGNOFF_OUT)/report.json > $(TABLES_CASE)/signoff/report.json
+	@ln -s $(abspath $(SIGNOFF_OUT))/ir/VDD.current.csv $(abspath $(SIGNOFF_OUT))/ir/VSS.current.csv $(TABLES_CASE)/signoff/ir
+	@if $(PYTHON) flow/views_tables.py $(TABLES_ARGS) --signoff $(TABLES_CASE)/signoff --out $(TABLES_CASE)/out \
+	     > $(TABLES_CASE)/power.log 2>&1; then \
+	  echo "check_doc_tables_cases: pad currents that miss the power passed"; exit 1; \
+	fi
+	@tail -1 $(TABLES_CASE)/power.log
+	@echo "check_doc_tables_cases: both bad inputs fail as they must"
+
+# ----------------------------------------------------------------------------
 # Pictures for the documents
 # ----------------------------------------------------------------------------
 
