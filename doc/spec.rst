@@ -746,6 +746,13 @@ The straps that meet the keep-out end on a ring segment along its west side
 both ends. Grid wires keep 2 um (TopMetal1) and 5 um (TopMetal2) from the
 segments.
 
+The following picture shows the straps on TopMetal1 (upright) and TopMetal2
+(across), the core ring and the keep-out's ring segments of the routed
+layout, as ``make power_grid_picture`` draws them.
+
+.. image:: power_grid.png
+   :width: 600px
+
 A TopMetal2 wire wider than 5 um must keep 5 um from any parallel TopMetal2
 wire over a run of 50 um (TM2.bR). The TopMetal2 straps stay at 4.8 um, under
 that width. The ring, its joints and the keep-out segment keep 5 um from every

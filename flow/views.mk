@@ -251,9 +251,21 @@ check_doc_tables_cases: $(VIEW_FILES) flow/views_tables.py
 # ----------------------------------------------------------------------------
 
 # The 1,600-pixel view of the final layout, reduced to 640 pixels
-.PHONY: doc_picture
+.PHONY: doc_picture power_grid_picture
 doc_picture: $(LAYOUT_OUT)/final.def flow/picture.tcl
+	@rm -f $(LAYOUT_OUT)/final.png
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT_OUT)/final.def PICTURE_PNG=$(LAYOUT_OUT)/final.png \
 	  $(OPENROAD) -gui -no_init flow/picture.tcl > $(LAYOUT_OUT)/final.picture.log 2>&1
 	convert $(LAYOUT_OUT)/final.png -resize 640x640 -strip PNG8:doc/layout.png
 
+# The supply grid on the top metals, with the core ring and the keep-out's
+# ring segments, for the design specification
+# The GUI exits with 0 after an error, so the picture's presence is the
+# test
+power_grid_picture: $(LAYOUT_OUT)/final.def flow/picture.tcl
+	@rm -f $(LAYOUT_OUT)/power_grid.png
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT_OUT)/final.def PICTURE_PNG=$(LAYOUT_OUT)/power_grid.png \
+	  PICTURE_LAYERS="TopMetal1 TopMetal2" PICTURE_SIZE=1000 \
+	  $(OPENROAD) -gui -no_init flow/picture.tcl > $(LAYOUT_OUT)/power_grid.picture.log 2>&1
+	@test -s $(LAYOUT_OUT)/power_grid.png || { tail -5 $(LAYOUT_OUT)/power_grid.picture.log; exit 1; }
+	convert $(LAYOUT_OUT)/power_grid.png -strip PNG8:doc/power_grid.png
