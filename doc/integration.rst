@@ -15,15 +15,26 @@ head, so a head of 4,096 pixels carries four dies. Each die takes its
 segment's pixels on its own forwarded-clock link and sends defect records on
 its own forwarded-clock report port. The four dies share one register ring.
 
-The die is 2,872.80 um square (8.253 mm2) with a ring of 73 pads, each with a
+The die carries two matched-filter orientations (``ORIENTATIONS`` = 2), so
+its ``ID`` register reads 0x6D02. Its floorplan has a core of 2,116.80 um and
+a die of 2,842.56 um square (8.080 mm2) with a ring of 73 pads, each with a
 70 x 70 um bond pad outside it (design specification, section 7). This
 document gives what a board or head designer needs. The interface
 specification defines every pin, register and format, and the design
 specification the processing and the physical design. No package is defined
 here.
 
+The tables of sections 2.2, 3.2 and 9.2 are generated from the hand-off views
+and the sign-off run by ``make doc_tables`` and name the layout that they
+were read from. Until the layout of two orientations is signed off they are
+those of the fourth whole sign-off run's layout, of four orientations and a
+die of 2,872.80 um.
+
 2 Pins
 ======
+
+2.1 Groups
+----------
 
 The 53 signal pins fall into the groups of the following table. The interface
 specification (section 2.1) lists every pin, and the design specification
@@ -48,8 +59,22 @@ about 1 ns (10 to 90%) at the pad, and that each output drives a board load of
 its delay tables, so a board load of more than 5 pF is outside the timed
 range. The kit's I/O cell data give the input levels and the output drive.
 
+2.2 Pad list
+------------
+
+The following table gives every pad of the ring with its side, its place on
+that side, its net and the centre of its bond pad. The make rule
+``doc_tables`` generates it from the pad list of the hand-off views
+(``pads.csv``), which ``flow/pads_list.tcl`` reads from the routed layout,
+and ``make check_doc_tables`` fails where it no longer matches the views.
+
+.. include:: tables/pads.rst
+
 3 Supplies
 ==========
+
+3.1 Voltages
+------------
 
 The die has two supplies, the core supply (VDD, VSS) and the pad ring supply
 (IOVDD, IOVSS). The following table gives their pads and the voltages of the
@@ -66,19 +91,39 @@ IOVDD     one on each side            4      3.0        3.3        3.6
 IOVSS     one on each side            4
 ========= =========================== ====== ========== ========== ==========
 
-The core grid is sized for 1.25 times a design value of 90 mW, 94 mA on each
-of VDD and VSS. That design value rests on an estimate (design specification,
-section 8.1), which the sign-off power run will replace. The board's VDD
-supply is to be planned for at least 94 mA until that run gives the peak.
+The output pads drive their board loads from IOVDD, and the core grid
+carries no pad current.
 
-The output pads drive their loads from IOVDD. Into 5 pF at 3.3 V, ``rpt_clk``
-takes 5 pF x (3.3 V)^2 x 58.75 MHz = 3.2 mW, and the 17 other report outputs
-with random data a quarter of that each, 13.6 mW, so the report port draws
-about 17 mW (5 mA) from IOVDD at full rate (estimate, board loads alone).
+3.2 Currents at peak power
+--------------------------
+
+Peak power is that of the testbench's workload run at the typical corner,
+with both channels at full rate over a heavily scratched film and the report
+port saturated (design specification, section 8.1). The following tables
+give the power and current of each supply and the current of each core
+supply pad. They are generated from the sign-off run's power figure and its
+static drop analysis, which feeds each core supply net at its bond pads, so
+the pads of one supply share its current by their place in the grid, not
+equally.
+
+.. include:: tables/supply_currents.rst
+
+The kit's I/O library gives no current limit for its supply pad cells
+(``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd``,
+``sg13g2_IOPadIOVss``), neither in its Liberty files nor in its documents, so
+no per-pad current is compared with a limit of the pad cell. The grid's own
+limit is checked instead. Every pad joint, strap and via must carry at most
+half the technology LEF's DC limit at 1.25 times the peak power (design
+specification, section 8.5). The worst item of the fourth whole sign-off
+run's layout stood at 0.453 of that limit. A board supply is to be planned
+for at least 1.25 times the peak current of each supply.
+
+3.3 Power-up order
+------------------
 
 The design places no requirement on the order in which the two supplies
 rise, beyond those of the kit's I/O cells. ``rst_n`` is to be held low until
-both are within range (section 4).
+both are within range (section 5).
 
 4 Clocks and reset
 ==================
@@ -110,8 +155,8 @@ the four dies must number lines alike (interface specification, section
 
 ``test_mode`` and ``scan_en`` are tied low on the board in operation.
 
-5 Power-up
-==========
+5 Power-up and reset sequence
+=============================
 
 After ``rst_n`` the die runs its memory BIST by itself, and its tables and
 settings must then be loaded over the register ring before lines can be
@@ -125,15 +170,16 @@ Step  Action                                                    Wait or check
       clocks free to run, ``test_mode`` and ``scan_en`` low
 2     Release ``rst_n`` with ``clk``, ``lnk_clk`` and           BIST starts by itself
       ``ring_clk`` running
-3     Read ``STATUS`` (0x08) until bit 0 (BIST done) is set     about 22,000 core cycles (0.19 ms),
-                                                                bits 11:2 must read 0
-4     For each channel, write ``TAB_ADDR`` (0x0D) with the      a fill keeps ``STATUS`` bit 12 set for
+3     Read ``ID`` (0x00) of each die over the ring              0x6D02
+4     Read ``STATUS`` (0x08) until bit 0 (BIST done) is set     about 22,000 core cycles (0.19 ms),
+                                                                bits 11:2 must read 0 (section 9.3)
+5     For each channel, write ``TAB_ADDR`` (0x0D) with the      a fill keeps ``STATUS`` bit 12 set for
       channel in bit 10, then ``TAB_FILL`` (0x0F) for a flat    at most 1,100 core cycles, and a
       table or 1,024 writes of ``TAB_DATA`` (0x0E) from         table write during a fill is ignored
       column 0
-5     Write ``DELAY``, ``SHIFT``, ``LEARN``, ``CFAR_K`` and     each write takes effect within ten
+6     Write ``DELAY``, ``SHIFT``, ``LEARN``, ``CFAR_K`` and     each write takes effect within ten
       ``MIN_RESP`` (0x03 to 0x07)                               ``ring_clk`` cycles of its frame's end
-6     Write ``CTRL`` (0x01) with ``run`` = 1, the die's         the next accepted line is a restart
+7     Write ``CTRL`` (0x01) with ``run`` = 1, the die's         the next accepted line is a restart
       segment number, the leading channel and the record        line
       types
 ===== ========================================================= ==========================================
@@ -159,7 +205,7 @@ lines.
 Lines that arrive before ``run`` is set are dropped and counted in
 ``DROP_LINE``, which only ``rst_n`` clears, so its value at the start of a
 run is a baseline. A BIST started by ``CMD`` bit 2 clears ``run`` and the
-tables, and steps 3 to 6 follow it again.
+tables, and steps 4 to 7 follow it again.
 
 6 Register ring
 ===============
@@ -173,10 +219,10 @@ drives ``ring_sin`` and ``ring_din`` of die 0. Die k drives ``ring_sin`` and
 outputs return to the controller. ``ring_clk`` runs to every die and to the
 controller in parallel.
 
-Each die forwards a frame exactly two ``ring_clk`` cycles after it receives
-it, with the hop count one less (modulo 4), and runs the frame only when it
-receives a hop count of 0. The controller reaches die k by sending hop = k.
-The following table gives the hop count that each die receives.
+Each die forwards a frame two ``ring_clk`` cycles after it receives it, with
+the hop count one less (modulo 4), and runs the frame only when it receives a
+hop count of 0. The controller reaches die k by sending hop = k. The
+following table gives the hop count that each die receives.
 
 ============= ============ ======== ======== ======== ========
 Target        Hop sent     Die 0    Die 1    Die 2    Die 3
@@ -191,7 +237,8 @@ A frame returns to the controller with the hop count it was sent with,
 2 x 4 = 8 ``ring_clk`` cycles after it left. A read returns in the same
 frame, with the data field replaced by the die that ran it. The hop count has
 two bits, so a chain holds at most four dies. Each die's ``CTRL.segment``
-is to be set to its segment of the head, since records carry it.
+is to be set to its segment of the head, since records carry it. A read of
+``ID`` from each hop count in turn shows that all four dies answer.
 
 6.2 Timing between dies
 -----------------------
@@ -241,8 +288,20 @@ beyond it, so the ``rpt_clk`` trace is to be matched to the data traces, and
 a receiver's own hold time has to come from the board, for example from
 slightly longer data traces.
 
-8 Test
+8 Registers
+===========
+
+The interface specification (section 6, Registers) gives the register map,
+the commands and the rules of table access, and its section 5.2 the ring
+frame that carries them. The ``ID`` register (0x00) reads 0x6D02 on this die,
+with 0x6D in bits 15:8 and ``ORIENTATIONS`` = 2 in bits 2:0. A die that
+reads another value is of another build of the design.
+
+9 Test
 ======
+
+9.1 Scan
+--------
 
 With ``test_mode`` = 1 every register is clocked from ``clk``, the report
 divider is bypassed (``rpt_clk`` follows ``clk``), and the reset synchronizers
@@ -251,68 +310,193 @@ are bypassed to ``rst_n``. The following table gives the scan set-up.
 ======================== ==================================================================
 Item                     Value
 ======================== ==================================================================
-Chains                   8, chain k from ``lnk_dark[k]`` to ``rpt_data[k]``
-Length                   about 1,250 flip-flops each, 9,999 in all
-Shift                    ``scan_en`` = 1, ``clk`` at up to 20 MHz (50 ns)
+Chains                   8, chain k from ``lnk_dark[k]`` to ``rpt_data[k]`` (section 9.2)
+Shift                    ``test_mode`` = 1, ``scan_en`` = 1, ``clk`` at up to 20 MHz (50 ns)
 Port timing in shift     inputs valid 20 ns after the ``clk`` edge, outputs valid 20 ns
                          before the next edge
 ``rst_n``                held high during shift
+Lockup latches           where a chain passes from one clock branch to the next
+Cell order               ``scan_order.csv`` of the hand-off views
 ======================== ==================================================================
 
 Only shift is timed at sign-off. Capture cycles are neither timed nor yet
 simulated, so patterns that capture across the link, ring and report
 domains are to be checked in simulation before use.
 
+9.2 Scan chains
+---------------
+
+The following table gives each chain of the routed layout. The make rule
+``doc_tables`` generates it from the chains that ``flow/views_scan.tcl``
+traces in the final database, from each scan-in pin through the chain's
+flip-flops, lockup latches and the buffers of hold repair to its scan-out
+pin.
+
+.. include:: tables/scan_chains.rst
+
+9.3 Memory BIST and its status word
+-----------------------------------
+
 Memory BIST runs after every release of ``rst_n`` and on ``CMD`` bit 2
 (interface specification, section 8). It tests the ten macros at speed in two
-groups of five, and reports one fail bit per macro in ``STATUS``.
+groups of five, channel 0's four macros with bitmap 0 and then channel 1's
+four with bitmap 1, and reports one fail bit per macro in ``STATUS`` (0x08).
+The following table gives the status word bit by bit, with the macro instance
+of each fail bit.
 
-9 Hand-off views
-================
+====== ============================ ====================================================
+Bit    Meaning when 1               Macro instance
+====== ============================ ====================================================
+0      BIST done
+1      BIST running
+2      fail, channel 0 gain table   ``u_core/u_chan[0]/u_gain/u_mem`` (256 x 64)
+3      fail, channel 0 statistics   ``u_core/u_chan[0]/u_stats/u_mem`` (512 x 64)
+4      fail, channel 0 even lines   ``u_core/u_chan[0]/u_lbuf_even/u_mem`` (512 x 64)
+5      fail, channel 0 odd lines    ``u_core/u_chan[0]/u_lbuf_odd/u_mem`` (512 x 64)
+6      fail, channel 1 gain table   ``u_core/u_chan[1]/u_gain/u_mem`` (256 x 64)
+7      fail, channel 1 statistics   ``u_core/u_chan[1]/u_stats/u_mem`` (512 x 64)
+8      fail, channel 1 even lines   ``u_core/u_chan[1]/u_lbuf_even/u_mem`` (512 x 64)
+9      fail, channel 1 odd lines    ``u_core/u_chan[1]/u_lbuf_odd/u_mem`` (512 x 64)
+10     fail, bitmap 0               ``u_core/u_coinc/u_bitmap[0]/u_mem`` (512 x 64)
+11     fail, bitmap 1               ``u_core/u_coinc/u_bitmap[1]/u_mem`` (512 x 64)
+12     table fill busy
+15:13  always 0
+====== ============================ ====================================================
 
-The following table names each view for the chip-level user and the make
-target that builds it from the committed sources. ``make views`` writes the
-views into ``views/`` of the layout folder (``build/gmelinite`` by default),
-and ``make check_views`` reads them back (runs record on the hand-off
-views).
+A fail bit is valid once bit 0 is set and stays until the next BIST starts.
+A die whose bits 11:2 are not all 0 after BIST has a failing macro, and its
+tables cannot be trusted.
 
-===================================== ============================== =======================
-View                                  File                           Target
-===================================== ============================== =======================
-Layout with seal ring and fill        gmel_chip.gds                  ``make views``
-Abstract (LEF)                        gmel_chip.lef                  ``make views``
-Timing model (Liberty) per corner     gmel_chip_slow/typ/fast.lib    ``make views``
-Netlist without physical-only cells   gmel_chip.v                    ``make views``
-Parasitics per corner                 gmel_chip_slow/typ/fast.spef   ``make views``
-Constraints, per mode                 ``constraints/*.sdc``          ``make views``
-Pad list with coordinates             pads.csv                       ``make views``
-Routed layout                         final.def, final.v             ``make final``
-===================================== ============================== =======================
+10 Hand-off views
+=================
 
-The timing models cover the three sign-off corners (slow 1.08 V 125 C,
-typical 1.20 V 25 C, fast 1.32 V -40 C), each written with only that
-corner's libraries loaded, from the functional mode's constraints. They do
-not carry the forwarded report clock's arc from ``clk`` to ``rpt_clk``, and
-they leave out path exceptions that name inner pins. The three parasitic
-files come from one set of extraction rules and differ only by rounding;
-the sign-off run extracts its own minimum and maximum. The LEF's
-obstruction on TopMetal2 covers the bond pads, so the pins serve bonding
-and not a router.
+10.1 Views
+----------
 
-10 Status
-=========
+``make views`` writes the hand-off views into ``views/`` of the layout folder
+(``build/gmelinite`` by default) from the final database of the layout and
+from the folder of the sign-off run that judged it (``SIGNOFF_OUT``,
+``build/signoff/gmelinite`` by default). None of them is committed. The
+following table gives each view.
 
-gmelinite-dfp is not signed off. No whole sign-off run of a routed layout has
-passed yet, and the views above come from a layout that is not signed off. The
-following figures of this document and of the design specification rest on
-estimates or budgets and will come from the sign-off run:
+=================================== ======================================= ======================================
+View                                File                                    Source
+=================================== ======================================= ======================================
+Layout with seal ring and fill      gmel_chip.gds                           the GDS that sign-off judged
+Abstract (LEF)                      gmel_chip.lef                           final database
+Netlist without supply pins         gmel_chip.v                             final database
+Netlist with supply pins            gmel_chip_pg.v                          final database
+Timing model per corner (Liberty)   gmel_chip_slow.lib, _typ.lib, _fast.lib final database and parasitics
+Parasitics per corner (SPEF)        gmel_chip_slow.spef, _typ, _fast        sign-off's extraction of the corner
+Constraints per mode (SDC)          constraints/gmel_func.sdc,              the committed files
+                                    gmel_shift.sdc, gmel_mbist.sdc and
+                                    the two files that they source
+Clock note                          constraints/clocks.rst                  the constraints as the flow reads them
+Pad list                            pads.csv                                final database
+Scan chains and cell order          scan_chains.csv, scan_order.csv         final database
+=================================== ======================================= ======================================
 
-- peak power and the supply currents (design specification, section 8.1)
-- static IR drop and the electromigration check at the measured peak
-- the clock tree's insertion delay and the setup and hold slack in every mode
-  and corner
-- the actual delays at the pins, which the ring chain of section 6.2 needs
-- DRC and LVS of the final layout with its seal ring and fill
+The abstract is one block the size of the die. Its pins are 70 um squares on
+TopMetal2 over the bond pads. Metal1 to TopMetal1 are blocked over the whole
+die and TopMetal2 from the outer edge of the bond pads inward, so the pins
+serve bonding and not a router. The keep-out (design specification, section 7.3)
+is a blockage rectangle of its own on every layer from Metal1 to TopMetal2.
 
-The placed design meets setup at the slow corner with ideal clocks (run
-``place_o4_core2147`` in ``runs/runs.csv``). That is not a sign-off figure.
+The netlist without supply pins leaves out every cell without logic (fill and
+decap cells, I/O fillers, corners and bond pads) and serves simulation with
+the kit's cell models and timing with its Liberty files. The netlist with
+supply pins keeps every cell but the plain fill cells, which hold no device,
+and has the ports VDD, VSS, IOVDD and IOVSS. The constraints create every
+clock as an ideal clock, and the routed netlist is to be timed with
+``set_propagated_clock [all_clocks]`` in every mode, as sign-off times it.
+
+10.2 Timing models
+------------------
+
+Each timing model is written from the functional mode's constraints in a
+session with only its own corner's libraries, since with several corners
+loaded the fast model takes the slow corner's clock-to-output delays. The
+cells and macros are timed with the layout platform's copies of the kit's
+Liberty files, which sign-off times with (standard cells of revision 0.1.3).
+The kit's own standard-cell files are of revision 0.1.4, on which the same
+routed netlist reads 25 to 45 ps less slack at the slow corner. Each model
+maps VDD to the corner's core voltage and IOVDD to its pad ring voltage.
+
+The arcs of a model carry no on-chip variation derate. A user applies the
+constraints' derates (``set_timing_derate -early 0.95`` and ``-late 1.05``),
+as sign-off does. ``scan_en`` and ``test_mode`` have no arc, since the
+functional mode holds them at 0, and the forwarded ``rpt_clk`` is an output
+clock pin with no arc from ``clk``, so the report port's timing at the pins
+comes from section 7. Path exceptions that name inner pins are left out of
+the models. The models were not compared with flat timing of a parent
+design.
+
+10.3 Checks of the views
+------------------------
+
+``make check_views`` reads every view back and compares it with the
+specifications, the layout and the sign-off run. The netlist, parasitics and
+constraints are timed at each corner in each mode, and each model is timed
+in a wrapper of the netlist's ports. The following table gives what is
+compared and the tolerance where one applies.
+
+======================= ======================================================================
+View                    Compared with
+======================= ======================================================================
+Sign-off run            verdict in ``VIEWS_VERDICTS`` (PASS alone for a release), hashes of
+                        the database and the GDS that it judged
+Pad list                pins, sides, pad cells and supply pads of the interface
+                        specification, order of the design specification, die outline
+Abstract                die size, pins and directions of the specification, one pin shape
+                        on each bond pad, the keep-out blocked on Metal1 to TopMetal2
+Netlists                ports and directions, every supply pin on its supply, the same
+                        cells and connections in both and in sign-off's netlists
+Scan chains             pins of each chain, every scan flip-flop of the netlist in one
+                        chain, lengths within 2% of their mean
+Parasitics              sign-off's file of the corner, total capacitance within 0.1% of
+                        sign-off's figure, every net annotated but those of the ports
+Constraints             the committed files, byte for byte, and a clock note for each mode
+Timing                  worst setup and hold slack of each mode and corner within
+                        0.010 ns of sign-off's, and the model session's slack alike
+Timing models           pins and directions, voltages and temperature of the corner,
+                        arrival at every output within 0.025 ns of the flat netlist at the
+                        same corner under the constraints' derates
+GDS                     the file that sign-off judged, top cell, die extent, seal ring, fill
+                        on every metal, a pin label on every bond pad, no metal or fill in
+                        the keep-out
+======================= ======================================================================
+
+``make check_views_cases`` runs the same check on fourteen copies of the
+views, each with one file spoilt, and requires each to fail on the items
+that the case names. ``make doc_tables`` regenerates the tables of sections
+2.2, 3.2 and 9.2, ``make check_doc_tables`` fails where the committed tables
+differ from the views, and ``make power_grid_picture`` draws the picture of
+the supply grid in the design specification (section 8.2).
+
+11 Known limits and open items
+==============================
+
+gmelinite-dfp is not signed off. The fourth whole sign-off run of the routed
+chip (run record "Fourth whole sign-off run, routed chip") ended SIGNOFF
+OPEN, with the mutant score and the routing check's top layer open and every
+other check passing, on a layout of four orientations. The layout of two
+orientations is being rebuilt. Until it is signed off the following limits
+and open items stand.
+
+- The generated tables (sections 2.2, 3.2 and 9.2), the picture of the
+  supply grid and the EM figure of section 3.2 are those of the four-orientation
+  layout (die 2,872.80 um) and are to be regenerated from the signed-off
+  layout (``make doc_tables``, ``make power_grid_picture``).
+- ``make check_views`` fails on the fourth run's views for its verdict alone
+  (OPEN), as a release takes PASS.
+- The pad ring current of section 3.2 is an upper bound. Sign-off analyses
+  no drop on IOVDD and IOVSS, and the kit gives no current limit for its
+  supply pad cells.
+- The timing models cover the functional mode only, carry no derate and no
+  arc for ``rpt_clk``, and leave out exceptions on inner pins.
+- The netlist views are compared with sign-off's netlists of the same
+  layout, on which the gate-level bench ran, but were not simulated
+  themselves.
+- Capture cycles of scan are neither timed nor simulated.
+- No package is defined, and no board-level signal integrity analysis has
+  been made.
