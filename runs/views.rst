@@ -226,3 +226,140 @@ layout, in 1 min 8 s.
    PASS timing slow: setup 1.260 ns, hold 0.232 ns, as the view's session read (1.258, 0.232)
    PASS timing typ: setup 2.450 ns, hold 0.139 ns, as the view's session read (2.449, 0.139)
    PASS timing fast: setup 3.134 ns, hold 0.072 ns, as the view's session read (3.132, 0.072)
+
+10 Views for release
+====================
+
+10.1 Runs
+---------
+
+The views were rebuilt for the hand-off of a signed-off chip and read back
+against the sign-off run. The layout and the sign-off output of the fourth
+whole run (run record "Fourth whole sign-off run, routed chip") were copied
+into the layout folder, held with make's ``-o``, and ``SIGNOFF_OUT`` pointed
+at the copied sign-off output. Every make call ran at three threads, one
+job at a time. The following table gives the targets and their times.
+
+====================================================== ======== ==========================================
+Target                                                 Time     Result
+====================================================== ======== ==========================================
+``make views``                                         23 s     every view written
+``make check_views``                                   20 s     fails on the verdict alone (OPEN)
+``make check_views VIEWS_VERDICTS="PASS OPEN"``        22 s     89 items passed, 0 failed
+``make check_views_cases``                             299 s    all fourteen cases fail on their items
+``make check_doc_tables``                              4 s      the three committed tables match the views
+``make check_doc_tables_cases``                        6 s      both bad inputs fail
+====================================================== ======== ==========================================
+
+10.2 Parasitics and libraries
+-----------------------------
+
+The views of section 9 read back their own session's slack, but not
+sign-off's. Two causes were found. The view SPEF came from the flow's
+extraction with the platform's rules, the same file at every corner with
+519.5 pF of wire, while sign-off extracts its own and scales it by corner
+(468.77 pF slow, 418.54 pF typical, 368.32 pF fast). And the view sessions
+timed the standard cells with the kit's Liberty files (revision 0.1.4),
+while sign-off uses the layout platform's copies (revision 0.1.3). On the
+same netlist and sign-off's slow SPEF the kit's files read 25 ps less setup
+slack in func and 45 ps less in shift, and 33 to 35 ps less hold slack.
+
+The views now take each corner's SPEF from the sign-off run and write the
+models on the platform's copies. The following table gives the slack before
+and after, against sign-off's figures.
+
+================ ============== ============== ==============
+Figure           Section 9      Now            Sign-off
+================ ============== ============== ==============
+Setup, slow      +1.260 ns      +1.311 ns      +1.311 ns
+Hold, slow       +0.232 ns      +0.305 ns      +0.304 ns
+Setup, fast      +3.134 ns      +3.187 ns      +3.187 ns
+Hold, fast       +0.072 ns      +0.077 ns      +0.077 ns
+Shift setup,     not read       +1.749 ns      +1.750 ns
+slow
+Shift hold, typ  not read       +0.155 ns      +0.152 ns
+================ ============== ============== ==============
+
+Every mode and corner of the netlist, SPEF and constraint views read back
+within 3 ps of sign-off's worst setup and hold slack, against a tolerance of
+10 ps.
+
+10.3 Timing models
+------------------
+
+The models are now read back in a wrapper of the netlist's ports and timed
+against the flat netlist at the same corner. Without derates their output
+arrivals came 0.30 to 0.46 ns early at the slow corner, which is the 5% late
+derate of the constraints. The writer leaves every derate out of the arcs.
+With the constraints' derates applied in the wrapper, every output arrival
+agrees with the flat netlist.
+
+.. code-block:: text
+
+   PASS model slow: 38 output arrivals within 0.025 ns of the flat netlist, worst 0.011 ns (rpt_data[7] max) []
+   PASS model typ: 38 output arrivals within 0.025 ns of the flat netlist, worst 0.003 ns (rpt_sop max) []
+   PASS model fast: 38 output arrivals within 0.025 ns of the flat netlist, worst 0.001 ns (ring_dout min) []
+
+The models now map IOVDD to the pad ring voltage of their corner (3.0, 3.3
+and 3.6 V) instead of the core voltage.
+
+10.4 Other views
+----------------
+
+The following table gives what changed in the other views.
+
+======================== =========================================== ==========================================
+View                     Section 9                                   Now
+======================== =========================================== ==========================================
+Netlist, supply pins     none                                        ``gmel_chip_pg.v``, every cell but the
+                                                                     152,219 plain fill cells
+Abstract                 keep-out inside the die's blockage only     keep-out as a rectangle of its own on
+                                                                     Metal1 to TopMetal2
+Pad list                 pad, cell, port, kind, side, centres        side, order, net, type (signal, core
+                                                                     supply, pad ring supply), centres
+Scan chains              none                                        ``scan_chains.csv``, ``scan_order.csv``,
+                                                                     traced in the final database
+Check of the GDS         none                                        sign-off's hash, seal ring, fill, labels,
+                                                                     keep-out
+======================== =========================================== ==========================================
+
+The chain trace found 1,247 to 1,261 flip-flops a chain, 9,999 in all, and
+three lockup latches in chain 7, as the scan stitch placed them. Repair had
+put inverter pairs into some scan links, which the trace passes when their
+count is even.
+
+10.5 Bad cases
+--------------
+
+``make check_views_cases`` made fourteen spoilt copies of the views with
+``tests/cases/views/make_cases.py`` and ran the whole check on each. Every
+case failed on the items it names, and each also failed the verdict, as the
+run was OPEN. The following lines are from its output.
+
+.. code-block:: text
+
+   check_views_cases: lib_fast_from_slow fails as it must, on:
+       FAIL model fast: 1.08 V, 125.0 C, VDD 1.08 V, IOVDD 3.0 V
+       FAIL model fast: 38 output arrivals within 0.025 ns of the flat netlist, worst 5.815 ns (rpt_data[13] max) []
+   check_views_cases: netlist_pg_unpowered fails as it must, on:
+       FAIL netlist with supply pins: every supply pin of 51578 cells on its supply (1 not, such as ['_31913_/VDD'])
+   check_views_cases: gds_unsealed fails as it must, on:
+       FAIL sign-off run: judged build/gmelinite/final.gds, the same file as build/gmelinite/views_cases/gds_unsealed/views/gmel_chip.gds
+       FAIL gds: seal ring around the die, ()
+
+The check of a case runs without prerequisites. Held files are not passed to
+a recursive make, and a first version of the tables' bad case, which called
+a target with the views as prerequisites, rebuilt synthesis and the layout
+stages in the build folder until the clock tree stage stopped it.
+
+10.6 Not checked
+----------------
+
+The GDS was compared with the file that sign-off judged by its hash and read
+for its seal ring, fill, labels and keep-out, but had no DRC or LVS of its
+own. The netlist views were compared cell by cell with sign-off's netlists
+of the same layout and not simulated. The models were not timed in a parent
+design, and only the outputs' arrivals were compared, not the inputs' setup
+and hold arcs. The pad currents rest on sign-off's drop analysis, which
+feeds the core supplies at their bond pads. The pad ring supplies have no
+such analysis. Every figure here is of the four-orientation layout.
