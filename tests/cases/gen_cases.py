@@ -125,6 +125,7 @@ class Case:
         self.lossy = False
         self.held = []
         self.checked = 0
+        self.in_flight = []
         self.segment = 0
         self.rows = 0
         self.link_ns = LINK_NS
@@ -281,7 +282,26 @@ class Case:
                           | counts[1] << 14 | counts[0])
 
     def check_drop_rec(self, at_most=False):
+        """DROP_REC equals the missing records that may be dropped, or is at
+        most all missing records. The chip has already sent or dropped most
+        records of the centre line still in its pipeline, which the bench
+        counts only as far as it has received that line, so an exact check
+        needs that line to hold no record that may be dropped
+        (check_flight). Its marker is formed at its last column and cannot
+        have left."""
+        if not at_most:
+            self.in_flight.append([record for record in self.records
+                                   if self.in_pipeline(record) and record["type"] != model.MARKER])
         self.words.append(OP_DROP_REC << 56 | int(at_most))
+
+    def check_flight(self):
+        """After mark_collisions: no exact DROP_REC check leaves out a record
+        that may be dropped."""
+        for records in self.in_flight:
+            counted = [record for record in records if record["flags"] & FLAG_COUNTED]
+            if counted:
+                raise ValueError(f"{self.name}: {len(counted)} records of line {counted[0]['line']} that may be"
+                                 f" dropped are still in the pipeline at an exact DROP_REC check")
 
     def align(self, cycles):
         """The next ring frame starts a whole number of core cycles after a
@@ -1056,7 +1076,13 @@ def run_bist(orientations):
     case.scratch(0, first + 9, 700, 10, 90)
     case.scratch(1, first + 10, 701, 10, 90)
     faint_dots(case, 0, first + 4, 20, FAINT_SEED)
-    warm_up(case, 28)
+    warm_up(case, 32)
+
+    # The tail is held free of hits, so that the centre line left in the
+    # pipeline at the exact DROP_REC check holds no record that the port may
+    # already have dropped
+    case.sync_idle()
+    case.write(MIN_RESP, 2047)
     case.finish(end=False)
 
     # Macro faults of the run's plusargs, in two sets that appear at the
@@ -1192,6 +1218,7 @@ def main(argv=None):
     for name in args.runs or runs:
         case = runs[name](args.orientations)
         case.mark_collisions()
+        case.check_flight()
         if name == "resets":
             check_cut_points(case, args.orientations)
         case.write_files(OUT)
