@@ -711,17 +711,18 @@ def run_records(orientations):
     return case
 
 
-def heavy_scratches(case, first, rows, spacing=9, amount=110):
+def heavy_scratches(case, first, rows, spacing=9, amount=110, every=8):
     """Many short scratches at several angles in both channels, some shared,
-    laid afresh every eight lines so that the noise floor cannot learn them."""
+    laid afresh in bands of a few lines (every) so that the noise floor
+    cannot learn them."""
     state = case.seed * 7919 + first
-    for band in range(first, first + rows, 8):
+    for band in range(first, first + rows, every):
         column = 4 + (band & 7)
         while column < COLUMNS - 4:
             state = (state * 1103515245 + 12345) & 0x7FFFFFFF
             angle = (90, 90, 45, 135, 60, 120, 0, 90)[state >> 8 & 7]
             channels = ((0,), (1,), (0, 1), (0, 1))[state >> 12 & 3]
-            length = min(8, first + rows - band) if angle else 10
+            length = min(every, first + rows - band) if angle else 10
             for channel in channels:
                 case.scratch(channel, band, column, length, angle, amount + (state >> 16 & 31))
             column += spacing + (state >> 20 & 3)
@@ -985,7 +986,15 @@ def run_soft_reset(orientations):
     case = Case("soft_reset", orientations, seed=23, watchdog_us=4000)
     case.start(ctrl=0x1 | 0x4, delay=4, learn=1, cfar_k=24, min_resp=80)
     first = case.rows
-    heavy_scratches(case, first, 6 * 9 + 8, spacing=5)
+
+    # One band for each phase of nine lines, so that every reset window sees
+    # the same image. A band starts in the fourth line of a phase and ends in
+    # the third of the next, whose restart line holds its tail, and the first
+    # restart line gets a short band of its own. With bands of eight lines
+    # the fourth window met the first line of a band, and at two
+    # orientations its port ran dry.
+    heavy_scratches(case, first, 3, spacing=5, every=9)
+    heavy_scratches(case, first + 3, 6 * 9, spacing=5, every=9)
     for phase in range(6):
         case.blank(8)
         seq = case.line(gap=300)
