@@ -391,6 +391,27 @@ class Coincidence:
 
 
 # ----------------------------------------------------------------------------
+# Timing at the pins
+# ----------------------------------------------------------------------------
+
+# BIST on an idle chip, in rising clk edges from the rise of rst_n, or from
+# the edge on which CMD bit 2 lands, to the edge that sets STATUS bit 0. Each
+# group runs March C- (ten operations a word) over 512 words with two
+# backgrounds, and switches its macros in and out around it.
+BIST_START_EDGES = 3
+BIST_DRAIN_EDGES = 64
+BIST_CLOCK_EDGES = 2
+BIST_MARCH_EDGES = 2 * 10 * 512
+BIST_SWITCH_EDGES = 16
+BIST_GROUP_EDGES = BIST_MARCH_EDGES + BIST_SWITCH_EDGES
+BIST_CYCLES = (BIST_START_EDGES + BIST_DRAIN_EDGES + BIST_CLOCK_EDGES + 2 * BIST_GROUP_EDGES
+               + BIST_CLOCK_EDGES + 1)
+
+# rpt_clk rises first on this clk edge after rst_n rises, the first edge on
+# which a record can leave
+RPT_FIRST_EDGE = 3
+
+# ----------------------------------------------------------------------------
 # Chip
 # ----------------------------------------------------------------------------
 
