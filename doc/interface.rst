@@ -173,6 +173,15 @@ The port drains one record every six core cycles. A record that finds the
 waiting place of its type still full is dropped and counted in ``DROP_REC``.
 Nothing else drops a record.
 
+4.4 Port after reset
+--------------------
+
+``rpt_clk`` is low while ``rst_n`` is low. It rises first on the third rising
+edge of ``clk`` after ``rst_n`` rises, which is the first edge on which a
+record can start, and then on every second ``clk`` edge. A core reset
+(``CMD`` bit 0) leaves ``rpt_clk`` running and cuts no record (section 6.2).
+A link reset does not reach the report path.
+
 5 Register ring
 ===============
 
@@ -358,8 +367,32 @@ BIST runs March C- with a solid and a checkerboard background on every
 macro, at speed, in two groups of five (channel 0's four tables with bitmap
 0, then channel 1's four with bitmap 1). It starts by itself after every
 release of ``rst_n`` and on ``CMD`` bit 2. While it runs ``STATUS`` bit 1 is
-set; when it ends, bit 0 is set and bits 11:2 give each macro's result. It
-takes about 22,000 core cycles (0.19 ms).
+set; when it ends, bit 0 is set and bits 11:2 give each macro's result.
+
+On an idle chip ``STATUS`` bit 0 is set on the 20,584th rising ``clk`` edge
+(0.175 ms) after the start, which is the rise of ``rst_n`` or the ``clk``
+edge on which the command lands. A line in progress or a table fill delays
+the entry. The edges are made up as given in the following table, in which
+the rows of a group count once for each of the two groups.
+
+================================================== ==========
+Stage                                               clk edges
+================================================== ==========
+Reset synchronizer, or command and start registers          3
+Quiet cycles of the entry                                  64
+Engine clock on                                             2
+Group: macros switched in, engines started                  6
+Group: March C-, 512 words, two backgrounds            10,240
+Group: engines flushed, macros switched out                10
+Engine clock off, then ``STATUS``                           3
+================================================== ==========
+
+A ring request lands in the core on the third rising ``clk`` edge after the
+``ring_clk`` edge that follows the one on which the die samples the frame's
+last address bit (a read) or its last bit (a write). A ``STATUS`` read shows
+bit 0 set when it lands on or after the edge that sets it. Where that
+``ring_clk`` edge comes within a setup time of a ``clk`` edge, the
+synchronizer can take one more ``clk`` cycle.
 
 Entry: ``CTRL.run`` is cleared and held, table commands are refused and a
 fill in progress finishes, the core waits for the line in progress to end and
