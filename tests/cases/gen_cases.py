@@ -37,7 +37,6 @@ COLUMNS = 1024
 DUT = 1
 ROWS = 4096
 BIST_US = 400
-BIST_CYCLES = 22000
 POLL_CYCLES = 300
 FILL_CYCLES = 1100
 
@@ -51,9 +50,12 @@ OP_END, OP_HEADER, OP_RESET, OP_WRITE, OP_READ, OP_POLL = 0x00, 0x01, 0x02, 0x03
 OP_LINE, OP_SYNC_PIXEL, OP_SYNC_IDLE, OP_WAIT, OP_LINK_PERIOD = 0x06, 0x07, 0x08, 0x09, 0x0A
 OP_BACKGROUND, OP_CHECK_RECORD, OP_DROP_REC, OP_RESET_PHASE = 0x0B, 0x0C, 0x0D, 0x0E
 OP_FIGURE, OP_ALIGN, OP_WINDOW, OP_MARK, OP_ELAPSED = 0x0F, 0x10, 0x11, 0x12, 0x13
-OP_BIST_TIMED = 0x14
+OP_BIST_TIMED, OP_STATUS_AT = 0x14, 0x15
 
-BIST_COARSE, BIST_NARROW, BIST_FILLED = 0, 1, 2
+BIST_COARSE, BIST_NARROW, BIST_FILLED, BIST_EXACT = 0, 1, 2, 3
+
+# STATUS bits 1:0 while BIST runs and once it is done
+BIST_RUNNING, BIST_DONE = 0x2, 0x1
 
 FLAG_OPTIONAL, FLAG_COUNTED = 1, 2
 
@@ -323,17 +325,19 @@ class Case:
     # Resets, BIST and set-up
     # ------------------------------------------------------------------
 
-    def reset(self, low_ns=200, first_frame=False, first_line=False, gap_edge=False, lost_write=False):
+    def reset(self, low_ns=200, first_frame=False, first_line=False, gap_edge=False, lost_write=False,
+              rpt_edge=model.RPT_FIRST_EDGE):
         """rst_n for low_ns; optionally a frame and a line right after it,
         and a write frame sent while rst_n is low, which must be lost. The
         line's first pixel comes on the second link edge after the link
         domain leaves reset, the first on which a line can start, or with
-        gap_edge on the first, where it is taken as already running."""
+        gap_edge on the first, where it is taken as already running.
+        rpt_clk must rise first on clk edge rpt_edge after the release."""
         row = self.new_row() if first_line else 0
         self.lossy = self.lossy or bool(self.records)
         self.cut()
-        self.words.append(OP_RESET << 56 | row << 32 | int(gap_edge) << 19 | int(lost_write) << 18
-                          | int(first_line) << 17 | int(first_frame) << 16 | low_ns)
+        self.words.append(OP_RESET << 56 | row << 32 | rpt_edge << 20 | int(gap_edge) << 19
+                          | int(lost_write) << 18 | int(first_line) << 17 | int(first_frame) << 16 | low_ns)
         self.power_on()
         self.link_idle = False
         if first_line and not gap_edge:
@@ -348,27 +352,47 @@ class Case:
         """Core cycles since the last mark or release of rst_n."""
         self.words.append(OP_ELAPSED << 56 | most << 32 | least)
 
+    def status_at(self, cycles, bits):
+        """STATUS read that lands on the core cycle this many cycles after
+        the mark (the release of rst_n, or the landing of a placed BIST
+        command), with bits 1:0 as given."""
+        self.words.append(OP_STATUS_AT << 56 | 0x3 << 40 | bits << 24 | cycles)
+        self._busy(40 * RING_NS)
+
+    def bist_edge(self, before):
+        """STATUS on the last core cycle of BIST, or on its first cycle done."""
+        if before:
+            self.status_at(model.BIST_CYCLES - 1, BIST_RUNNING)
+        else:
+            self.status_at(model.BIST_CYCLES, BIST_DONE)
+
     def wait_bist(self, slack=0, failed=0):
-        """BIST done after about 22,000 core cycles (within 10%), counted
-        from the release of rst_n or the last mark, and clean or failing in
-        exactly the macros of failed (bit i for STATUS bit 2 + i); slack
-        covers the wait for a line in progress and the poll's own step."""
-        self.poll(STATUS, 0x0003, 0x0001, BIST_US)
+        """BIST done, counted from the release of rst_n or the last mark,
+        and clean or failing in exactly the macros of failed (bit i for
+        STATUS bit 2 + i). slack covers the wait for a line in progress, and
+        two poll steps cover the poll's own step and the read's return."""
+        self.poll(STATUS, 0x0003, BIST_DONE, BIST_US)
         self._bist_result(slack, failed)
 
     def _bist_result(self, slack, failed):
-        self.elapsed(round(0.9 * BIST_CYCLES), round(1.1 * BIST_CYCLES) + POLL_CYCLES + slack)
-        self.read(STATUS, 0x0001 | failed << 2, 0x1FFF)
+        self.elapsed(model.BIST_CYCLES, model.BIST_CYCLES + 2 * POLL_CYCLES + slack)
+        self.read(STATUS, BIST_DONE | failed << 2, 0x1FFF)
         self.bist = False
 
-    def bist_timed(self, mode, failed=0):
+    def bist_timed(self, mode, failed=0, before=False):
         """BIST command from an idle chip, its end timed against the
         command frame: located to one poll step (coarse), the window halved
         (narrow), or required to come later than that window (filled, for a
-        command sent right behind a fill of channel 1). Then as wait_bist."""
+        command sent right behind a fill of channel 1). An exact command is
+        placed to land on a known core cycle, the mark, and STATUS is read
+        on the last cycle of BIST, or on its first cycle done. Then as
+        wait_bist."""
         self.words.append(OP_BIST_TIMED << 56 | mode)
-        self._busy(BIST_CYCLES * CORE_NS)
+        self._busy(model.BIST_CYCLES * CORE_NS)
         self._bist_start()
+        if mode == BIST_EXACT:
+            self.bist_edge(before)
+            self.poll(STATUS, 0x0003, BIST_DONE, BIST_US)
         self._bist_result(0, failed)
 
     def fill(self, channel, gain, offset):
@@ -1106,6 +1130,10 @@ def run_bist(orientations):
     case.write(TAB_ADDR, 1 << 10)
     case.write(TAB_FILL, 500 << 6 | 7, posted=True)
     case.bist_timed(BIST_FILLED, both)
+
+    # BIST length to the core cycle, from a command placed on a known cycle
+    for before in (True, False):
+        case.bist_timed(BIST_EXACT, both, before)
     case.words.append(OP_END << 56)
     return case
 
@@ -1173,6 +1201,7 @@ def run_chip_reset(orientations):
     together with both soft resets."""
     case = Case("chip_reset", orientations, seed=37, watchdog_us=3500)
     case.reset(first_frame=True, first_line=True)
+    case.bist_edge(before=True)
     case.wait_bist()
     case.read(DROP_LINE, 1)
     case.read(LINE, 0)
@@ -1192,6 +1221,7 @@ def run_chip_reset(orientations):
     case.loose()
     case.reset(low_ns=2400, lost_write=True)
     case.sync_idle()
+    case.bist_edge(before=False)
     case.wait_bist()
     for address, value in ((LEARN, 0x10), (CTRL, 0), (LINE, 0), (DROP_LINE, 0), (DROP_REC, 0)):
         case.read(address, value)
@@ -1218,6 +1248,39 @@ def run_chip_reset(orientations):
     return case
 
 
+# ----------------------------------------------------------------------------
+# Runs that must fail
+# ----------------------------------------------------------------------------
+
+def bad_cases(orientations):
+    """Each moves one figure that the bench checks to the core cycle by one
+    cycle; the bench must fail every one (make -C tests/cases bad)."""
+    cases = []
+    for name, cycles, bits in (("bist_early", model.BIST_CYCLES - 1, BIST_DONE),
+                               ("bist_late", model.BIST_CYCLES, BIST_RUNNING)):
+        case = Case(name, orientations, watchdog_us=400)
+        case.reset()
+        case.status_at(cycles, bits)
+        cases.append(case)
+
+    case = Case("bist_command_early", orientations, watchdog_us=800)
+    case.reset()
+    case.wait_bist()
+    case.words.append(OP_BIST_TIMED << 56 | BIST_EXACT)
+    case.status_at(model.BIST_CYCLES - 1, BIST_DONE)
+    cases.append(case)
+
+    for name, edge in (("rpt_early", model.RPT_FIRST_EDGE - 1), ("rpt_late", model.RPT_FIRST_EDGE + 1)):
+        case = Case(name, orientations, watchdog_us=100)
+        case.reset(rpt_edge=edge)
+        case.wait(1000)
+        cases.append(case)
+
+    for case in cases:
+        case.words.append(OP_END << 56)
+    return cases
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="bench vectors from the reference model")
     parser.add_argument("-n", "--orientations", type=int, default=default_orientations())
@@ -1232,6 +1295,10 @@ def main(argv=None):
             check_cut_points(case, args.orientations)
         case.write_files(OUT)
         print(case.summary())
+    if not args.runs:
+        (OUT / "bad").mkdir(exist_ok=True)
+        for case in bad_cases(args.orientations):
+            case.write_files(OUT / "bad")
     return 0
 
 
