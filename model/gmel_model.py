@@ -205,17 +205,17 @@ def update_statistics(mean, deviation, corrected, shift, dither_value):
 # Matched filters
 # ----------------------------------------------------------------------------
 
-def filter_line(rows, tables):
-    """Response and orientation of every centre column.
+def filter_levels(rows, tables):
+    """Level of every orientation at every centre column, before the shift;
+    a negative response counts as zero.
 
     rows are the seven whitened lines of the window, oldest first, all of one
     length. Columns beyond either end read as zero.
     """
     width = len(rows[0])
     padded = [[0] * HALF + list(row) + [0] * HALF for row in rows]
-    best = [0] * width
-    orient = [0] * width
-    for k, table in enumerate(tables):
+    levels = []
+    for table in tables:
         total = [0] * width
         for i in range(WINDOW):
             for j in range(WINDOW):
@@ -229,13 +229,28 @@ def filter_line(rows, tables):
                     total = list(map(sub, total, cells))
                 else:
                     total = [a + weight * b for a, b in zip(total, cells)]
+        levels.append([max(value, 0) for value in total])
+    return levels
 
-        # first orientation that reaches the maximum, before the shift
-        for x in range(width):
-            if total[x] > best[x]:
-                best[x] = total[x]
-                orient[x] = k
-    return [value >> 3 for value in best], orient
+
+def best_level(levels, x):
+    """Largest level at column x and its orientation, the first on a tie."""
+    best = 0
+    orient = 0
+    for k, level in enumerate(levels):
+        if level[x] > best:
+            best = level[x]
+            orient = k
+    return best, orient
+
+
+def filter_line(rows, tables, levels=None):
+    """Response and orientation of every centre column, from filter_levels
+    unless its result is given."""
+    if levels is None:
+        levels = filter_levels(rows, tables)
+    best = [best_level(levels, x) for x in range(len(levels[0]))]
+    return [value >> 3 for value, _ in best], [orient for _, orient in best]
 
 
 def filter_window(window, tables):
@@ -469,6 +484,7 @@ class CentreLine:
     hits: list
     coincident: list
     records: list
+    levels: list = None
 
 
 @dataclass
@@ -748,13 +764,16 @@ class Chip:
         resp = []
         orient = []
         hits = []
+        levels = []
         for channel in range(2):
             if qualified:
-                channel_resp, channel_orient = filter_line(
-                    [row.whitened[channel] for row in rows], self.kernels)
+                channel_levels = filter_levels([row.whitened[channel] for row in rows], self.kernels)
+                channel_resp, channel_orient = filter_line(None, None, channel_levels)
             else:
+                channel_levels = None
                 channel_resp = [0] * COLUMNS
                 channel_orient = [0] * COLUMNS
+            levels.append(channel_levels)
             resp.append(channel_resp)
             orient.append(channel_orient)
             hits.append(cfar_hits(channel_resp, centre.pixels, qualified,
@@ -782,7 +801,7 @@ class Chip:
         self._records.extend(records)
         self._completed.append(centre.number)
         return CentreLine(centre.number, centre.pixels, qualified, resp, orient,
-                          hits, coincident, records)
+                          hits, coincident, records, levels)
 
     # ------------------------------------------------------------------
     # Results
