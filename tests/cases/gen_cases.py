@@ -73,6 +73,13 @@ FAULTS_FOURTH = 1 << 1 | 1 << 3 | 1 << 5 | 1 << 6 | 1 << 8
 # Layout of the bist run's faint dots
 FAINT_SEED = 9
 
+# Near ties of the records run, whitened values of the centre pixel and of
+# one pixel beside each filter's line. The levels of the two orientations
+# there are 1022 + 2 * common - along and 1022 + 2 * common - across: equal
+# at 1023 and 1024, and 1024 against 1025 and 1022 against 1023, so that
+# each of their three low bits, forced either way, turns the orientation
+TIE_PATTERNS = ((1, 1, 1), (1, 0, 0), (2, 2, 1), (1, 2, 1))
+
 # Padding ends between these bounds after the last pixel of a short line,
 # plus one core cycle a padding column. The upper bound covers the link
 # FIFO, the idle flag and its synchronizer, with room to spare.
@@ -128,6 +135,7 @@ class Case:
         self.held = []
         self.checked = 0
         self.in_flight = []
+        self.level_bits = False
         self.segment = 0
         self.rows = 0
         self.link_ns = LINK_NS
@@ -170,7 +178,47 @@ class Case:
             closes = COLUMNS if record.type == model.MARKER else min(record.column + record.length, COLUMNS)
             self.records.append({"value": record.value, "line": record.line, "type": record.type,
                                  "segment": self.segment, "flags": 0, "centre": centre,
-                                 "position": centre * (COLUMNS + 1) + closes})
+                                 "position": centre * (COLUMNS + 1) + closes,
+                                 "decides": self._decides(record) if self.level_bits else set()})
+
+    def _decides(self, record):
+        """Low level bits that decide a record: (channel, orientation, bit,
+        value) for each bit below the response's shift which, forced to
+        value in every column of the run, changes the record's peak or
+        orientation."""
+        if record.type == model.MARKER:
+            return set()
+        lead = self.chip.registers.lead
+        channel = lead if record.type == model.LEADING else 1 - lead
+        levels = self.chip.results()[-1].centre.levels[channel]
+        decides = set()
+        for orientation in range(len(levels)):
+            for bit in range(3):
+                for value in (0, 1):
+                    peak = None
+                    for x in range(record.column, record.column + record.length):
+                        column = [level[x] for level in levels]
+                        column[orientation] = column[orientation] | 1 << bit if value else column[orientation] & ~(1 << bit)
+                        best, orient = model.best_level([[level] for level in column], 0)
+                        if peak is None or best >> 3 > peak:
+                            peak, peak_orient = best >> 3, orient
+                    if (peak, peak_orient) != (record.peak, record.orient):
+                        decides.add((channel, orientation, bit, value))
+        return decides
+
+    def check_level_bits(self, channels):
+        """After mark_collisions: each low bit of each orientation's level,
+        at 0 and at 1, decides some record that the bench checks exactly."""
+        seen = set()
+        for record in self.records:
+            if not record["flags"]:
+                seen |= record["decides"]
+        missing = [(channel, orientation, bit, value) for channel in channels
+                   for orientation in range(self.orientations) for bit in range(3) for value in (0, 1)
+                   if (channel, orientation, bit, value) not in seen]
+        if missing:
+            raise ValueError(f"{self.name}: no exact record is decided by level bit (channel, orientation, bit,"
+                             f" value) {missing[0]}, nor {len(missing) - 1} more")
 
     def cut(self, flags=FLAG_OPTIONAL):
         """The pipeline is cleared: records of centre lines that were still
@@ -443,6 +491,11 @@ class Case:
         base = patch[channel] if patch[channel] is not None else background(self.seed, self.bases, row, column, channel)
         patch[channel] = min(max(base + amount, 0), 4095)
 
+    def paint(self, row, column, channel, value):
+        """Set one pixel of a future row."""
+        patch = self.patches.setdefault(row, {}).setdefault(column, [None, None])
+        patch[channel] = min(max(value, 0), 4095)
+
     def scratch(self, channel, row, column, rows, angle, amount=90, width=1):
         """A straight scratch from (row, column) over rows lines; angle 0 runs
         along the line, 90 across the lines."""
@@ -707,9 +760,58 @@ def run_ring(orientations):
     return case
 
 
+def near_ties(case):
+    """Eleven lines of blocks, from a statistics restart on. Three bright
+    lines raise the learned deviation, so that a step of one pixel count
+    moves a whitened value by less than one, and from the fifth line on
+    every pixel is set to whiten to a chosen value against the statistics
+    that the model has learned for its column. The blocks whiten to zero but
+    for a pattern about a centre pixel of the eighth line: two clamped
+    pixels, three columns right of it and three lines below, give both
+    filters the same level there and make its column the first peak of the
+    run, the centre pixel sets the low bits of that level, and one pixel
+    beside each filter's line makes the levels differ (TIE_PATTERNS)."""
+    first = case.rows
+    centre = first + 7
+    blocks = [(channel, middle, TIE_PATTERNS[index % len(TIE_PATTERNS)])
+              for channel in (0, 1) for index, middle in enumerate(range(24, COLUMNS - 24, 40))]
+    for row in range(first, first + 11):
+        for channel, middle, (common, along, across) in blocks:
+            targets = {(centre, middle + 3): 511, (centre + 3, middle): 511, (centre, middle): common,
+                       (centre + 1, middle + 2): along, (centre + 3, middle + 1): across}
+            for column in range(middle - 19, middle + 20):
+                flat = case.bases[channel] + (column >> 4)
+                if row == first:
+                    raw = flat
+                elif row < first + 4:
+                    raw = flat + 650
+                else:
+                    raw = whitening_to(case, channel, column, targets.get((row, column), 0))
+                case.paint(row, column, channel, raw)
+        case.line()
+
+
+def whitening_to(case, channel, column, target):
+    """Raw pixel that the column's learned statistics whiten to target."""
+    mean = case.chip.mean[channel][column]
+    deviation = case.chip.deviation[channel][column]
+    gain, offset = case.chip.gain[channel][column]
+    low, high = 0, 4095
+    while low < high:
+        middle = (low + high) // 2
+        if model.whiten(mean, deviation, model.correct(middle, gain, offset)) < target:
+            low = middle + 1
+        else:
+            high = middle
+    if model.whiten(mean, deviation, model.correct(low, gain, offset)) != target:
+        raise ValueError(f"no pixel of channel {channel} column {column} whitens to {target}")
+    return low
+
+
 def run_records(orientations):
     """One defect in both channels D lines apart, one leading only, one
-    trailing only; the exact record list."""
+    trailing only, then near ties of the two orientations in both channels;
+    the exact record list."""
     delay = 5
     case = Case("records", orientations, seed=7, watchdog_us=2500)
     case.start(ctrl=0x1 | 0x4 | 0x8 | 0x20, delay=delay, min_resp=200)
@@ -720,11 +822,26 @@ def run_records(orientations):
     case.scratch(0, first + 4, 520, 10, 0, amount=120)
     case.scratch(1, first + 6, 800, 10, 0, amount=120)
     case.blank(delay + 8)
+
+    # Near ties of the two orientations, from a statistics restart up to the
+    # next, which keeps the return to the background image quiet. A tie's
+    # level of about 1,024 gives a response of 128, so MIN_RESP is lowered
+    # for them.
+    ties = case.rows
+    case.level_bits = True
+    case.sync_idle()
+    case.write(MIN_RESP, 64)
+    case.write(CMD, CMD_RESTART)
+    near_ties(case)
+    case.sync_idle()
+    case.write(MIN_RESP, 200)
+    case.write(CMD, CMD_RESTART)
+    case.blank(8)
     case.finish()
 
     # the list must show what the run is about
     def columns(kind):
-        return [record["value"] >> 20 & 0x3FF for record in case.of_type(kind)]
+        return [record["value"] >> 20 & 0x3FF for record in case.of_type(kind, range(ties))]
     assert columns(model.COINCIDENT) and all(195 <= column <= 215 for column in columns(model.COINCIDENT))
     assert any(515 <= column <= 530 for column in columns(model.LEADING))
     assert any(195 <= column <= 215 for column in columns(model.LEADING))
@@ -1291,6 +1408,8 @@ def main(argv=None):
         case = runs[name](args.orientations)
         case.mark_collisions()
         case.check_flight()
+        if case.level_bits:
+            case.check_level_bits((0, 1))
         if name == "resets":
             check_cut_points(case, args.orientations)
         case.write_files(OUT)

@@ -51,5 +51,35 @@ class DropRecordCheck(unittest.TestCase):
         self.assertEqual(case.in_flight, [])
 
 
+def tie_case(ties):
+    case = gen_cases.Case("ties", 2, seed=7)
+    case.start(ctrl=0x1 | 0x4, min_resp=64)
+    case.level_bits = True
+    case.blank(8)
+    if ties:
+        case.sync_idle()
+        case.write(gen_cases.CMD, gen_cases.CMD_RESTART)
+        gen_cases.near_ties(case)
+    case.finish()
+    case.mark_collisions()
+    return case
+
+
+class LevelBits(unittest.TestCase):
+
+    # Bad case: records of the background alone, where the two orientations'
+    # levels are never within a few counts of each other
+    def test_without_ties(self):
+        with self.assertRaisesRegex(ValueError, "no exact record is decided by level bit"):
+            tie_case(ties=False).check_level_bits((0, 1))
+
+    def test_near_ties(self):
+        case = tie_case(ties=True)
+        case.check_level_bits((0, 1))
+        levels = {(record["value"] >> 11 & 7, record["value"] & 0x7FF) for record in case.records
+                  if record["decides"]}
+        self.assertEqual(levels, {(0, 127), (0, 128), (1, 128), (1, 127)})
+
+
 if __name__ == "__main__":
     unittest.main()
