@@ -37,7 +37,6 @@ COLUMNS = 1024
 DUT = 1
 ROWS = 4096
 BIST_US = 400
-BIST_CYCLES = 22000
 POLL_CYCLES = 300
 FILL_CYCLES = 1100
 
@@ -51,9 +50,12 @@ OP_END, OP_HEADER, OP_RESET, OP_WRITE, OP_READ, OP_POLL = 0x00, 0x01, 0x02, 0x03
 OP_LINE, OP_SYNC_PIXEL, OP_SYNC_IDLE, OP_WAIT, OP_LINK_PERIOD = 0x06, 0x07, 0x08, 0x09, 0x0A
 OP_BACKGROUND, OP_CHECK_RECORD, OP_DROP_REC, OP_RESET_PHASE = 0x0B, 0x0C, 0x0D, 0x0E
 OP_FIGURE, OP_ALIGN, OP_WINDOW, OP_MARK, OP_ELAPSED = 0x0F, 0x10, 0x11, 0x12, 0x13
-OP_BIST_TIMED = 0x14
+OP_BIST_TIMED, OP_STATUS_AT = 0x14, 0x15
 
-BIST_COARSE, BIST_NARROW, BIST_FILLED = 0, 1, 2
+BIST_COARSE, BIST_NARROW, BIST_FILLED, BIST_EXACT = 0, 1, 2, 3
+
+# STATUS bits 1:0 while BIST runs and once it is done
+BIST_RUNNING, BIST_DONE = 0x2, 0x1
 
 FLAG_OPTIONAL, FLAG_COUNTED = 1, 2
 
@@ -70,6 +72,13 @@ FAULTS_FOURTH = 1 << 1 | 1 << 3 | 1 << 5 | 1 << 6 | 1 << 8
 
 # Layout of the bist run's faint dots
 FAINT_SEED = 9
+
+# Near ties of the records run, whitened values of the centre pixel and of
+# one pixel beside each filter's line. The levels of the two orientations
+# there are 1022 + 2 * common - along and 1022 + 2 * common - across: equal
+# at 1023 and 1024, and 1024 against 1025 and 1022 against 1023, so that
+# each of their three low bits, forced either way, turns the orientation
+TIE_PATTERNS = ((1, 1, 1), (1, 0, 0), (2, 2, 1), (1, 2, 1))
 
 # Padding ends between these bounds after the last pixel of a short line,
 # plus one core cycle a padding column. The upper bound covers the link
@@ -125,6 +134,8 @@ class Case:
         self.lossy = False
         self.held = []
         self.checked = 0
+        self.in_flight = []
+        self.level_bits = False
         self.segment = 0
         self.rows = 0
         self.link_ns = LINK_NS
@@ -167,7 +178,47 @@ class Case:
             closes = COLUMNS if record.type == model.MARKER else min(record.column + record.length, COLUMNS)
             self.records.append({"value": record.value, "line": record.line, "type": record.type,
                                  "segment": self.segment, "flags": 0, "centre": centre,
-                                 "position": centre * (COLUMNS + 1) + closes})
+                                 "position": centre * (COLUMNS + 1) + closes,
+                                 "decides": self._decides(record) if self.level_bits else set()})
+
+    def _decides(self, record):
+        """Low level bits that decide a record: (channel, orientation, bit,
+        value) for each bit below the response's shift which, forced to
+        value in every column of the run, changes the record's peak or
+        orientation."""
+        if record.type == model.MARKER:
+            return set()
+        lead = self.chip.registers.lead
+        channel = lead if record.type == model.LEADING else 1 - lead
+        levels = self.chip.results()[-1].centre.levels[channel]
+        decides = set()
+        for orientation in range(len(levels)):
+            for bit in range(3):
+                for value in (0, 1):
+                    peak = None
+                    for x in range(record.column, record.column + record.length):
+                        column = [level[x] for level in levels]
+                        column[orientation] = column[orientation] | 1 << bit if value else column[orientation] & ~(1 << bit)
+                        best, orient = model.best_level([[level] for level in column], 0)
+                        if peak is None or best >> 3 > peak:
+                            peak, peak_orient = best >> 3, orient
+                    if (peak, peak_orient) != (record.peak, record.orient):
+                        decides.add((channel, orientation, bit, value))
+        return decides
+
+    def check_level_bits(self, channels):
+        """After mark_collisions: each low bit of each orientation's level,
+        at 0 and at 1, decides some record that the bench checks exactly."""
+        seen = set()
+        for record in self.records:
+            if not record["flags"]:
+                seen |= record["decides"]
+        missing = [(channel, orientation, bit, value) for channel in channels
+                   for orientation in range(self.orientations) for bit in range(3) for value in (0, 1)
+                   if (channel, orientation, bit, value) not in seen]
+        if missing:
+            raise ValueError(f"{self.name}: no exact record is decided by level bit (channel, orientation, bit,"
+                             f" value) {missing[0]}, nor {len(missing) - 1} more")
 
     def cut(self, flags=FLAG_OPTIONAL):
         """The pipeline is cleared: records of centre lines that were still
@@ -281,7 +332,26 @@ class Case:
                           | counts[1] << 14 | counts[0])
 
     def check_drop_rec(self, at_most=False):
+        """DROP_REC equals the missing records that may be dropped, or is at
+        most all missing records. The chip has already sent or dropped most
+        records of the centre line still in its pipeline, which the bench
+        counts only as far as it has received that line, so an exact check
+        needs that line to hold no record that may be dropped
+        (check_flight). Its marker is formed at its last column and cannot
+        have left."""
+        if not at_most:
+            self.in_flight.append([record for record in self.records
+                                   if self.in_pipeline(record) and record["type"] != model.MARKER])
         self.words.append(OP_DROP_REC << 56 | int(at_most))
+
+    def check_flight(self):
+        """After mark_collisions: no exact DROP_REC check leaves out a record
+        that may be dropped."""
+        for records in self.in_flight:
+            counted = [record for record in records if record["flags"] & FLAG_COUNTED]
+            if counted:
+                raise ValueError(f"{self.name}: {len(counted)} records of line {counted[0]['line']} that may be"
+                                 f" dropped are still in the pipeline at an exact DROP_REC check")
 
     def align(self, cycles):
         """The next ring frame starts a whole number of core cycles after a
@@ -303,17 +373,19 @@ class Case:
     # Resets, BIST and set-up
     # ------------------------------------------------------------------
 
-    def reset(self, low_ns=200, first_frame=False, first_line=False, gap_edge=False, lost_write=False):
+    def reset(self, low_ns=200, first_frame=False, first_line=False, gap_edge=False, lost_write=False,
+              rpt_edge=model.RPT_FIRST_EDGE):
         """rst_n for low_ns; optionally a frame and a line right after it,
         and a write frame sent while rst_n is low, which must be lost. The
         line's first pixel comes on the second link edge after the link
         domain leaves reset, the first on which a line can start, or with
-        gap_edge on the first, where it is taken as already running."""
+        gap_edge on the first, where it is taken as already running.
+        rpt_clk must rise first on clk edge rpt_edge after the release."""
         row = self.new_row() if first_line else 0
         self.lossy = self.lossy or bool(self.records)
         self.cut()
-        self.words.append(OP_RESET << 56 | row << 32 | int(gap_edge) << 19 | int(lost_write) << 18
-                          | int(first_line) << 17 | int(first_frame) << 16 | low_ns)
+        self.words.append(OP_RESET << 56 | row << 32 | rpt_edge << 20 | int(gap_edge) << 19
+                          | int(lost_write) << 18 | int(first_line) << 17 | int(first_frame) << 16 | low_ns)
         self.power_on()
         self.link_idle = False
         if first_line and not gap_edge:
@@ -328,27 +400,47 @@ class Case:
         """Core cycles since the last mark or release of rst_n."""
         self.words.append(OP_ELAPSED << 56 | most << 32 | least)
 
+    def status_at(self, cycles, bits):
+        """STATUS read that lands on the core cycle this many cycles after
+        the mark (the release of rst_n, or the landing of a placed BIST
+        command), with bits 1:0 as given."""
+        self.words.append(OP_STATUS_AT << 56 | 0x3 << 40 | bits << 24 | cycles)
+        self._busy(40 * RING_NS)
+
+    def bist_edge(self, before):
+        """STATUS on the last core cycle of BIST, or on its first cycle done."""
+        if before:
+            self.status_at(model.BIST_CYCLES - 1, BIST_RUNNING)
+        else:
+            self.status_at(model.BIST_CYCLES, BIST_DONE)
+
     def wait_bist(self, slack=0, failed=0):
-        """BIST done after about 22,000 core cycles (within 10%), counted
-        from the release of rst_n or the last mark, and clean or failing in
-        exactly the macros of failed (bit i for STATUS bit 2 + i); slack
-        covers the wait for a line in progress and the poll's own step."""
-        self.poll(STATUS, 0x0003, 0x0001, BIST_US)
+        """BIST done, counted from the release of rst_n or the last mark,
+        and clean or failing in exactly the macros of failed (bit i for
+        STATUS bit 2 + i). slack covers the wait for a line in progress, and
+        two poll steps cover the poll's own step and the read's return."""
+        self.poll(STATUS, 0x0003, BIST_DONE, BIST_US)
         self._bist_result(slack, failed)
 
     def _bist_result(self, slack, failed):
-        self.elapsed(round(0.9 * BIST_CYCLES), round(1.1 * BIST_CYCLES) + POLL_CYCLES + slack)
-        self.read(STATUS, 0x0001 | failed << 2, 0x1FFF)
+        self.elapsed(model.BIST_CYCLES, model.BIST_CYCLES + 2 * POLL_CYCLES + slack)
+        self.read(STATUS, BIST_DONE | failed << 2, 0x1FFF)
         self.bist = False
 
-    def bist_timed(self, mode, failed=0):
+    def bist_timed(self, mode, failed=0, before=False):
         """BIST command from an idle chip, its end timed against the
         command frame: located to one poll step (coarse), the window halved
         (narrow), or required to come later than that window (filled, for a
-        command sent right behind a fill of channel 1). Then as wait_bist."""
+        command sent right behind a fill of channel 1). An exact command is
+        placed to land on a known core cycle, the mark, and STATUS is read
+        on the last cycle of BIST, or on its first cycle done. Then as
+        wait_bist."""
         self.words.append(OP_BIST_TIMED << 56 | mode)
-        self._busy(BIST_CYCLES * CORE_NS)
+        self._busy(model.BIST_CYCLES * CORE_NS)
         self._bist_start()
+        if mode == BIST_EXACT:
+            self.bist_edge(before)
+            self.poll(STATUS, 0x0003, BIST_DONE, BIST_US)
         self._bist_result(0, failed)
 
     def fill(self, channel, gain, offset):
@@ -398,6 +490,11 @@ class Case:
         patch = self.patches.setdefault(row, {}).setdefault(column, [None, None])
         base = patch[channel] if patch[channel] is not None else background(self.seed, self.bases, row, column, channel)
         patch[channel] = min(max(base + amount, 0), 4095)
+
+    def paint(self, row, column, channel, value):
+        """Set one pixel of a future row."""
+        patch = self.patches.setdefault(row, {}).setdefault(column, [None, None])
+        patch[channel] = min(max(value, 0), 4095)
 
     def scratch(self, channel, row, column, rows, angle, amount=90, width=1):
         """A straight scratch from (row, column) over rows lines; angle 0 runs
@@ -663,9 +760,58 @@ def run_ring(orientations):
     return case
 
 
+def near_ties(case):
+    """Eleven lines of blocks, from a statistics restart on. Three bright
+    lines raise the learned deviation, so that a step of one pixel count
+    moves a whitened value by less than one, and from the fifth line on
+    every pixel is set to whiten to a chosen value against the statistics
+    that the model has learned for its column. The blocks whiten to zero but
+    for a pattern about a centre pixel of the eighth line: two clamped
+    pixels, three columns right of it and three lines below, give both
+    filters the same level there and make its column the first peak of the
+    run, the centre pixel sets the low bits of that level, and one pixel
+    beside each filter's line makes the levels differ (TIE_PATTERNS)."""
+    first = case.rows
+    centre = first + 7
+    blocks = [(channel, middle, TIE_PATTERNS[index % len(TIE_PATTERNS)])
+              for channel in (0, 1) for index, middle in enumerate(range(24, COLUMNS - 24, 40))]
+    for row in range(first, first + 11):
+        for channel, middle, (common, along, across) in blocks:
+            targets = {(centre, middle + 3): 511, (centre + 3, middle): 511, (centre, middle): common,
+                       (centre + 1, middle + 2): along, (centre + 3, middle + 1): across}
+            for column in range(middle - 19, middle + 20):
+                flat = case.bases[channel] + (column >> 4)
+                if row == first:
+                    raw = flat
+                elif row < first + 4:
+                    raw = flat + 650
+                else:
+                    raw = whitening_to(case, channel, column, targets.get((row, column), 0))
+                case.paint(row, column, channel, raw)
+        case.line()
+
+
+def whitening_to(case, channel, column, target):
+    """Raw pixel that the column's learned statistics whiten to target."""
+    mean = case.chip.mean[channel][column]
+    deviation = case.chip.deviation[channel][column]
+    gain, offset = case.chip.gain[channel][column]
+    low, high = 0, 4095
+    while low < high:
+        middle = (low + high) // 2
+        if model.whiten(mean, deviation, model.correct(middle, gain, offset)) < target:
+            low = middle + 1
+        else:
+            high = middle
+    if model.whiten(mean, deviation, model.correct(low, gain, offset)) != target:
+        raise ValueError(f"no pixel of channel {channel} column {column} whitens to {target}")
+    return low
+
+
 def run_records(orientations):
     """One defect in both channels D lines apart, one leading only, one
-    trailing only; the exact record list."""
+    trailing only, then near ties of the two orientations in both channels;
+    the exact record list."""
     delay = 5
     case = Case("records", orientations, seed=7, watchdog_us=2500)
     case.start(ctrl=0x1 | 0x4 | 0x8 | 0x20, delay=delay, min_resp=200)
@@ -676,11 +822,26 @@ def run_records(orientations):
     case.scratch(0, first + 4, 520, 10, 0, amount=120)
     case.scratch(1, first + 6, 800, 10, 0, amount=120)
     case.blank(delay + 8)
+
+    # Near ties of the two orientations, from a statistics restart up to the
+    # next, which keeps the return to the background image quiet. A tie's
+    # level of about 1,024 gives a response of 128, so MIN_RESP is lowered
+    # for them.
+    ties = case.rows
+    case.level_bits = True
+    case.sync_idle()
+    case.write(MIN_RESP, 64)
+    case.write(CMD, CMD_RESTART)
+    near_ties(case)
+    case.sync_idle()
+    case.write(MIN_RESP, 200)
+    case.write(CMD, CMD_RESTART)
+    case.blank(8)
     case.finish()
 
     # the list must show what the run is about
     def columns(kind):
-        return [record["value"] >> 20 & 0x3FF for record in case.of_type(kind)]
+        return [record["value"] >> 20 & 0x3FF for record in case.of_type(kind, range(ties))]
     assert columns(model.COINCIDENT) and all(195 <= column <= 215 for column in columns(model.COINCIDENT))
     assert any(515 <= column <= 530 for column in columns(model.LEADING))
     assert any(195 <= column <= 215 for column in columns(model.LEADING))
@@ -691,17 +852,18 @@ def run_records(orientations):
     return case
 
 
-def heavy_scratches(case, first, rows, spacing=9, amount=110):
+def heavy_scratches(case, first, rows, spacing=9, amount=110, every=8):
     """Many short scratches at several angles in both channels, some shared,
-    laid afresh every eight lines so that the noise floor cannot learn them."""
+    laid afresh in bands of a few lines (every) so that the noise floor
+    cannot learn them."""
     state = case.seed * 7919 + first
-    for band in range(first, first + rows, 8):
+    for band in range(first, first + rows, every):
         column = 4 + (band & 7)
         while column < COLUMNS - 4:
             state = (state * 1103515245 + 12345) & 0x7FFFFFFF
             angle = (90, 90, 45, 135, 60, 120, 0, 90)[state >> 8 & 7]
             channels = ((0,), (1,), (0, 1), (0, 1))[state >> 12 & 3]
-            length = min(8, first + rows - band) if angle else 10
+            length = min(every, first + rows - band) if angle else 10
             for channel in channels:
                 case.scratch(channel, band, column, length, angle, amount + (state >> 16 & 31))
             column += spacing + (state >> 20 & 3)
@@ -965,7 +1127,15 @@ def run_soft_reset(orientations):
     case = Case("soft_reset", orientations, seed=23, watchdog_us=4000)
     case.start(ctrl=0x1 | 0x4, delay=4, learn=1, cfar_k=24, min_resp=80)
     first = case.rows
-    heavy_scratches(case, first, 6 * 9 + 8, spacing=5)
+
+    # One band for each phase of nine lines, so that every reset window sees
+    # the same image. A band starts in the fourth line of a phase and ends in
+    # the third of the next, whose restart line holds its tail, and the first
+    # restart line gets a short band of its own. With bands of eight lines
+    # the fourth window met the first line of a band, and at two
+    # orientations its port ran dry.
+    heavy_scratches(case, first, 3, spacing=5, every=9)
+    heavy_scratches(case, first + 3, 6 * 9, spacing=5, every=9)
     for phase in range(6):
         case.blank(8)
         seq = case.line(gap=300)
@@ -1056,7 +1226,13 @@ def run_bist(orientations):
     case.scratch(0, first + 9, 700, 10, 90)
     case.scratch(1, first + 10, 701, 10, 90)
     faint_dots(case, 0, first + 4, 20, FAINT_SEED)
-    warm_up(case, 28)
+    warm_up(case, 32)
+
+    # The tail is held free of hits, so that the centre line left in the
+    # pipeline at the exact DROP_REC check holds no record that the port may
+    # already have dropped
+    case.sync_idle()
+    case.write(MIN_RESP, 2047)
     case.finish(end=False)
 
     # Macro faults of the run's plusargs, in two sets that appear at the
@@ -1071,6 +1247,10 @@ def run_bist(orientations):
     case.write(TAB_ADDR, 1 << 10)
     case.write(TAB_FILL, 500 << 6 | 7, posted=True)
     case.bist_timed(BIST_FILLED, both)
+
+    # BIST length to the core cycle, from a command placed on a known cycle
+    for before in (True, False):
+        case.bist_timed(BIST_EXACT, both, before)
     case.words.append(OP_END << 56)
     return case
 
@@ -1138,6 +1318,7 @@ def run_chip_reset(orientations):
     together with both soft resets."""
     case = Case("chip_reset", orientations, seed=37, watchdog_us=3500)
     case.reset(first_frame=True, first_line=True)
+    case.bist_edge(before=True)
     case.wait_bist()
     case.read(DROP_LINE, 1)
     case.read(LINE, 0)
@@ -1157,6 +1338,7 @@ def run_chip_reset(orientations):
     case.loose()
     case.reset(low_ns=2400, lost_write=True)
     case.sync_idle()
+    case.bist_edge(before=False)
     case.wait_bist()
     for address, value in ((LEARN, 0x10), (CTRL, 0), (LINE, 0), (DROP_LINE, 0), (DROP_REC, 0)):
         case.read(address, value)
@@ -1183,6 +1365,39 @@ def run_chip_reset(orientations):
     return case
 
 
+# ----------------------------------------------------------------------------
+# Runs that must fail
+# ----------------------------------------------------------------------------
+
+def bad_cases(orientations):
+    """Each moves one figure that the bench checks to the core cycle by one
+    cycle; the bench must fail every one (make -C tests/cases bad)."""
+    cases = []
+    for name, cycles, bits in (("bist_early", model.BIST_CYCLES - 1, BIST_DONE),
+                               ("bist_late", model.BIST_CYCLES, BIST_RUNNING)):
+        case = Case(name, orientations, watchdog_us=400)
+        case.reset()
+        case.status_at(cycles, bits)
+        cases.append(case)
+
+    case = Case("bist_command_early", orientations, watchdog_us=800)
+    case.reset()
+    case.wait_bist()
+    case.words.append(OP_BIST_TIMED << 56 | BIST_EXACT)
+    case.status_at(model.BIST_CYCLES - 1, BIST_DONE)
+    cases.append(case)
+
+    for name, edge in (("rpt_early", model.RPT_FIRST_EDGE - 1), ("rpt_late", model.RPT_FIRST_EDGE + 1)):
+        case = Case(name, orientations, watchdog_us=100)
+        case.reset(rpt_edge=edge)
+        case.wait(1000)
+        cases.append(case)
+
+    for case in cases:
+        case.words.append(OP_END << 56)
+    return cases
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="bench vectors from the reference model")
     parser.add_argument("-n", "--orientations", type=int, default=default_orientations())
@@ -1192,10 +1407,17 @@ def main(argv=None):
     for name in args.runs or runs:
         case = runs[name](args.orientations)
         case.mark_collisions()
+        case.check_flight()
+        if case.level_bits:
+            case.check_level_bits((0, 1))
         if name == "resets":
             check_cut_points(case, args.orientations)
         case.write_files(OUT)
         print(case.summary())
+    if not args.runs:
+        (OUT / "bad").mkdir(exist_ok=True)
+        for case in bad_cases(args.orientations):
+            case.write_files(OUT / "bad")
     return 0
 
 
