@@ -123,14 +123,27 @@ def cross_check(rows, slacks, path):
         if row["group"] in outputs:
             listed = [entry["slack"] for entry in slacks
                       if entry["side"] == side and entry["endpoint"] == port]
-        else:
-            listed = [entry["slack"] for entry in slacks
-                      if entry["side"] == side and entry["startpoint"] == port]
+            if not listed:
+                raise TableError(f"{path}: sign-off lists no {side} path of {port}")
+            if abs(min(listed) - row["slack_ns"]) > SLACK_TOLERANCE_NS:
+                raise TableError(f"{port} {side} slack {row['slack_ns']:.6f} ns differs from sign-off's "
+                                 f"{min(listed):.6f} ns ({path})")
+            continue
+
+        # Sign-off lists each endpoint's worst path only. An input's worst
+        # path must equal that entry where the entry starts at the port, and
+        # can be no better than it where another startpoint is worse.
+        listed = [entry for entry in slacks if entry["side"] == side and entry["endpoint"] == row["endpoint"]]
         if not listed:
-            raise TableError(f"{path}: sign-off lists no {side} path of {port}")
-        if abs(min(listed) - row["slack_ns"]) > SLACK_TOLERANCE_NS:
+            raise TableError(f"{path}: sign-off lists no {side} path to {row['endpoint']} of {port}")
+        worst = min(entry["slack"] for entry in listed)
+        from_port = [entry["slack"] for entry in listed if entry["startpoint"] == port]
+        if from_port and abs(min(from_port) - row["slack_ns"]) > SLACK_TOLERANCE_NS:
             raise TableError(f"{port} {side} slack {row['slack_ns']:.6f} ns differs from sign-off's "
-                             f"{min(listed):.6f} ns ({path})")
+                             f"{min(from_port):.6f} ns ({path})")
+        if worst > row["slack_ns"] + SLACK_TOLERANCE_NS:
+            raise TableError(f"{port} {side} slack {row['slack_ns']:.6f} ns lies below sign-off's worst "
+                             f"{worst:.6f} ns at {row['endpoint']} ({path})")
 
 
 # ----------------------------------------------------------------------------
