@@ -198,3 +198,97 @@ The findings are listed in the order in which they were raised.
        (interface spec 4.3).
      - ``+test=workload`` with the port saturated checks each type's order
        and the drop count.
+   * - F1
+     - The sizing rule kept four orientations (41,277 cells) because no
+       count came within 10% of the planned 31,000, although two
+       orientations (36,642 cells) come nearer.
+     - medium
+     - The rule takes the count from 2 to 6 nearest 31,000 with no proviso,
+       so ``ORIENTATIONS`` is 2 in every module and in synthesis and the ID
+       register reads 0x6D02. The planned size is about 36,600 cells (design
+       spec 1.1). This is an RTL change after the first freeze, and the RTL
+       is frozen again at it (design spec 7.6).
+     - The size check of the fifth whole sign-off run (36,698 cells); model
+       tests, every bench run, coverage and mutants at two orientations.
+   * - F2
+     - The outline was derived from the netlist of four orientations, so
+       it is larger than the chip that the sizing rule gives.
+     - medium
+     - The outline is derived again from the netlist of two orientations:
+       core 2,116.80 um (70 x 30.24 um), die 2,842.56 um, 8,080,147 um2
+       (design spec 7.1). The bands are re-sized, the macros placed by
+       query, and the keep-out, pad order and grid kept.
+     - The die-area goal of the sign-off limits (at most 8,080,148 um2) in
+       the fifth whole run; the floorplan check on the routed layout, and
+       its bad case ``old_outline``, which fails on the outline of four
+       orientations.
+   * - F3
+     - The routing check's top layer counts ports, and every signal port of
+       a padded die lies on its TopMetal2 bond pad, so the requirement that
+       signals route on Metal1 to Metal5 was not measured by it.
+     - low
+     - The limit is removed. The floorplan check counts signal wires above
+       Metal5 on the routed layout that sign-off judged (0 allowed) and
+       requires every port shape above Metal5 to lie on a bond pad.
+     - ``make signoff`` runs the floorplan check on the final layout; bad
+       cases ``wire_above_top`` and ``port_off_pad`` fail.
+   * - F4
+     - Two mutants moved timing that the specification left open: the end
+       of a BIST group and the first record after reset.
+     - medium
+     - The BIST length (20,584 core cycles from ``rst_n`` or from the edge on
+       which the command lands) and the first ``rpt_clk`` edge after
+       ``rst_n`` (the third ``clk`` edge) are stated in the interface spec
+       (sections 4.4 and 6) and in the model, and checked by the bench to
+       the cycle. The other survivors were run again against new tests.
+     - ``+test=chip_reset`` and ``+test=bist`` (exact cycle checks, with
+       five bad cases that move a figure by one cycle); near ties of the
+       two orientations in ``+test=records``. Mutants 24 of 30, still under
+       the 26 needed; the six survivors and their reasons stand in the
+       pending list.
+   * - F5
+     - No reset was applied in each cycle of a transfer between clocks.
+     - medium
+     - None needed in the RTL. A sweep asserts ``rst_n`` and the soft resets,
+       alone and together at minimum length, on every edge of a ring
+       register write's handshake and of a link FIFO pointer transfer, from
+       random start states.
+     - ``tests/unit/reset`` (run record "Reset sweep over clock transfers"),
+       1,490 reset points over eight seeds, three bad inputs caught; run by
+       CI.
+   * - F6
+     - The integration notes gave no pin timing of the laid-out die, so the
+       ring chain between dies and the report port's hold could not be
+       closed on a board.
+     - medium
+     - Clock-to-output at the pins, setup and hold at the inputs, and the
+       board conditions for four chained dies, from sign-off's timing of
+       the final layout at the slow and fast corners (integration notes,
+       sections 6.2 and 7).
+     - ``make pin_timing`` requires every slack to equal sign-off's; five
+       bad cases fail.
+   * - F7
+     - The plan estimated a peak of 80 to 90 mW; the sign-off runs measured
+       about 135 mW, with no breakdown.
+     - medium
+     - Workload power by group and unit from sign-off's power report, with
+       the reasons for the gap (run record "Workload power by group and
+       unit"). IR drop and EM are judged at the measured figure of the
+       two-orientation chip.
+     - ``make power_groups`` holds every group and the total to sign-off's
+       figures; six bad cases fail. The IR and EM checks of the fifth whole
+       run.
+   * - F8
+     - ``rpt_clk`` is a register output of ``clk``. In RTL simulation the
+       report transmitter's registers see values of the core domain that
+       changed on the same ``clk`` edge, while the layout, timed with a hold
+       check at coincident edges, takes the values from before the edge.
+       Record timing after a core soft reset can therefore differ by one
+       ``rpt_clk`` edge between RTL simulation and the chip.
+     - low
+     - None in the frozen RTL. No bench check relies on record timing after
+       a core soft reset, and no figure for it is stated.
+     - Listed as a weakness. No simulation here shows the layout's timing
+       at that edge, since the gate-level runs take cells without delay.
+       Sign-off's timing checks the paths from ``clk`` to ``rpt_clk``
+       registers at coincident edges, for setup and hold at every corner.

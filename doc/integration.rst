@@ -171,7 +171,7 @@ Step  Action                                                    Wait or check
 2     Release ``rst_n`` with ``clk``, ``lnk_clk`` and           BIST starts by itself
       ``ring_clk`` running
 3     Read ``ID`` (0x00) of each die over the ring              0x6D02
-4     Read ``STATUS`` (0x08) until bit 0 (BIST done) is set     about 22,000 core cycles (0.19 ms),
+4     Read ``STATUS`` (0x08) until bit 0 (BIST done) is set     20,584 core cycles (0.175 ms),
                                                                 bits 11:2 must read 0 (section 9.3)
 5     For each channel, write ``TAB_ADDR`` (0x0D) with the      a fill keeps ``STATUS`` bit 12 set for
       channel in bit 10, then ``TAB_FILL`` (0x0F) for a flat    at most 1,100 core cycles, and a

@@ -52,7 +52,8 @@ Orientations Standard cells   Above 31,000
 5            42,970           39%
 ============ ================ ==================
 
-The planned size is therefore about 36,600 synthesized standard cells.
+The planned size is therefore about 36,600 synthesized standard cells, and
+the frozen netlist has 36,698 by the sign-off size check (section 7.6).
 Flip-flops take about two thirds of the standard-cell area, so the count
 follows the register count (9,615 flip-flops at two orientations in the
 frozen netlist) more than the filters.
@@ -629,21 +630,25 @@ at twice the width and spacing (section 9.4).
 7.6 RTL freeze
 --------------
 
-The RTL is frozen at commit ad248db, the last change to ``rtl/`` (the
-CFAR's registers as packed vectors). Its netlist is the one that section 7.1
-sizes, and the outline is fixed by it. The figures of the frozen netlist
-and of its routed layout are given in the following table.
+The RTL was first frozen at commit ad248db, at four orientations. The
+sizing rule of section 1.1 then gave two orientations, so the defaults of
+``ORIENTATIONS`` were changed after that freeze, and the RTL is frozen again
+at commit 7948210, the last change to ``rtl/``. Its netlist is the one that
+section 7.1 sizes, and the outline is fixed by it. The figures of the frozen
+netlist and of its routed layout (run record "Fifth whole sign-off run,
+routed chip") are given in the following table.
 
 =========================== ================ ====================================
 Figure                      Value            Source
 =========================== ================ ====================================
-Standard cells, synthesized 41,277           sign-off size check
-Flip-flops                  9,999            synthesis
-Standard-cell area          776,659 um2      synthesis, pads and macros aside
-Cell area, routed           1,026,555 um2    sign-off, clock tree and repair in
+Standard cells, synthesized 36,698           sign-off size check
+Flip-flops                  9,615            synthesis
+Standard-cell area          718,412 um2      synthesis, pads and macros aside
+Cell area, routed           959,137 um2      sign-off, clock tree and repair in
 Utilization, routed         52.4%            cells and macros over the core
-Core side                   2,147.04 um      section 7.1
-Die side                    2,872.80 um      section 7.1
+Core side                   2,116.80 um      section 7.1
+Die side                    2,842.56 um      section 7.1
+Die area                    8,080,147 um2    sign-off, goal at most 8,080,148 um2
 =========================== ================ ====================================
 
 A change to ``rtl/`` after the freeze must repeat the derivation of the

@@ -39,3 +39,9 @@ route_o4_nodead,2026-12-25,97c9204,route_global,0.931,0.000,0.073,15,,1022656,51
 route_o4_nodead,2026-12-25,97c9204,route_detail,,,,,0,,,no marker
 route_o4_nodead,2026-12-25,97c9204,final,1.258,0.000,0.072,,0,1022726,51209,extracted; views read back with every driver annotated
 signoff_fourth,2026-12-25,97c9204,signoff,1.311,,0.077,,0,1022726,41277,SIGNOFF OPEN (28 passed); open: routing top layer (limit) and mutants 23 of 30; own checks pass; a fresh clone gave the same figures
+synth_o2,2026-12-26,7948210,synth,,,,,,718412,36645,ORIENTATIONS 2; 9615 flops; derived core side 2127.80 um
+route_o2,2026-12-26,3ea2590,place_detail,0.394,0.000,-0.694,,,904027,43155,core 2116.80 um; bands re-sized; eight chains of 1202 to 1204 flops
+route_o2,2026-12-26,3ea2590,cts,1.212,0.000,0.053,,,956924,46428,SRAM branch of buf_16 in clusters of five; leads 0.626 to 0.674 ns; insertion 2.116 to 2.595 ns
+route_o2,2026-12-26,3ea2590,route_global,1.315,0.000,0.077,1,,959077,46699,one track of overflow on one gcell edge
+route_o2,2026-12-26,3ea2590,route_detail,,,,,0,,,no marker after the pad joint spacing fix (first route: one TopMetal1 VSS spacing)
+route_o2,2026-12-26,3ea2590,final,1.311,0.000,0.082,,0,959137,46710,extracted by the layout flow
