@@ -26,9 +26,8 @@ here.
 
 The tables of sections 2.2, 3.2 and 9.2 are generated from the hand-off views
 and the sign-off run by ``make doc_tables`` and name the layout that they
-were read from. Until the layout of two orientations is signed off they are
-those of the fourth whole sign-off run's layout, of four orientations and a
-die of 2,872.80 um.
+were read from, that of the fifth whole sign-off run (run record "Fifth
+whole sign-off run, routed chip").
 
 2 Pins
 ======
@@ -114,8 +113,8 @@ The kit's I/O library gives no current limit for its supply pad cells
 no per-pad current is compared with a limit of the pad cell. The grid's own
 limit is checked instead. Every pad joint, strap and via must carry at most
 half the technology LEF's DC limit at 1.25 times the peak power (design
-specification, section 8.5). The worst item of the fourth whole sign-off
-run's layout stood at 0.453 of that limit. A board supply is to be planned
+specification, section 8.5). The worst item of the fifth whole sign-off
+run's layout stood at 0.513 of that limit. A board supply is to be planned
 for at least 1.25 times the peak current of each supply.
 
 3.3 Power-up order
@@ -515,19 +514,17 @@ the supply grid in the design specification (section 8.2).
 11 Known limits and open items
 ==============================
 
-gmelinite-dfp is not signed off. The fourth whole sign-off run of the routed
-chip (run record "Fourth whole sign-off run, routed chip") ended SIGNOFF
-OPEN, with the mutant score and the routing check's top layer open and every
-other check passing, on a layout of four orientations. The layout of two
-orientations is being rebuilt. Until it is signed off the following limits
-and open items stand.
+gmelinite-dfp is not signed off. The fifth whole sign-off run of the routed
+chip of two orientations (run record "Fifth whole sign-off run, routed
+chip") ended SIGNOFF OPEN, with the mutant score open and every other check
+passing. The following limits and open items stand.
 
-- The generated tables (sections 2.2, 3.2 and 9.2), the picture of the
-  supply grid and the EM figure of section 3.2 are those of the four-orientation
-  layout (die 2,872.80 um) and are to be regenerated from the signed-off
-  layout (``make doc_tables``, ``make power_grid_picture``).
-- ``make check_views`` fails on the fourth run's views for its verdict alone
+- ``make check_views`` fails on the fifth run's views for its verdict alone
   (OPEN), as a release takes PASS.
+- The record timing after a core soft reset is not stated. The report
+  transmitter runs on ``rpt_clk``, a register output of ``clk``, and its RTL
+  simulation cannot show the edge on which the layout takes values of the
+  core domain (design review record, finding F8).
 - The pad ring current of section 3.2 is an upper bound. Sign-off analyses
   no drop on IOVDD and IOVSS, and the kit gives no current limit for its
   supply pad cells.

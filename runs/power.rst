@@ -76,9 +76,9 @@ units) and those of the ring node, which is clocked at 20 MHz.
 
 The six macros that are read and written in every pair slot (statistics
 and line buffers) take nearly all of the macro group. The gain tables and
-the bitmaps take little. Inside each channel, the window, CFAR, noise floor
-and matched filter units each take about as much as a line buffer with its
-macro.
+the bitmaps take little. Inside each channel, the window, CFAR and noise
+floor units each take about as much as a line buffer with its macro (6 to
+7 mW), and the matched filters of the two orientations about half that.
 
 The pad group is mostly switching power into the 5 pF board loads, which
 the output pads drive from IOVDD at 3.3 V. ``rpt_clk`` alone takes

@@ -5,27 +5,26 @@ and glass inspection, built as one chip on IHP SG13G2. One die serves one
 1,024-pixel segment of a line-scan head. Dark-field and laser-scatter pixels
 arrive on a 100 MHz forwarded-clock link; each channel is corrected against a
 flat field, whitened by a running noise floor, filtered by matched filters at
-four orientations over a seven-line window and thresholded by a CFAR detector.
+two orientations over a seven-line window and thresholded by a CFAR detector.
 Coincidence logic matches the two channels, and defects leave as 48-bit
 records on a forwarded-clock report port. The core runs at 117.5 MHz with ten
 SRAM macros in a 73-pad ring.
 
 ![Routed chip](doc/layout.png)
 
-*The routed chip (2,872.80 um die): macro columns of the two channels on
+*The routed chip (2,842.56 um die): macro columns of the two channels on
 the west, bitmaps on the south, the keep-out in the northeast corner.
 Drawn by `make doc_picture` from the routed layout of the flow.*
 
-**The chip is not signed off.** The fourth whole sign-off run of the routed,
-filled and sealed chip (commit 97c9204, runs record
-`runs/signoff_fourth.rst`) ended SIGNOFF OPEN with 28 checks passed. Timing
-in every mode and corner, DRC, LVS, the rtl check, the gate-level bench and
-every check of the project's own pass. Two misses remain in
-`signoff/pending`: the mutant score, and the routing check's top layer, whose
-locked limit misstates the requirement for a padded die. The same target on
-a fresh clone with an empty HOME gave the same figures to the last digit.
+**The chip is not signed off.** The fifth whole sign-off run of the routed,
+filled and sealed chip at two orientations (commit a252b2e, run record
+`runs/signoff_fifth.rst`) ended SIGNOFF OPEN with 29 checks passed. Timing
+in every mode and corner, DRC, LVS, the rtl check, the gate-level bench,
+both goals (line cycles and die area) and every check of the project's own
+pass. One miss remains in `signoff/pending`: the mutant score.
 
-The RTL is frozen at commit ad248db (specification, section 7.6).
+The RTL is frozen at commit 7948210, where the sizing rule set
+`ORIENTATIONS` to 2 (specification, sections 1.1 and 7.6).
 
 ## Targets and results
 
@@ -34,63 +33,75 @@ measured, with the run and commit that gave each figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +1.311 ns worst, extracted, 5% OCV | `signoff_fourth`, 97c9204 |
-| Hold | 50 ps uncertainty, every mode and corner | +0.077 ns worst | `signoff_fourth`, 97c9204 |
-| Throughput | 1,024 core cycles a line | `FIGURE line_cycles 1024` | `signoff_fourth` bench, 97c9204 |
-| Standard cells | about 31,000 (ceiling 62,000) | 41,277 at four orientations; no count from 2 to 6 within 10% | `signoff_fourth`, 97c9204 |
-| Utilization | 53% square core | 52.3% routed (core 2,147.04 um, die 2,872.80 um) | `signoff_fourth`, 97c9204 |
-| Core clock insertion delay | under 3.5 ns from the pad, slow corner | 2.65 ns (2.77 ns in shift) | `signoff_fourth`, 97c9204 |
-| Static IR drop | 1.6% at peak power | 0.79% at 135.53 mW | `signoff_fourth`, 97c9204 |
-| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.453 of the allowed half limit | `signoff_fourth`, 97c9204 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 supply wire pairs closer | `signoff_fourth`, 97c9204 |
-| DRC | clean, with fill and seal ring | 0 markers; the kit's extra rules, run on their own, pass too | `signoff_fourth`, 97c9204 |
-| LVS | clean | clean | `signoff_fourth`, 97c9204 |
-| Scan | 8 chains, shift on the final netlist | 9,999 flops, 10,689 bits shifted, 0 wrong | `signoff_fourth`, 97c9204 |
-| Memory BIST | passes in simulation on the final netlist | passes on RTL and on both netlists, with SRAM faults injected | `signoff_fourth`, 97c9204 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open), 16 of 20 | `signoff_fourth`, 97c9204 |
+| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +1.398 ns worst, extracted, 5% OCV | `signoff_fifth`, a252b2e |
+| Hold | 50 ps uncertainty, every mode and corner | +0.085 ns worst | `signoff_fifth`, a252b2e |
+| Throughput | 1,024 core cycles a line | `FIGURE line_cycles 1024` | `signoff_fifth` bench, a252b2e |
+| Standard cells | the count from 2 to 6 orientations nearest 31,000 (ceiling 62,000) | 36,698 at two orientations | `signoff_fifth`, a252b2e |
+| Die area | at most 8,080,148 um2 | 8,080,147 um2 (core 2,116.80 um, die 2,842.56 um) | `signoff_fifth`, a252b2e |
+| Utilization | 53% square core | 52.4% routed | `signoff_fifth`, a252b2e |
+| Core clock insertion delay | under 3.5 ns from the pad, slow corner | 2.48 ns (2.66 ns in shift) | `signoff_fifth`, a252b2e |
+| Static IR drop | 1.6% at peak power | 0.74% at 120.22 mW | `signoff_fifth`, a252b2e |
+| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.513 of the allowed half limit | `signoff_fifth`, a252b2e |
+| Signal layers | Metal1 to Metal5 | 0 signal shapes above Metal5; the 73 port shapes above it lie on their bond pads (floorplan check) | `signoff_fifth`, a252b2e |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 supply wire pairs closer | `signoff_fifth`, a252b2e |
+| DRC | clean, with fill and seal ring | 0 markers | `signoff_fifth`, a252b2e |
+| LVS | clean | clean | `signoff_fifth`, a252b2e |
+| Scan | 8 chains, shift on the final netlist | 9,615 flops, 10,161 bits shifted, 0 wrong | `signoff_fifth`, a252b2e |
+| Memory BIST | passes in simulation on the final netlist | passes on RTL and on both netlists, with SRAM faults injected | `signoff_fifth`, a252b2e |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), 16 of 20 | `signoff_fifth`, a252b2e |
+
+Power on the workload is 120.22 mW at the typical corner, of which the pads
+take 13.46 mW (run record `runs/power.rst`, from the same run).
 
 ## Status
 
 Closed:
 
 - Interface and design specifications, integration notes and the design
-  review record (doc/).
+  review record (doc/), with the review's findings F1 to F8 and their cover.
 - Bit-exact reference model (model/) and its tests (tests/model/).
 - The whole RTL at full size (rtl/), with SRAM, clock-gate, synchronizer,
   clock-mux and pad wrappers, and the project's SRAM simulation models with
   fault injection (tb/models/).
 - Top-level testbench of twelve runs (tb/), with vectors from the model
-  (tests/cases/); bench and coverage pass.
+  (tests/cases/); bench and coverage pass. The BIST length and the first
+  `rpt_clk` edge after `rst_n` are checked to the cycle.
+- Unit benches, among them a sweep of every reset over each cycle of the
+  ring handshake and the link FIFO pointer transfer (tests/unit/reset/).
 - Constraints for the func, shift and mbist modes (constraints/), with the
   crossings listed by scheme in the sign-off configuration.
 - Synthesis, equivalence of the synthesized and placed netlists with the RTL,
   early sign-off of the placed design.
-- Layout from floorplan to a filled, sealed GDS (flow/): pad ring, macro
-  columns, power grid with the keep-out ring, scan swap and eight stitched
-  chains, clock trees with the SRAM branch ahead of its registers and a
-  double-width trunk, routing on Metal1 to Metal5, antenna repair, fill.
-- The project's own checks: floorplan, clock, scan shift, four-state,
-  electromigration; each is seen to fail on its bad inputs.
-- Hand-off views by `make views` (GDS, LEF, Liberty per corner, netlist,
-  SPEF, SDC, pad list), read back by `make check_views`.
-- Sign-off of timing in every mode and corner, DRC, LVS, the rtl check and
-  the gate-level bench on the routed chip (fourth whole run).
-- RTL freeze at commit ad248db, with the frozen netlist's cell area and
-  the outline it gives (specification, section 7.6).
+- Layout from floorplan to a filled, sealed GDS (flow/) on the outline that
+  the netlist of two orientations gives: pad ring, macro columns, power grid
+  with the keep-out ring, scan swap and eight stitched chains, clock trees
+  with the SRAM branch ahead of its registers and a double-width trunk,
+  routing on Metal1 to Metal5, antenna repair, fill.
+- The project's own checks: floorplan (with signal layers), clock, scan
+  shift, four-state, electromigration; each is seen to fail on its bad
+  inputs.
+- Hand-off views by `make views` (GDS, LEF, Liberty per corner in sessions
+  of their own, netlists with and without supply pins, SPEF per corner, SDC
+  per mode, pad list, scan chains), read back by `make check_views`; pin
+  timing at the slow and fast corners (`make pin_timing`) and power by group
+  and unit (`make power_groups`), each held to the sign-off run.
+- RTL freeze at commit 7948210, with the frozen netlist's cell area and the
+  outline it gives (specification, section 7.6).
 
-Open (each with its figure and cause in `signoff/pending`):
+Open (with its figure and cause in `signoff/pending`):
 
-- Mutants: 23 of 30 caught where 26 are needed, after three rounds of bench
-  work. The seven survivors change no output that the specification fixes;
+- Mutants: 24 of 30 caught where 26 are needed, after four rounds of bench
+  work. The six survivors change no output that the specification fixes;
   each is listed with its reason.
-- The routing check's top layer: the 53 signal ports sit on TopMetal2 bond
-  pads, so the locked limit of Metal5 misstates the requirement for a padded
-  die. No signal wire runs above Metal5 (floorplan check).
+
+Known weaknesses are listed in the design review record (F8: RTL
+simulation of the divided report clock) and in the integration notes
+(section 11). `make check_views` fails on the fifth run's views for the
+verdict alone, since it accepts only SIGNOFF PASS.
 
 The whole sign-off run leaves out the kit's extra DRC rules, as its
-configuration does for a design of this size. They were run once on the
-fourth run's GDS, on their own, and passed (runs record
-`runs/signoff_fourth.rst`, section 4).
+configuration does for a design of this size; they are run on their own on
+the same GDS.
 
 ## Building and testing
 
@@ -107,7 +118,10 @@ Other targets: `make synth`, `make place` (floorplan to detailed placement),
 `make eqcheck`, `make early`, `make check_floorplan`, `make scan_sim`,
 `make xprop`, `make check_em`, and `make signoff`, which rebuilds every stage
 from a clean checkout and runs the whole sign-off with the project's own
-checks.
+checks. After it, `make views check_views` builds and reads back the
+hand-off views, `make doc_tables pin_timing power_groups` regenerates the
+documents' tables from the sign-off run, and `make doc_picture
+power_grid_picture` draws the layout and grid pictures.
 
 The project needs the installed design tools named in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), OpenROAD, KLayout,
