@@ -114,10 +114,11 @@ The findings are listed in the order in which they were raised.
        functional peak.
      - high
      - Grid sized for 1.25 times 90 mW; BIST in two groups of five macros.
-     - Sign-off power from ``+test=workload``: 135.89 mW, static drop
-       0.79%, electromigration at 0.397 of the allowed half limit (runs
-       record of the first whole sign-off run). The check on a BIST
-       activity has not been run yet.
+     - Sign-off power from ``+test=workload``: 120.22 mW at two
+       orientations, static drop 0.74%, electromigration at 0.513 of the
+       allowed half limit (run record of the fifth whole sign-off run; the
+       first run, at four orientations, read 135.89 mW). The check on a
+       BIST activity has not been run yet.
    * - R12
      - The die had no room for bond pads and seal ring.
      - medium

@@ -86,6 +86,13 @@ from this run.
 =============
 
 The kit's extra DRC rules are left out of the whole run by its
-configuration for a design of this size. They were run on their own on the
-same GDS (SHA-256 0a765370...), as recorded in ``runs/runs.csv``. The
-stricter antenna deck was not run again on this layout.
+configuration for a design of this size. A copy of the configuration with
+``extra_rules = true`` then ran the DRC check alone on the same GDS
+(SHA-256 0a765370...), on two jobs beside other runs. It passed in 7,532 s.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7532 s
+           note: not counted: 894 markers inside black boxes, where a bond pad meets its I/O cell
+
+The stricter antenna deck was not run again on this layout.

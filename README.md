@@ -103,6 +103,32 @@ The whole sign-off run leaves out the kit's extra DRC rules, as its
 configuration does for a design of this size; they are run on their own on
 the same GDS.
 
+## Release 1.0
+
+Release 1.0 is commit ca50158. **Release 1.0 is not signed off.** Its
+release run from a clean clone with an empty HOME (run record
+`runs/release_1_0.rst`) gave SIGNOFF OPEN in `make signoff`, with 30 checks
+passed and the mutant score open, and RELEASE_SHORT under the release bars.
+Every figure of the targets table above equals the release run's: its
+layout databases are byte for byte those of the fifth run.
+
+The hand-off is built by make from the signed-off database and is not
+committed:
+
+| Target | Builds |
+|---|---|
+| `make signoff` | synthesis, layout to a filled and sealed GDS, the whole sign-off run and the project's own checks |
+| `make views` | in `build/gmelinite/views/`: GDS with seal ring and fill, LEF with pins on the bond pads and the keep-out as an obstruction, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner, SDC of the func, shift and mbist modes, pad list, scan chains |
+| `make check_views` | reads every view back against the interface pins and the sign-off run; accepts only SIGNOFF PASS |
+| `make doc_tables pin_timing power_groups` | the pad list, supply currents, scan chains, pin timing and power tables of the documents |
+
+Passed in the release run: timing in every mode and corner, DRC, LVS,
+the rtl and gate-level checks, the die-area and line-cycle goals, IR drop,
+the grid, and the project's own checks. Open: the mutant score (24 of 30,
+26 needed), with each survivor's reason in `signoff/pending`. The
+integration notes (doc/integration.rst) give the chip integrator's data
+and, in section 11, the known limits.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
