@@ -45,7 +45,19 @@ every recorded figure within its band of ``runs/signoff.csv``:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF OPEN gmelinite (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, levels
 
-RELEASE_VERDICT
+Step 2 took 36 minutes and ended SIGNOFF FAIL, with exit code 1. The
+release bars accept no pending row, so the mutant score that the pending
+list holds open fails there, and every other check passed as in step 1:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1429 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1660 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          24 of 24 items passed, 2128 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL gmelinite (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
 
 Release 1.0 is therefore not signed off. The mutant score is its one miss,
 listed in ``signoff/pending`` with the six survivors and their reasons.

@@ -16,12 +16,15 @@ SRAM macros in a 73-pad ring.
 the west, bitmaps on the south, the keep-out in the northeast corner.
 Drawn by `make doc_picture` from the routed layout of the flow.*
 
-**The chip is not signed off.** The fifth whole sign-off run of the routed,
-filled and sealed chip at two orientations (commit a252b2e, run record
-`runs/signoff_fifth.rst`) ended SIGNOFF OPEN with 29 checks passed. Timing
-in every mode and corner, DRC, LVS, the rtl check, the gate-level bench,
-both goals (line cycles and die area) and every check of the project's own
-pass. One miss remains in `signoff/pending`: the mutant score.
+**The chip is not signed off.** The release 1.0 run of the routed, filled
+and sealed chip at two orientations, from a clean clone of commit ca50158
+with an empty HOME (run record `runs/release_1_0.rst`), ended SIGNOFF OPEN
+with 30 checks passed in `make signoff`, and SIGNOFF FAIL under the release
+bars. Timing in every mode and corner, DRC, LVS, the rtl check, the
+gate-level bench, both goals (line cycles and die area) and every check of
+the project's own pass. One miss remains, in `signoff/pending`: the mutant
+score. The fifth whole sign-off run (commit a252b2e, `runs/signoff_fifth.rst`)
+gave the same figures.
 
 The RTL is frozen at commit 7948210, where the sizing rule set
 `ORIENTATIONS` to 2 (specification, sections 1.1 and 7.6).
@@ -33,25 +36,26 @@ measured, with the run and commit that gave each figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +1.398 ns worst, extracted, 5% OCV | `signoff_fifth`, a252b2e |
-| Hold | 50 ps uncertainty, every mode and corner | +0.085 ns worst | `signoff_fifth`, a252b2e |
-| Throughput | 1,024 core cycles a line | `FIGURE line_cycles 1024` | `signoff_fifth` bench, a252b2e |
-| Standard cells | the count from 2 to 6 orientations nearest 31,000 (ceiling 62,000) | 36,698 at two orientations | `signoff_fifth`, a252b2e |
-| Die area | at most 8,080,148 um2 | 8,080,147 um2 (core 2,116.80 um, die 2,842.56 um) | `signoff_fifth`, a252b2e |
-| Utilization | 53% square core | 52.4% routed | `signoff_fifth`, a252b2e |
-| Core clock insertion delay | under 3.5 ns from the pad, slow corner | 2.48 ns (2.66 ns in shift) | `signoff_fifth`, a252b2e |
-| Static IR drop | 1.6% at peak power | 0.74% at 120.22 mW | `signoff_fifth`, a252b2e |
-| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.513 of the allowed half limit | `signoff_fifth`, a252b2e |
-| Signal layers | Metal1 to Metal5 | 0 signal shapes above Metal5; the 73 port shapes above it lie on their bond pads (floorplan check) | `signoff_fifth`, a252b2e |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 supply wire pairs closer | `signoff_fifth`, a252b2e |
-| DRC | clean, with fill and seal ring | 0 markers | `signoff_fifth`, a252b2e |
-| LVS | clean | clean | `signoff_fifth`, a252b2e |
-| Scan | 8 chains, shift on the final netlist | 9,615 flops, 10,161 bits shifted, 0 wrong | `signoff_fifth`, a252b2e |
-| Memory BIST | passes in simulation on the final netlist | passes on RTL and on both netlists, with SRAM faults injected | `signoff_fifth`, a252b2e |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), 16 of 20 | `signoff_fifth`, a252b2e |
+| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +1.398 ns worst, extracted, 5% OCV | `release_1_0`, ca50158 |
+| Hold | 50 ps uncertainty, every mode and corner | +0.085 ns worst | `release_1_0`, ca50158 |
+| Throughput | 1,024 core cycles a line | `FIGURE line_cycles 1024` | `release_1_0` bench, ca50158 |
+| Standard cells | the count from 2 to 6 orientations nearest 31,000 (ceiling 62,000) | 36,698 at two orientations | `release_1_0`, ca50158 |
+| Die area | at most 8,080,148 um2 | 8,080,147 um2 (core 2,116.80 um, die 2,842.56 um) | `release_1_0`, ca50158 |
+| Utilization | 53% square core | 52.4% routed | `release_1_0`, ca50158 |
+| Core clock insertion delay | under 3.5 ns from the pad, slow corner | 2.48 ns (2.66 ns in shift) | `release_1_0`, ca50158 |
+| Static IR drop | 1.6% at peak power | 0.74% at 120.22 mW | `release_1_0`, ca50158 |
+| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.513 of the allowed half limit | `release_1_0`, ca50158 |
+| Signal layers | Metal1 to Metal5 | 0 signal shapes above Metal5; the 73 port shapes above it lie on their bond pads (floorplan check) | `release_1_0`, ca50158 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 supply wire pairs closer | `release_1_0`, ca50158 |
+| DRC | clean, with fill and seal ring | 0 markers | `release_1_0`, ca50158 |
+| LVS | clean | clean | `release_1_0`, ca50158 |
+| Scan | 8 chains, shift on the final netlist | 9,615 flops, 10,161 bits shifted, 0 wrong | `release_1_0`, ca50158 |
+| Memory BIST | passes in simulation on the final netlist | passes on RTL and on both netlists with SRAM faults injected; STATUS names exactly the faulty macros of each BIST run, five and then all ten (0x0FFD) | `release_1_0`, ca50158 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), 16 of 20 | `release_1_0`, ca50158 |
 
 Power on the workload is 120.22 mW at the typical corner, of which the pads
-take 13.46 mW (run record `runs/power.rst`, from the same run).
+take 13.46 mW (run record `runs/power.rst`, whose tables the release run
+regenerated unchanged).
 
 ## Status
 
@@ -108,7 +112,8 @@ the same GDS.
 Release 1.0 is commit ca50158. **Release 1.0 is not signed off.** Its
 release run from a clean clone with an empty HOME (run record
 `runs/release_1_0.rst`) gave SIGNOFF OPEN in `make signoff`, with 30 checks
-passed and the mutant score open, and RELEASE_SHORT under the release bars.
+passed and the mutant score open, and SIGNOFF FAIL under the release bars, which accept no pending row; the
+mutant score is its one failed check.
 Every figure of the targets table above equals the release run's: its
 layout databases are byte for byte those of the fifth run.
 
