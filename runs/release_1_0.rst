@@ -136,7 +136,17 @@ verdict, since it accepts only SIGNOFF PASS:
 5 Extra DRC rules
 =================
 
-EXTRA_DRC
+The release bars leave the kit's extra DRC rules out for a release of over
+10,000 cells. Step 4 ran them on the release GDS (SHA-256 092e4464e8ae...)
+on two jobs beside the other steps. The check passed, and the deck of the
+extra rules reported no error.
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 8393.02 seconds
+   PASS  drc          3 of 3 items passed, 8809 s
+           note: not counted: 894 markers inside black boxes, where a bond pad meets its I/O cell
 
 6 Against the README
 ====================
@@ -148,7 +158,7 @@ run's.
 7 Not checked
 =============
 
-- The release bars leave the mutant score open.
+- The release bars fail on the mutant score.
 - The stricter antenna deck was not run on the release GDS.
 - The views were read back but not simulated, and the timing models carry
   no derate (integration notes, section 11).

@@ -49,3 +49,4 @@ signoff_fifth,2026-12-26,a252b2e,signoff,1.398,,0.085,,0,959137,36698,SIGNOFF OP
 signoff_fifth_extra_drc,2026-12-26,a252b2e,drc,,,,,0,,,the kit's extra DRC rules alone on the fifth run's GDS: 3 of 3 items passed in 7532 s
 release_1_0,2026-12-26,ca50158,signoff,1.398,,0.085,,0,959137,36698,clean clone with an empty HOME; make signoff: SIGNOFF OPEN (30 passed; open: mutants); record 18 of 18; databases equal to the fifth run's
 release_1_0,2026-12-26,ca50158,release,1.398,,0.085,,0,959137,36698,signoff run --release: SIGNOFF FAIL (30 passed; failed: mutants 24 of 30)
+release_1_0_extra_drc,2026-12-26,ca50158,drc,,,,,0,,,the kit's extra DRC rules alone on the release GDS: 3 of 3 items passed in 8809 s; 0 errors of the maximum rule set

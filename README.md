@@ -104,8 +104,8 @@ simulation of the divided report clock) and in the integration notes
 verdict alone, since it accepts only SIGNOFF PASS.
 
 The whole sign-off run leaves out the kit's extra DRC rules, as its
-configuration does for a design of this size; they are run on their own on
-the same GDS.
+configuration does for a design of this size. They were run on their own on
+the release GDS and passed with 0 errors (`runs/release_1_0.rst`, section 5).
 
 ## Release 1.0
 
