@@ -240,7 +240,7 @@ The findings are listed in the order in which they were raised.
      - The BIST length (20,584 core cycles from ``rst_n`` or from the edge on
        which the command lands) and the first ``rpt_clk`` edge after
        ``rst_n`` (the third ``clk`` edge) are stated in the interface spec
-       (sections 4.4 and 6) and in the model, and checked by the bench to
+       (sections 4.4 and 8) and in the model, and checked by the bench to
        the cycle. The other survivors were run again against new tests.
      - ``+test=chip_reset`` and ``+test=bist`` (exact cycle checks, with
        five bad cases that move a figure by one cycle); near ties of the
