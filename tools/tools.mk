@@ -1,5 +1,5 @@
 # ============================================================================
-# tools.mk    Synthesis, equivalence and early sign-off commands
+# tools.mk    Design tool commands and their installation check
 # ============================================================================
 
 GATESYN      ?= gatesyn
@@ -101,8 +101,8 @@ $(EQ_DIR)/eqcheck.pass: $(EQ_DIR)/eqcheck.stamp
 	  "$(EQ_CLOCKS)" "$(EQ_PHYSICAL)"
 	touch $@
 
-.PHONY: eqcheck
-eqcheck: $(EQ_DIR)/eqcheck.pass
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/eqcheck.pass
 
 # ----------------------------------------------------------------------------
 # Early sign-off of the constraints on the synthesized netlist
@@ -125,3 +125,24 @@ SIM          ?= poppy
 # unknown at the start and LIBRARIES read as cell libraries
 four_state_sim = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(2) --build-threads $(2) \
                    --top $(1) $(3) $(addprefix -v ,$(4)) $(5)
+
+# ----------------------------------------------------------------------------
+# Installation check
+# ----------------------------------------------------------------------------
+
+# Every design tool of the flow must be on PATH and answer --version
+TOOL_COMMANDS  = $(GATESYN) $(PNR) $(SIM) $(EQCHECK)
+
+.PHONY: tools_check
+tools_check:
+	@status=0; \
+	for command in $(TOOL_COMMANDS); do \
+	  if ! command -v $$command >/dev/null 2>&1; then \
+	    echo "tools_check: $$command is not installed"; status=1; \
+	  elif ! version=$$($$command --version 2>&1); then \
+	    echo "tools_check: $$command --version failed"; status=1; \
+	  else \
+	    echo "tools_check: $$version"; \
+	  fi; \
+	done; \
+	exit $$status
