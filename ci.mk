@@ -6,7 +6,7 @@ CI_OUT       ?= build/ci
 CI_DEF       := $(LAYOUT_OUT)/7_place_detail.def
 CI_NETLIST   := $(LAYOUT_OUT)/7_place_detail.v
 
-.PHONY: ci ci_model ci_bench ci_layout ci_floorplan ci_early ci_eqcheck ci_reset
+.PHONY: ci ci_model ci_bench ci_layout ci_floorplan ci_early ci_equivalence ci_reset
 
 # Model, bench and mutants first, as they need only the sources; then the
 # layout through global placement, scan stitching and legalization, its own
@@ -14,7 +14,7 @@ CI_NETLIST   := $(LAYOUT_OUT)/7_place_detail.v
 # its netlist, and last the reset sweep over the clock crossings. Cells of
 # a global placement may still lie over the keep-out, so the checks read the
 # legalized stage.
-ci: ci_model ci_bench ci_layout ci_floorplan ci_early ci_eqcheck ci_reset
+ci: ci_model ci_bench ci_layout ci_floorplan ci_early ci_equivalence ci_reset
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -49,8 +49,8 @@ ci_floorplan: ci_layout
 ci_early: ci_layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DEF) -j $(THREADS) --out $(CI_OUT)/early
 
-ci_eqcheck: ci_layout
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_NETLIST) EQ_NAME=placed \
+ci_equivalence: ci_layout
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CI_NETLIST) EQ_NAME=placed \
 	  EQ_CONSTANTS="scan_en: 0, test_mode: 0"
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,7 @@ Equivalence of the synthesized and placed netlists
 1 Synthesized netlist
 =====================
 
-``make eqcheck`` proved the netlist of four orientations (41,331 standard
+``make equivalence`` proved the netlist of four orientations (41,331 standard
 cells) equal to the RTL of commit 4903ad4 in 20 s, the reference
 included. The job compares in replace mode with registers free, lists
 ``clk``, ``lnk_clk`` and ``ring_clk`` and has ``control_rule`` off. Only
@@ -46,7 +46,7 @@ the pads kept as boxes, the constant on ``scan_en`` stopped at its input
 pad, so the scan enable of every flop was free, and a scan flop that holds
 its own output differs from the RTL within four cycles. With the pads read
 as logic that difference was gone. The job now does both by itself, and
-``make eqcheck`` with ``EQ_NETLIST`` and ``EQ_CONSTANTS`` repeated try 5
+``make equivalence`` with ``EQ_NETLIST`` and ``EQ_CONSTANTS`` repeated try 5
 in 13 s. The verdict lines of each run are kept in
 ``tools/logs/synth_equivalence.txt``.
 

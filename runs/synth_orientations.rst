@@ -90,7 +90,7 @@ in this report until the tree is built.
 3 Checks
 ========
 
-``make eqcheck`` proved the netlist of two orientations equal to the RTL
+``make equivalence`` proved the netlist of two orientations equal to the RTL
 in 17 s, the reference included (exit 0, with x of the RTL held fixed).
 The early sign-off check (``make early``) passed ``constrained``, ``sdc``
 and ``exceptions`` in all three modes and at all three corners, with

@@ -146,7 +146,7 @@ floorplan check and its bad cases, the early sign-off of the placed design
 and the equivalence of the placed netlist with the RTL.
 
 Other targets: `make synth`, `make place` (floorplan to detailed placement),
-`make eqcheck`, `make early`, `make check_floorplan`, `make scan_sim`,
+`make equivalence`, `make early`, `make check_floorplan`, `make scan_sim`,
 `make xprop`, `make check_em`, and `make signoff`, which rebuilds every stage
 from a clean checkout and runs the whole sign-off with the project's own
 checks. After it, `make views check_views` builds and reads back the
@@ -159,6 +159,8 @@ The project needs the installed design tools named in `tools/README.rst`
 Verilator, Python 3, the IHP SG13G2 kit under `$PDK_ROOT`, the layout
 platform under `$FLOW_HOME`, and the machine's `signoff` command, which is
 the project's sign-off: only its SIGNOFF PASS counts as signed off.
+`make tools_check`, which CI runs first, fails where a design tool is
+missing from `PATH`.
 
 ## Layout of the repository
 
