@@ -159,8 +159,8 @@ The project needs the installed design tools named in `tools/README.rst`
 Verilator, Python 3, the IHP SG13G2 kit under `$PDK_ROOT`, the layout
 platform under `$FLOW_HOME`, and the machine's `signoff` command, which is
 the project's sign-off: only its SIGNOFF PASS counts as signed off.
-`make tools_check`, which CI runs first, fails where a design tool is
-missing from `PATH`.
+`make tools_check`, which CI runs before `make ci`, fails where a design
+tool is missing from `PATH`.
 
 ## Layout of the repository
 
