@@ -19,6 +19,10 @@ One die serves one 1,024-pixel segment of a line-scan head. Pixels arrive on
 a forwarded-clock link, defect records leave on a forwarded-clock report port,
 and a 20 MHz serial register ring reaches the four dies of a head.
 
+The chip exists in two revisions. Revision 0 is release 1.0. Revision 1 gives
+channel 1 a CFAR factor and smallest response of its own (sections 6.1 and
+6.4) and is otherwise identical at the pins and in the registers.
+
 2 Pins
 ======
 
@@ -224,31 +228,51 @@ register's value. Writes are posted and take effect in the core within ten
 -------
 
 Registers are 16 bits wide. Unused bits and addresses read zero, and writes to
-them are ignored.
+them are ignored. The following table gives the map. The column Rev gives the
+revisions in which a row holds, and a register that changed in revision 1 has
+a row for each revision.
 
-===== =========== ===== ======== ==========================================================
-Addr  Name        Type  Reset    Content
-===== =========== ===== ======== ==========================================================
-0x00  ID          RO    0x6D0n   bits 15:8 0x6D, bits 2:0 ``ORIENTATIONS``
-0x01  CTRL        RW    0x0000   run (0), lead (1), single (2), marker (3), segment (5:4)
-0x02  CMD         WO    -        core reset (0), link reset (1), BIST start (2),
-                                 statistics restart (3)
-0x03  DELAY       RW    0x0000   bits 5:0, D - 1
-0x04  SHIFT       RW    0x0004   bits 2:0, statistics update shift, 1 to 6
-0x05  LEARN       RW    0x0010   bits 9:0, lines of learning after a restart
-0x06  CFAR_K      RW    0x0040   bits 7:0, CFAR factor in sixteenths
-0x07  MIN_RESP    RW    0x0040   bits 10:0, smallest response that can be a hit
-0x08  STATUS      RO    -        BIST done (0), BIST running (1), BIST fail per macro (11:2),
-                                 table fill busy (12)
-0x09  LINE        RO    0x0000   bits 13:0, number of the last line accepted by the core
-0x0A  DROP_LINE   RO    0x0000   lines dropped, saturating at 0xFFFF
-0x0B  DROP_PIX    RO    0x0000   pixels beyond column 1,023 of accepted lines, saturating
-0x0C  DROP_REC    RO    0x0000   records dropped, saturating
-0x0D  TAB_ADDR    RW    0x0000   column (9:0), channel (10)
-0x0E  TAB_DATA    RW    -        gain (15:6) and offset (5:0) of the column at ``TAB_ADDR``
-0x0F  TAB_FILL    WO    -        gain (15:6) and offset (5:0) for all columns of channel
-                                 ``TAB_ADDR[10]``
-===== =========== ===== ======== ==========================================================
+===== =========== ===== ===== ========== ========================================================
+Addr  Name        Rev   Type  Reset      Content
+===== =========== ===== ===== ========== ========================================================
+0x00  ID          0     RO    0x6D0n     bits 15:8 0x6D, bits 7:3 revision (0), bits 2:0
+                                         ``ORIENTATIONS``
+0x00  ID          1     RO    0x6D08 + n bits 15:8 0x6D, bits 7:3 revision (1), bits 2:0
+                                         ``ORIENTATIONS``
+0x01  CTRL        0     RW    0x0000     run (0), lead (1), single (2), marker (3),
+                                         segment (5:4)
+0x01  CTRL        1     RW    0x0000     run (0), lead (1), single (2), marker (3),
+                                         segment (5:4), split (6)
+0x02  CMD         0, 1  WO    -          core reset (0), link reset (1), BIST start (2),
+                                         statistics restart (3)
+0x03  DELAY       0, 1  RW    0x0000     bits 5:0, D - 1
+0x04  SHIFT       0, 1  RW    0x0004     bits 2:0, statistics update shift, 1 to 6
+0x05  LEARN       0, 1  RW    0x0010     bits 9:0, lines of learning after a restart
+0x06  CFAR_K      0, 1  RW    0x0040     bits 7:0, CFAR factor in sixteenths
+0x07  MIN_RESP    0, 1  RW    0x0040     bits 10:0, smallest response that can be a hit
+0x08  STATUS      0, 1  RO    -          BIST done (0), BIST running (1), BIST fail per
+                                         macro (11:2), table fill busy (12)
+0x09  LINE        0, 1  RO    0x0000     bits 13:0, number of the last line accepted by the core
+0x0A  DROP_LINE   0, 1  RO    0x0000     lines dropped, saturating at 0xFFFF
+0x0B  DROP_PIX    0, 1  RO    0x0000     pixels beyond column 1,023 of accepted lines,
+                                         saturating
+0x0C  DROP_REC    0, 1  RO    0x0000     records dropped, saturating
+0x0D  TAB_ADDR    0, 1  RW    0x0000     column (9:0), channel (10)
+0x0E  TAB_DATA    0, 1  RW    -          gain (15:6) and offset (5:0) of the column at
+                                         ``TAB_ADDR``
+0x0F  TAB_FILL    0, 1  WO    -          gain (15:6) and offset (5:0) for all columns of
+                                         channel ``TAB_ADDR[10]``
+0x10  CFAR_K1     1     RW    0x0040     bits 7:0, channel 1's CFAR factor in sixteenths while
+                                         ``CTRL.split`` = 1
+0x11  MIN_RESP1   1     RW    0x0040     bits 10:0, channel 1's smallest response that can be
+                                         a hit while ``CTRL.split`` = 1
+===== =========== ===== ===== ========== ========================================================
+
+In the reset value of ``ID``, n is ``ORIENTATIONS``. The chip is built with
+two orientations, so ``ID`` reads 0x6D02 in revision 0 and 0x6D0A in
+revision 1. In revision 0, ``CTRL`` bit 6 and the addresses 0x10 and 0x11 are
+unused. Software written for revision 0 never sets ``CTRL`` bit 6, and then
+sees in revision 1 the behaviour of revision 0 in every register but ``ID``.
 
 The three counters are cleared by ``rst_n`` only. ``SHIFT`` values 0 and 7
 act as 1 and 6. ``CTRL.lead`` = 0 makes the
@@ -309,13 +333,34 @@ Table command while BIST runs               Ignored. BIST overwrites every table
 6.4 When registers take effect
 ------------------------------
 
-``DELAY``, ``CTRL.lead``, ``CTRL.single``, ``CTRL.marker``,
-``CTRL.segment``, ``CFAR_K`` and ``MIN_RESP`` are sampled by each unit at the
-start of each line, so that a line is processed with one setting.
-``SHIFT`` and ``LEARN`` are sampled at the start of each line entering the
-noise floor. A change of ``DELAY`` or of ``CTRL.lead`` clears the coincidence
-history (section 7.4): no coincident record is sent until a line D lines
-back has been seen since the change.
+``DELAY``, ``CTRL.lead``, ``CTRL.single``, ``CTRL.marker`` and
+``CTRL.segment`` are sampled by each unit at the start of each line, so that
+a line is processed with one setting. ``SHIFT`` and ``LEARN`` are sampled at
+the start of each line entering the noise floor. A change of ``DELAY`` or of
+``CTRL.lead`` clears the coincidence history (section 7.4): no coincident
+record is sent until a line D lines back has been seen since the change.
+
+Each channel's CFAR samples a factor and a smallest response at the start of
+each line, when the line's column 0 passes the CFAR's first stage, and uses
+that pair for the whole line. The following table gives the pair that each
+channel samples.
+
+========== ============== ============================ ============================
+Revision   ``CTRL.split`` Channel 0 (dark-field)       Channel 1 (laser-scatter)
+========== ============== ============================ ============================
+0          (unused)       ``CFAR_K``, ``MIN_RESP``     ``CFAR_K``, ``MIN_RESP``
+1          0              ``CFAR_K``, ``MIN_RESP``     ``CFAR_K``, ``MIN_RESP``
+1          1              ``CFAR_K``, ``MIN_RESP``     ``CFAR_K1``, ``MIN_RESP1``
+========== ============== ============================ ============================
+
+In revision 1, channel 1 samples ``CTRL.split`` in the same cycle as the pair
+that it selects, so both values of a line come from the same pair. While
+``CTRL.split`` = 1, a write of ``CFAR_K`` or ``MIN_RESP`` changes channel 0
+only, and a write of ``CFAR_K1`` or ``MIN_RESP1`` changes channel 1 only,
+so one channel can be retuned while lines run without disturbing the other.
+While ``CTRL.split`` = 0, ``CFAR_K1`` and ``MIN_RESP1`` keep their values and
+are not used. ``CTRL.split`` is written with the other fields of ``CTRL``,
+so a write that sets or clears it must carry their current values.
 
 7 Outcomes where requests meet
 ==============================
@@ -333,6 +378,53 @@ twice.
 
 A write lands between two core cycles; the next line start of each unit
 picks it up (section 6.4).
+
+For the CFAR settings the line start is one ``clk`` edge, the deciding edge
+E of the line, which ends the cycle in which the line's column 0 passes the
+CFAR's first stage. Both channels reach it on the same edge. A ring write
+lands in the core on a ``clk`` edge (section 8), and the register takes the
+new value on the next edge. The CFAR takes the value that the register held
+before E. The following table gives the first line of a channel that uses a
+new value of ``CFAR_K``, ``MIN_RESP``, ``CFAR_K1``, ``MIN_RESP1`` or
+``CTRL.split``, for a write that meets the start of line C.
+
+====================== ====================== ================================
+Write lands on         Register changes on    First line with the new value
+====================== ====================== ================================
+E - 2 or earlier       E - 1 or earlier       C
+E - 1                  E                      C + 1
+E or later             E + 1 or later         C + 1 at the earliest, by this
+                                              table at its deciding edge
+====================== ====================== ================================
+
+Where the ring edge comes close to a ``clk`` edge, the landing edge can move
+by one ``clk`` cycle (section 8), so a write that lands near E - 2 is a race
+and applies to line C or to line C + 1. The deciding edge of a centre line comes while the
+line three lines after it enters the core, early in that line, as the design
+specification gives (section 4.10).
+
+The table applies to each register on its own. Which channel a write reaches
+follows section 6.4 and the value of ``CTRL.split`` that the channel samples
+on E, as given in the following table.
+
+=============================== ====================================================
+Write                           Lines that take it
+=============================== ====================================================
+``CFAR_K``, ``MIN_RESP``        channel 0 on every line, channel 1 in revision 0
+                                and on lines whose E sees ``CTRL.split`` = 0
+``CFAR_K1``, ``MIN_RESP1``      channel 1 on lines whose E sees ``CTRL.split`` = 1,
+(revision 1)                    channel 0 on none
+``CTRL.split`` (revision 1)     channel 1 changes from one pair to the other on the
+                                line given by the first table; channel 0 is not
+                                affected
+=============================== ====================================================
+
+A factor and its smallest response are written by two frames, which land at
+least 32 ``ring_clk`` cycles apart. A line whose deciding edge falls between
+the two is processed with one new and one old value. In revision 1, channel 1
+can change both on one line: ``CFAR_K1`` and ``MIN_RESP1`` are written while
+``CTRL.split`` = 0, and ``CTRL.split`` is then set, so that the one write of
+``CTRL`` selects the new pair.
 
 7.3 BIST and traffic
 --------------------
