@@ -30,6 +30,10 @@ The ports, registers and formats are given in the interface specification.
 This document gives the processing, exactly enough for the reference model
 (model/) to be bit-exact, and the plan of the chip.
 
+Release 1.0 is revision 0 of the chip. Revision 1 gives channel 1 CFAR
+settings of its own (section 4.7) and is made as a change to the routed
+database of release 1.0 (section 10).
+
 1.1 Sizing parameter
 --------------------
 
@@ -41,7 +45,8 @@ a tie going to fewer orientations. No function is cut or added to approach
 that figure.
 
 The first synthesis of the whole chip gave the following counts, so
-``ORIENTATIONS`` is 2 and the ID register reads 0x6D02.
+``ORIENTATIONS`` is 2 and the ID register reads 0x6D02 (0x6D0A in
+revision 1).
 
 ============ ================ ==================
 Orientations Standard cells   Above 31,000
@@ -85,6 +90,12 @@ u_ring             gmel_ring                   ring node in the ring_clk domain
 u_regs             gmel_regs                   registers, commands, table access, counters
 u_mbist_ctrl       gmel_mbist_ctrl             BIST sequencing, status; one gmel_mbist per macro
 ================== =========================== =================================================
+
+In revision 1, ``u_regs`` holds three more registers, ``CTRL.split``,
+``CFAR_K1`` and ``MIN_RESP1`` (20 flip-flops), and returns the revision
+number in bits 7:3 of ``ID``. ``u_core`` passes ``CFAR_K`` and ``MIN_RESP``
+to channel 0 as in revision 0, and to channel 1 the pair that ``CTRL.split``
+selects. No other unit changes.
 
 Every kit cell that the RTL names is behind a wrapper: ``gmel_sram_512x64``
 and ``gmel_sram_256x64`` (macro and read capture register), ``gmel_icg``
@@ -295,13 +306,29 @@ column x::
          = 2 Left           for x > 1005
 
 A column is a hit when its line is qualified, it is not a padding column,
-resp >= ``MIN_RESP``, and
+resp >= M, and
 
-    512 resp > ``CFAR_K`` S
+    512 resp > K S
+
+where K is the channel's CFAR factor in sixteenths and M its smallest
+response.
 
 Each running sum adds the entering cell and drops the leaving one in a
 one-cycle recurrence over the continuous column stream, with nothing else in
 its loop.
+
+Each channel takes K and M from registers when the line's column 0 passes
+the CFAR's first stage and keeps them for the whole line. In revision 0 both
+channels take ``CFAR_K`` and ``MIN_RESP``. In revision 1 channel 0 still
+does, and channel 1 takes ``CFAR_K1`` and ``MIN_RESP1`` while ``CTRL.split``
+is set and ``CFAR_K`` and ``MIN_RESP`` while it is clear (interface
+specification, section 6.4). With ``CTRL.split`` clear, revision 1 processes
+exactly as revision 0.
+
+Revision 1 separates the settings because the dark-field and laser-scatter
+channels whiten to different residual statistics, so each needs a threshold
+of its own. With one ``CFAR_K`` for both, retuning channel 0 while lines run
+also changed channel 1.
 
 4.8 Coincidence
 ---------------
@@ -654,7 +681,8 @@ Die area                    8,080,147 um2    sign-off, goal at most 8,080,148 um
 A change to ``rtl/`` after the freeze must repeat the derivation of the
 outline (section 7.1). The floorplan stage prints the derived side of the
 netlist it reads, so a netlist that needs another side on the 30.24 um grid
-shows there.
+shows there. Revision 1 leaves ``rtl/`` as frozen and keeps the outline,
+because its change is made on the routed database (section 10).
 
 8 Power
 =======
@@ -1026,3 +1054,70 @@ clock-to-output, the wires and the output pads, less the path from the tree's
 root to the ``rpt_clk`` pin. In scan shift, ``scan_en`` reached its last pin
 7.89 ns after the pin at placement, which leaves 42 ns of the 50 ns period
 (run record "Scan chains, shift and four-state runs", section 2).
+
+10 Revision 1
+=============
+
+10.1 Change
+-----------
+
+Revision 1 changes the register unit and the selection of channel 1's CFAR
+settings, as sections 2 and 4.7 give. Everything else, the pins and the pad
+ring included, is that of release 1.0. The RTL of release 1.0 stays frozen in
+``rtl/`` (section 7.6), and the changes of revision 1 are kept as patches
+under ``eco/rev1/``, which are applied only to a copy of the sources. The
+following table gives what the RTL patch changes.
+
+============= ==========================================================================
+Module        Change
+============= ==========================================================================
+gmel_regs     ``CTRL`` bit 6 (split), ``CFAR_K1`` (0x10) and ``MIN_RESP1`` (0x11) with
+              reset value 0x0040 and read-back, revision 1 in bits 7:3 of ``ID``
+gmel_core     channel 1's factor and smallest response taken from ``CFAR_K1`` and
+              ``MIN_RESP1`` while ``CTRL.split`` is set
+============= ==========================================================================
+
+The new registers are the 20 flip-flops of ``CTRL.split``, ``CFAR_K1`` and
+``MIN_RESP1``. The changed registers, whose fan-in the patch alters, are the
+read data register of ``u_regs`` and the registers of channel 1's CFAR that
+take its settings in the first stage.
+
+10.2 Change order on the routed database
+----------------------------------------
+
+Revision 1 is made as an engineering change order (ECO) on the routed
+database of release 1.0, not by a new layout. The outline, pad ring, macros,
+power grid and the placed cells and routes of release 1.0 outside the change
+stay in place, so the derivation of section 7.1 is not repeated. The
+steps are given in the following table.
+
+=================== ====================================================================
+Step                Action
+=================== ====================================================================
+Sources             the patches of revision 1 applied to a copy of the release 1.0
+                    sources
+Synthesis           the patched RTL synthesized with the frozen settings of release 1.0
+                    (section 7.6)
+Netlist change      the fan-in cones of the new and the changed registers taken from
+                    the new netlist into the routed database
+Clock               each new flip-flop on a leaf clock buffer of its own, of at most
+                    eight sinks, fed from the register branch of the core tree
+                    (section 9.4)
+Scan                the new flip-flops stitched into the scan chain of their clock
+                    branch
+Routing             incremental routing of the new and changed nets
+Fill and seal       fill and seal ring made again on the changed layout
+=================== ====================================================================
+
+The new flip-flops get leaf buffers of their own, so that no leaf buffer of
+release 1.0 takes more sinks.
+
+10.3 Sign-off
+-------------
+
+Revision 1 is signed off with a configuration of its own,
+``signoff/gmelinite_rev1.toml``. It takes the locked limits, corners, modes,
+macros, crossings and planted fault of the release configuration, and reads
+the patched sources, their synthesized netlist and the database and GDS of
+the ECO from the revision's own build folder. The layout and sign-off figures
+of revision 1 are given in the run record of revision 1.
