@@ -16,18 +16,25 @@ segment's pixels on its own forwarded-clock link and sends defect records on
 its own forwarded-clock report port. The four dies share one register ring.
 
 The die carries two matched-filter orientations (``ORIENTATIONS`` = 2), so
-its ``ID`` register reads 0x6D02. Its floorplan has a core of 2,116.80 um and
-a die of 2,842.56 um square (8.080 mm2) with a ring of 73 pads, each with a
-70 x 70 um bond pad outside it (design specification, section 7). This
-document gives what a board or head designer needs. The interface
+its ``ID`` register reads 0x6D02 in revision 0 and 0x6D0A in revision 1.
+Its floorplan has a core of 2,116.80 um and a die of 2,842.56 um square
+(8.080 mm2) with a ring of 73 pads, each with a 70 x 70 um bond pad outside
+it (design specification, section 7). This document gives what a board or head designer needs. The interface
 specification defines every pin, register and format, and the design
 specification the processing and the physical design. No package is defined
 here.
 
+Release 1.0 is revision 0 of the die. Revision 1 gives channel 1 CFAR
+settings of its own (section 8.2) and is made as a change to the routed
+layout of release 1.0. Its pin-out, pad ring, outline and bond pads are
+those of release 1.0, so a board or head laid out for release 1.0 takes
+either revision.
+
 The tables of sections 2.2, 3.2 and 9.2 are generated from the hand-off views
 and the sign-off run by ``make doc_tables`` and name the layout that they
 were read from, that of the fifth whole sign-off run (run record "Fifth
-whole sign-off run, routed chip").
+whole sign-off run, routed chip"). They are those of revision 0. Those of
+revision 1 come from its own views (section 10.4).
 
 2 Pins
 ======
@@ -169,7 +176,8 @@ Step  Action                                                    Wait or check
       clocks free to run, ``test_mode`` and ``scan_en`` low
 2     Release ``rst_n`` with ``clk``, ``lnk_clk`` and           BIST starts by itself
       ``ring_clk`` running
-3     Read ``ID`` (0x00) of each die over the ring              0x6D02
+3     Read ``ID`` (0x00) of each die over the ring              0x6D02 (revision 0) or
+                                                                0x6D0A (revision 1)
 4     Read ``STATUS`` (0x08) until bit 0 (BIST done) is set     20,584 core cycles (0.175 ms),
                                                                 bits 11:2 must read 0 (section 9.3)
 5     For each channel, write ``TAB_ADDR`` (0x0D) with the      a fill keeps ``STATUS`` bit 12 set for
@@ -177,10 +185,13 @@ Step  Action                                                    Wait or check
       table or 1,024 writes of ``TAB_DATA`` (0x0E) from         table write during a fill is ignored
       column 0
 6     Write ``DELAY``, ``SHIFT``, ``LEARN``, ``CFAR_K`` and     each write takes effect within ten
-      ``MIN_RESP`` (0x03 to 0x07)                               ``ring_clk`` cycles of its frame's end
+      ``MIN_RESP`` (0x03 to 0x07), and in revision 1, where     ``ring_clk`` cycles of its frame's end
+      channel 1 has settings of its own, ``CFAR_K1`` and
+      ``MIN_RESP1`` (0x10, 0x11)
 7     Write ``CTRL`` (0x01) with ``run`` = 1, the die's         the next accepted line is a restart
       segment number, the leading channel and the record        line
-      types
+      types, and in revision 1 ``split`` = 1 where channel 1
+      has settings of its own
 ===== ========================================================= ==========================================
 
 A table entry holds the gain (bits 15:6, unsigned 1.9 fixed point) and the
@@ -329,11 +340,49 @@ to come from the board, for example from slightly longer data traces.
 8 Registers
 ===========
 
+8.1 Identification
+------------------
+
 The interface specification (section 6, Registers) gives the register map,
 the commands and the rules of table access, and its section 5.2 the ring
-frame that carries them. The ``ID`` register (0x00) reads 0x6D02 on this die,
-with 0x6D in bits 15:8 and ``ORIENTATIONS`` = 2 in bits 2:0. A die that
-reads another value is of another build of the design.
+frame that carries them. The ``ID`` register (0x00) tells the revisions
+apart, as the following table gives.
+
+========== =============================== ========== =========
+Revision   Build                           ``ID``     Bits 7:3
+========== =============================== ========== =========
+0          release 1.0                     0x6D02     0
+1          change to the routed release    0x6D0A     1
+========== =============================== ========== =========
+
+Both read 0x6D in bits 15:8 and ``ORIENTATIONS`` = 2 in bits 2:0. A die
+that reads another value is of another build of the design. Software that
+compares the whole of ``ID`` with 0x6D02 rejects revision 1. Such software
+must compare bits 15:8 and 2:0 only and take the revision from bits 7:3.
+
+8.2 Channel settings of revision 1
+----------------------------------
+
+The dark-field and laser-scatter channels whiten to different residual
+statistics, so each needs a CFAR threshold of its own. Revision 1 adds
+``CTRL`` bit 6 (``split``), ``CFAR_K1`` (0x10) and ``MIN_RESP1`` (0x11).
+While ``split`` is clear, both channels take ``CFAR_K`` and ``MIN_RESP`` as
+in revision 0. While it is set, channel 0 (dark-field) takes ``CFAR_K`` and
+``MIN_RESP`` and channel 1 (laser-scatter) takes ``CFAR_K1`` and
+``MIN_RESP1`` (interface specification, sections 6.1 and 6.4).
+
+Software written for revision 0 runs unchanged on revision 1, apart from a
+check of the whole of ``ID`` (section 8.1). It never sets ``CTRL`` bit 6, so
+both channels take the one pair as in release 1.0.
+
+To give channel 1 settings of its own, ``CFAR_K1`` and ``MIN_RESP1`` are
+written first and ``CTRL`` is then written with ``split`` = 1 and the
+current values of its other fields. Channel 1 then changes both settings on
+one line. While ``split`` is set, a write of ``CFAR_K`` or ``MIN_RESP``
+retunes channel 0 alone and a write of ``CFAR_K1`` or ``MIN_RESP1`` channel 1
+alone, while lines run. Each channel takes its settings at the start of a
+line, and the interface specification (section 7.2) gives the line that
+first uses a write.
 
 9 Test
 ======
@@ -371,6 +420,10 @@ flip-flops, lockup latches and the buffers of hold repair to its scan-out
 pin.
 
 .. include:: tables/scan_chains.rst
+
+Revision 1 stitches its 20 new flip-flops (``CTRL.split``, ``CFAR_K1`` and
+``MIN_RESP1``) into the scan chain of their clock branch. The lengths of
+its chains therefore differ from the table, and its own views give them.
 
 9.3 Memory BIST and its status word
 -----------------------------------
@@ -511,6 +564,18 @@ that the case names. ``make doc_tables`` regenerates the tables of sections
 differ from the views, and ``make power_grid_picture`` draws the picture of
 the supply grid in the design specification (section 8.2).
 
+10.4 Views of revision 1
+------------------------
+
+The views of revision 1 are built by ``make views`` for revision 1, from the
+final database of its change to the routed layout and the sign-off run of
+its own configuration (``signoff/gmelinite_rev1.toml``), and read back by
+``make check_views`` in the same way. They have the files of section 10.1.
+Their pins, pad list and abstract are those of release 1.0, while the
+netlists, parasitics, timing models and scan chains are those of the
+changed layout. The figures of revision 1 (pin timing, supply currents and
+scan chains) are given in the run record of revision 1.
+
 11 Known limits and open items
 ==============================
 
@@ -536,3 +601,5 @@ passing. The following limits and open items stand.
 - Capture cycles of scan are neither timed nor simulated.
 - No package is defined, and no board-level signal integrity analysis has
   been made.
+- The tables and figures of this document are those of revision 0. The
+  figures of revision 1 are given only in the run record of revision 1.
