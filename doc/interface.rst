@@ -21,7 +21,8 @@ and a 20 MHz serial register ring reaches the four dies of a head.
 
 The chip exists in two revisions. Revision 0 is release 1.0. Revision 1 gives
 channel 1 a CFAR factor and smallest response of its own (sections 6.1 and
-6.4) and is otherwise identical at the pins and in the registers.
+6.4) and carries its revision number in ``ID``. The pins and every other
+register are those of revision 0.
 
 2 Pins
 ======
