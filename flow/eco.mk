@@ -1,0 +1,121 @@
+# ============================================================================
+# eco.mk    Revision 1 as an ECO on the routed release database
+# ============================================================================
+
+REV1_OUT     ?= build/rev1
+REV1_CONFIG  := signoff/gmelinite_rev1.toml
+REV1_SIGNOFF := build/signoff/gmelinite_rev1
+
+# The routed database and scan chains of release 1.0, rebuilt by the
+# layout stages above, are where the ECO starts
+ECO_START    := $(LAYOUT_OUT)/12_final.odb
+ECO_CHAINS   := $(LAYOUT_OUT)/scan_chains.txt
+
+# Words for a make of revision 1's own synthesis, final files and sign-off
+REV1_VARS    := SYNTH_OUT=$(REV1_OUT) LAYOUT_OUT=$(REV1_OUT) RTL_FILES="$(REV1_RTL_FILES)" \
+                SIGNOFF_CONFIG=$(REV1_CONFIG) SIGNOFF_OUT=$(REV1_SIGNOFF) EM_OUT=$(REV1_SIGNOFF) \
+                CLOCK_SPEF_DIR=$(REV1_SIGNOFF)/parasitics
+
+ECO_ENV      := BUILD_DIR=$(REV1_OUT) THREADS=$(THREADS) NETLIST=$(REV1_OUT)/synth.v SDC=$(SDC) \
+                ECO_START=$(ECO_START) ECO_CHAINS=$(ECO_CHAINS)
+ECO_WORDS    := pnr $(PNR) threads $(THREADS) start $(ECO_START) chains $(ECO_CHAINS)
+
+# ----------------------------------------------------------------------------
+# Patched netlist and its cones
+# ----------------------------------------------------------------------------
+
+# The patched RTL, synthesized with the frozen settings
+.PHONY: rev1_synth
+rev1_synth: $(REV1_OUT)/design.json
+	@$(MAKE) --no-print-directory synth SYNTH_OUT=$(REV1_OUT) RTL_FILES="$(REV1_RTL_FILES)"
+
+$(REV1_OUT)/eco_0_cone.stamp: content_check rev1_synth flow/eco_cone.py flow/settings/eco.tcl $(SYNTH_OUT)/synth.v
+	$(call content_stamp,flow/eco_cone.py flow/settings/eco.tcl $(SYNTH_OUT)/synth.v $(REV1_OUT)/synth.v $(SLOW_LIBS),)
+
+$(REV1_OUT)/eco_cone.tcl: $(REV1_OUT)/eco_0_cone.stamp
+	$(PYTHON) flow/eco_cone.py --base $(SYNTH_OUT)/synth.v --new $(REV1_OUT)/synth.v --liberty $(SLOW_LIBS) \
+	  --settings flow/settings/eco.tcl --out $@ --report $(REV1_OUT)/eco_cone.rpt
+
+# ----------------------------------------------------------------------------
+# ECO stages
+# ----------------------------------------------------------------------------
+
+ECO_STAGES := eco_1_netlist eco_2_place eco_3_clock eco_4_scan eco_5_repair eco_6_route_global eco_7_fill \
+              eco_8_route_detail
+
+ECO_SCRIPT_eco_1_netlist      := flow/eco_netlist.tcl
+ECO_SCRIPT_eco_2_place        := flow/eco_place.tcl
+ECO_SCRIPT_eco_3_clock        := flow/eco_clock.tcl
+ECO_SCRIPT_eco_4_scan         := flow/eco_scan.tcl
+ECO_SCRIPT_eco_5_repair       := flow/eco_repair.tcl
+ECO_SCRIPT_eco_6_route_global := flow/eco_route_global.tcl
+ECO_SCRIPT_eco_7_fill         := flow/eco_fill.tcl
+ECO_SCRIPT_eco_8_route_detail := flow/eco_route_detail.tcl
+
+ECO_INPUTS_eco_1_netlist      := $(REV1_OUT)/eco_cone.tcl $(ECO_START)
+ECO_INPUTS_eco_2_place        := $(REV1_OUT)/eco_1_netlist.stamp
+ECO_INPUTS_eco_3_clock        := $(REV1_OUT)/eco_2_place.stamp
+ECO_INPUTS_eco_4_scan         := flow/settings/scan.tcl $(ECO_CHAINS) $(REV1_OUT)/eco_3_clock.stamp
+ECO_INPUTS_eco_5_repair       := flow/settings/cts.tcl $(TIMING_INPUTS) $(REV1_OUT)/eco_4_scan.stamp
+ECO_INPUTS_eco_6_route_global := $(REV1_OUT)/eco_5_repair.stamp
+ECO_INPUTS_eco_7_fill         := $(REV1_OUT)/eco_6_route_global.stamp
+ECO_INPUTS_eco_8_route_detail := $(REV1_OUT)/eco_7_fill.stamp
+
+ECO_BEFORE_eco_2_place        := eco_1_netlist
+ECO_BEFORE_eco_3_clock        := eco_2_place
+ECO_BEFORE_eco_4_scan         := eco_3_clock
+ECO_BEFORE_eco_5_repair       := eco_4_scan
+ECO_BEFORE_eco_6_route_global := eco_5_repair
+ECO_BEFORE_eco_7_fill         := eco_6_route_global
+ECO_BEFORE_eco_8_route_detail := eco_7_fill
+
+ECO_COMMON := flow/common.tcl flow/eco_common.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+              flow/settings/route.tcl flow/settings/eco.tcl
+
+# A make for revision 1's own folder has the base's stage rules there, and
+# leaves these out
+ifneq ($(LAYOUT_OUT),$(REV1_OUT))
+
+define eco_stage
+$(REV1_OUT)/$(1).stamp: content_check $(ECO_COMMON) $(ECO_SCRIPT_$(1)) $(ECO_INPUTS_$(1))
+	$$(call content_stamp,$(ECO_COMMON) $(ECO_SCRIPT_$(1)) $(ECO_INPUTS_$(1)),$(ECO_WORDS))
+
+$(REV1_OUT)/$(1).odb: $(REV1_OUT)/$(1).stamp | $(if $(ECO_BEFORE_$(1)),$(REV1_OUT)/$(ECO_BEFORE_$(1)).odb)
+	@echo "eco: $(1)"
+	@rm -f $(REV1_OUT)/$(1).odb $(REV1_OUT)/$(1).def
+	$(ECO_ENV) $(PNR) -no_init -exit $(ECO_SCRIPT_$(1)) > $(REV1_OUT)/$(1).log 2>&1 \
+	  || { tail -20 $(REV1_OUT)/$(1).log; exit 1; }
+	@grep -h "^eco_[a-z_]*: " $(REV1_OUT)/$(1).log || true
+endef
+
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
+
+# The flow's final stage reads the ECO's routed database
+$(REV1_OUT)/12_final.stamp: content_check flow/common.tcl flow/final.tcl $(TIMING_INPUTS) $(REV1_OUT)/eco_8_route_detail.stamp
+	$(call content_stamp,flow/common.tcl flow/final.tcl $(TIMING_INPUTS) $(REV1_OUT)/eco_8_route_detail.stamp,$(ECO_WORDS))
+
+$(REV1_OUT)/12_final.odb: $(REV1_OUT)/12_final.stamp | $(REV1_OUT)/eco_8_route_detail.odb
+	@echo "eco: 12_final"
+	@rm -f $@
+	$(ECO_ENV) $(PNR) -no_init -exit flow/final.tcl > $(REV1_OUT)/12_final.log 2>&1 \
+	  || { tail -20 $(REV1_OUT)/12_final.log; exit 1; }
+	@grep -h "^final: " $(REV1_OUT)/12_final.log
+
+endif
+
+# ----------------------------------------------------------------------------
+# Final files and sign-off of revision 1
+# ----------------------------------------------------------------------------
+
+.PHONY: eco_rev1 signoff_rev1
+
+# The sign-off database and the GDS come from the rules of the base, made
+# for revision 1's folder; its final database counts as made here
+eco_rev1: $(REV1_OUT)/12_final.odb
+	@$(MAKE) --no-print-directory $(REV1_VARS) -o $(REV1_OUT)/synth.v -o $(REV1_OUT)/12_final.odb \
+	  $(REV1_OUT)/final.odb $(REV1_OUT)/final.gds
+
+# The whole sign-off of revision 1 with the project's own checks, after
+# the base and the ECO are built
+signoff_rev1: eco_rev1
+	@$(MAKE) --no-print-directory signoff $(REV1_VARS) -o $(REV1_OUT)/synth.v -o $(REV1_OUT)/12_final.odb
