@@ -119,3 +119,28 @@ eco_rev1: $(REV1_OUT)/12_final.odb
 # the base and the ECO are built
 signoff_rev1: eco_rev1
 	@$(MAKE) --no-print-directory signoff $(REV1_VARS) -o $(REV1_OUT)/synth.v -o $(REV1_OUT)/12_final.odb
+
+# ----------------------------------------------------------------------------
+# Frozen-table exceptions
+# ----------------------------------------------------------------------------
+
+# The removed cells, added flops and added leaf buffers of the ECO, written
+# for the sign-off configuration of revision 1 and committed with it
+.PHONY: eco_frozen
+eco_frozen: $(REV1_OUT)/eco_1_netlist.odb
+	$(PYTHON) flow/eco_frozen.py --removed $(REV1_OUT)/eco_removed.txt --cone $(REV1_OUT)/eco_cone.tcl \
+	  --settings flow/settings/eco.tcl --out signoff/gmelinite_rev1_frozen.toml
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO region
+# ----------------------------------------------------------------------------
+
+# New cells around the register unit, highlighted on the final layout
+.PHONY: eco_picture
+eco_picture: $(REV1_OUT)/final.def flow/eco_picture.tcl
+	@rm -f $(REV1_OUT)/eco_region.png
+	QT_QPA_PLATFORM=offscreen $(ECO_ENV) PICTURE_DEF=$(REV1_OUT)/final.def PICTURE_PNG=$(REV1_OUT)/eco_region.png \
+	  PICTURE_FLOPS='reg_cfar_k1|reg_min_resp1|ctrl_split' PICTURE_FLOP_GLOB='*u_regs*1\[*' PICTURE_REACH=200 \
+	  $(OPENROAD) -gui -no_init flow/eco_picture.tcl > $(REV1_OUT)/eco_picture.log 2>&1
+	@test -s $(REV1_OUT)/eco_region.png || { tail -5 $(REV1_OUT)/eco_picture.log; exit 1; }
+	convert $(REV1_OUT)/eco_region.png -resize 640x640 -strip PNG8:runs/eco_rev1_region.png

@@ -177,6 +177,7 @@ proc net_loads {net} {
 set antenna_diode sg13g2_antennanp
 
 set removed_cells 0
+set removed_names {}
 set removed_diodes 0
 set removed_nets 0
 set queue $old_nets
@@ -192,6 +193,7 @@ while {[llength $queue]} {
     if {[$iterm isOutputSignal]} {
       set driver $inst
     } elseif {[[$inst getMaster] getName] eq $antenna_diode} {
+      lappend removed_names [plain_name $inst]
       odb::dbInst_destroy $inst
       incr removed_diodes
     }
@@ -206,6 +208,7 @@ while {[llength $queue]} {
       touch $input
     }
   }
+  lappend removed_names [plain_name $driver]
   odb::dbInst_destroy $driver
   incr removed_cells
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -243,6 +246,10 @@ foreach name [dict keys $added_nets] {
   dict set eco_nets $name added
 }
 write_eco_nets $build_dir/eco_nets.txt $eco_nets
+
+set file [open $build_dir/eco_removed.txt w]
+puts $file [join [lsort $removed_names] \n]
+close $file
 puts "eco_netlist: [llength $added_flops] flops and [llength $added_gates] gates added, [llength $eco_changed_registers] registers take new cones"
 puts "eco_netlist: $removed_cells cells and $removed_diodes antenna diodes removed without a load, $removed_nets nets removed"
 puts "eco_netlist: [dict size $touched] existing nets touched"

@@ -16,12 +16,16 @@ set nets [read_eco_nets $build_dir/eco_nets.txt]
 # ----------------------------------------------------------------------------
 
 # Only the nets of the ECO may be buffered, and no cell of the base may be
-# resized, so that nothing of the base moves
+# resized. Cells of the base are locked too, since the repair legalizes
+# its buffers and would push their neighbours aside.
 set before {}
+set locked {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
-  if {![string match "$eco_prefix*" [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
+  if {![string match "$eco_prefix*" [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
   }
 }
 foreach net [$block getNets] {
@@ -60,6 +64,12 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 set fills [place_new_cells $spots]
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose -report_file_name $build_dir/eco_5_repair.placement.rpt
 
 estimate_parasitics -placement

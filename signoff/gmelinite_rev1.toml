@@ -2,7 +2,7 @@
 # gmelinite_rev1.toml    Sign-off configuration of revision 1
 # ============================================================================
 
-include = "signoff/gmelinite.limits.toml"
+include = ["signoff/gmelinite.limits.toml", "signoff/gmelinite_rev1_frozen.toml"]
 design  = "build/rev1/design.json"
 
 # The patched sources, their synthesized netlist and the ECO's layout
@@ -112,3 +112,29 @@ fails = "bench"
 # die; a release of over 10,000 cells leaves them out, so every run does
 [decks]
 extra_rules = false
+
+# The ECO keeps the routed release database as it stands. Its exceptions,
+# in the included file, are the cells that it removed, the flops that it
+# added and their own leaf clock buffers.
+[frozen]
+start  = "build/gmelinite/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the ECO removes the gates of the old cones that are left without a load, and adds the 20 flops of revision 1 with leaf clock buffers of their own on the register branch"
+
+# ECO bounds: no cell of the base moves; cells added and removed and nets
+# routed again stay within 10% of the trial ECO run (run record of revision 1)
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 608
+
+[[goal]]
+figure = "cells_removed"
+max    = 335
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1439
