@@ -144,3 +144,35 @@ eco_picture: $(REV1_OUT)/final.def flow/eco_picture.tcl
 	  $(OPENROAD) -gui -no_init flow/eco_picture.tcl > $(REV1_OUT)/eco_picture.log 2>&1
 	@test -s $(REV1_OUT)/eco_region.png || { tail -5 $(REV1_OUT)/eco_picture.log; exit 1; }
 	convert $(REV1_OUT)/eco_region.png -resize 640x640 -strip PNG8:runs/eco_rev1_region.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views of revision 1
+# ----------------------------------------------------------------------------
+
+# The views and their read-back, made by the base's rules in revision 1's
+# folder from its own sign-off run
+.PHONY: views_rev1 check_views_rev1
+views_rev1: eco_rev1
+	@$(MAKE) --no-print-directory views $(REV1_VARS) -o $(REV1_OUT)/synth.v -o $(REV1_OUT)/12_final.odb
+
+check_views_rev1: views_rev1
+	@$(MAKE) --no-print-directory check_views $(REV1_VARS) -o $(REV1_OUT)/synth.v -o $(REV1_OUT)/12_final.odb
+
+# ----------------------------------------------------------------------------
+# Clock arrival near the new leaves, before and after
+# ----------------------------------------------------------------------------
+
+# Registers under the parent nets that the new leaf buffers hang on, in the
+# release layout and in the ECO's, each with its sign-off parasitics
+ECO_CLOCK_PARENTS = $(shell sed -n 's/^eco_clock: eco1_clk_buffer_[0-9]* on \([^ ]*\) .*/\1/p' $(REV1_OUT)/eco_3_clock.log | sort -u)
+
+.PHONY: eco_clock_report
+eco_clock_report: $(REV1_OUT)/final.def
+	@for layout in $(LAYOUT_OUT):build/signoff/gmelinite $(REV1_OUT):$(REV1_SIGNOFF); do \
+	  folder=$${layout%%:*}; signoff=$${layout#*:}; \
+	  $(ECO_ENV) CLOCK_DEF=$$folder/final.def CLOCK_SPEF=$$signoff/parasitics/slow_1p08V_125C.spef \
+	    CLOCK_REPORT=$(REV1_OUT)/eco_clock_$$(basename $$folder).rpt CLOCK_PARENTS="$(ECO_CLOCK_PARENTS)" \
+	    $(PNR) -no_init -exit flow/eco_clock_report.tcl > $(REV1_OUT)/eco_clock_$$(basename $$folder).log 2>&1 \
+	    || { tail -5 $(REV1_OUT)/eco_clock_$$(basename $$folder).log; exit 1; }; \
+	  tail -1 $(REV1_OUT)/eco_clock_$$(basename $$folder).rpt; \
+	done
