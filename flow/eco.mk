@@ -176,3 +176,23 @@ eco_clock_report: $(REV1_OUT)/final.def
 	    || { tail -5 $(REV1_OUT)/eco_clock_$$(basename $$folder).log; exit 1; }; \
 	  tail -1 $(REV1_OUT)/eco_clock_$$(basename $$folder).rpt; \
 	done
+
+# ----------------------------------------------------------------------------
+# Bad case of the repair stage
+# ----------------------------------------------------------------------------
+
+# With the touched nets of the base open to the repair, it moves pins of
+# base flops onto its buffers, and the stage must stop on them
+ECO_CASES := $(REV1_OUT)/eco_cases
+
+.PHONY: eco_cases
+eco_cases: $(REV1_OUT)/eco_4_scan.odb
+	@rm -rf $(ECO_CASES); mkdir -p $(ECO_CASES)
+	@cp $(REV1_OUT)/eco_4_scan.odb $(REV1_OUT)/eco_nets.txt $(ECO_CASES)
+	@if $(ECO_ENV) BUILD_DIR=$(ECO_CASES) ECO_REPAIR_TOUCHED=1 $(PNR) -no_init -exit flow/eco_repair.tcl \
+	     > $(ECO_CASES)/repair_touched.log 2>&1; then \
+	  echo "eco_cases: the repair of touched nets passed"; exit 1; \
+	fi
+	@grep -q "pins of base flops moved" $(ECO_CASES)/repair_touched.log \
+	  || { echo "eco_cases: the repair of touched nets failed, but not on moved pins"; tail -5 $(ECO_CASES)/repair_touched.log; exit 1; }
+	@echo "eco_cases: repair_touched fails as it must: $$(grep -m1 'pins of base flops moved' $(ECO_CASES)/repair_touched.log)"

@@ -13,6 +13,12 @@ proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
+# The repair of the base built the reset and scan-enable trees from buffers
+# and inverter pairs, so those trees are followed through inverters too
+proc is_inverter {inst} {
+  return [string match sg13g2_inv_* [[$inst getMaster] getName]]
+}
+
 proc in_sram_branch {net} {
   foreach pattern $::eco_sram_branch {
     if {[string match $pattern [$net getName]]} {
@@ -22,29 +28,50 @@ proc in_sram_branch {net} {
   return 0
 }
 
-# Root of a buffer tree: up from a net through buffers
-proc tree_root {net} {
+# Root of a tree: up from a net through buffers, and inverters where
+# through_inverters is set
+proc tree_root {net through_inverters} {
   while {1} {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    if {$driver eq "NULL"} {
       return $net
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set inst [$driver getInst]
+    if {!([is_buffer $inst] || ($through_inverters && [is_inverter $inst]))} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
   }
 }
 
-# Nets of a tree, down from its root through buffers, without the SRAM branch
-proc tree_nets {root} {
-  set nets [list $root]
-  for {set i 0} {$i < [llength $nets]} {incr i} {
+# Nets of a tree, down from its root, each with the number of inverters
+# above it modulo 2, without the SRAM branch
+proc tree_nets {root through_inverters} {
+  set nets [list $root 0]
+  for {set i 0} {$i < [llength $nets]} {incr i 2} {
+    set parity [lindex $nets [expr {$i + 1}]]
     foreach iterm [net_sinks [lindex $nets $i]] {
       set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
+      set inverts [expr {$through_inverters && [is_inverter $inst]}]
+      if {[is_buffer $inst] || $inverts} {
         set out [[output_iterm $inst] getNet]
         if {$out ne "NULL" && ![in_sram_branch $out]} {
-          lappend nets $out
+          lappend nets $out [expr {($parity + $inverts) % 2}]
         }
       }
+    }
+  }
+  return $nets
+}
+
+# Nets of a tree of the same sense as the net given
+proc same_sense_nets {net through_inverters} {
+  set all [tree_nets [tree_root $net $through_inverters] $through_inverters]
+  set sense [lindex $all [expr {[lsearch -exact $all $net] + 1}]]
+  set nets {}
+  foreach {candidate parity} $all {
+    if {$parity == $sense} {
+      lappend nets $candidate
     }
   }
   return $nets
@@ -59,9 +86,12 @@ proc drives_registers {net} {
   return 0
 }
 
-# Free net of a tree nearest to a point; with leaves_below set, only a net
-# whose every load is a buffer that drives registers, so that a new leaf
-# sits as deep in the tree as the others
+# Free net of a tree nearest to a point. For a clock, only a net whose
+# every load is a buffer that drives registers, so that a new leaf sits as
+# deep in the tree as the others. For reset and scan enable, only a net
+# driven by a buffer, with room for one more load under a lower bound, that
+# has taken no new buffer yet.
+set used_nets {}
 proc nearest_free_net {candidates point leaves_below} {
   set best "NULL"
   set best_distance 0
@@ -69,6 +99,13 @@ proc nearest_free_net {candidates point leaves_below} {
     set sinks [net_sinks $net]
     if {[llength $sinks] >= $::eco_max_fanout || [llength $sinks] == 0} {
       continue
+    }
+    if {!$leaves_below} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [lsearch -exact $::eco_tree_drivers [[[$driver getInst] getMaster] getName]] < 0
+          || [llength $sinks] >= $::eco_tree_max_sinks || [dict exists $::used_nets [$net getName]]} {
+        continue
+      }
     }
     if {$leaves_below} {
       set leaf_parent 1
@@ -134,12 +171,13 @@ foreach group $groups {
   set centre [centroid $points]
 
   foreach pin [concat CLK $eco_tree_pins] {
-    set root [tree_root [[$sibling findITerm $pin] getNet]]
+    set sibling_net [[$sibling findITerm $pin] getNet]
     if {$pin eq "CLK"} {
-      set parent [nearest_free_net [tree_nets $root] $centre 1]
+      set parent [nearest_free_net [same_sense_nets $sibling_net 0] $centre 1]
       set master $eco_leaf_buffer
     } else {
-      set parent [nearest_free_net [tree_nets $root] $centre 0]
+      set parent [nearest_free_net [same_sense_nets $sibling_net 1] $centre 0]
+      dict set used_nets [$parent getName] 1
       set master $eco_tree_buffer
     }
     set name "${eco_prefix}[string tolower $pin]_buffer_$index"

@@ -23,6 +23,52 @@ proc touch {net} {
 # Nets of the copy
 # ----------------------------------------------------------------------------
 
+# A net of the base whose sinks and new loads together would pass the
+# fanout limit feeds the new loads through a tap buffer of its own, so
+# that it gains one load and its own sinks stay where they are
+set leaf_uses {}
+foreach entry $eco_gates {
+  foreach connection [lindex $entry 2] {
+    lassign [lindex $connection 1] kind name pin
+    if {$kind eq "pin"} {
+      dict incr leaf_uses "$name/$pin"
+    }
+  }
+}
+foreach entry [concat $eco_added_registers $eco_changed_registers] {
+  lassign [lindex $entry end] kind name pin
+  if {$kind eq "pin"} {
+    dict incr leaf_uses "$name/$pin"
+  }
+}
+
+set taps {}
+proc tap_net {net leaf} {
+  if {[dict exists $::taps [$net getName]]} {
+    return [dict get $::taps [$net getName]]
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks + [dict get $::leaf_uses $leaf] <= $::eco_max_fanout} {
+    dict set ::taps [$net getName] $net
+    return $net
+  }
+  set index [dict size $::taps]
+  set buffer [odb::dbInst_create $::block [find_master $::eco_tap_buffer] "${::eco_prefix}tap_$index"]
+  set tap [odb::dbNet_create $::block "${::eco_prefix}tap_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tap
+  dict set ::added_nets [$tap getName] 1
+  dict set ::taps [$net getName] $tap
+  incr ::tap_buffers
+  return $tap
+}
+set tap_buffers 0
+
 # A cone net is new; a leaf is the output of a register or another cell of
 # the database, found by the instance name that the new netlist shares
 set tie_nets {}
@@ -48,8 +94,11 @@ proc cone_net {spec} {
         dict set ::added_nets [$net getName] 1
         $iterm connect $net
       }
+      if {[dict exists $::added_nets [$net getName]]} {
+        return $net
+      }
       touch $net
-      return $net
+      return [tap_net $net "$name/$pin"]
     }
     const {
       if {![dict exists $::tie_nets $name]} {
@@ -252,6 +301,6 @@ puts $file [join [lsort $removed_names] \n]
 close $file
 puts "eco_netlist: [llength $added_flops] flops and [llength $added_gates] gates added, [llength $eco_changed_registers] registers take new cones"
 puts "eco_netlist: $removed_cells cells and $removed_diodes antenna diodes removed without a load, $removed_nets nets removed"
-puts "eco_netlist: [dict size $touched] existing nets touched"
+puts "eco_netlist: [dict size $touched] existing nets touched, $tap_buffers of them through a tap buffer"
 
 save_stage eco_1_netlist

@@ -18,8 +18,15 @@ set eco_changed_registers {
   u_core/u_chan?1?/u_cfar/min_resp_1*
 }
 
+# Fanout limit of the kit's Liberty, which binds clocks too
+set eco_max_fanout 8
+
 # Name prefix of every cell and net that the ECO adds
 set eco_prefix eco1_
+
+# A net of the base that would pass the fanout limit with the new loads
+# feeds them through one buffer of this master
+set eco_tap_buffer sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -47,13 +54,17 @@ set eco_place_net_limit   24
 # has a free fanout slot. Nets of the SRAM branch are never used.
 set eco_leaf_buffer       sg13g2_buf_4
 set eco_group_size        8
-set eco_max_fanout        8
 set eco_sram_branch       {sram_clk* sram_clkroot*}
 
 # Reset and scan enable reach the new flops through buffers of their own,
-# hung on a net of the buffer tree that already feeds the register unit
+# hung on a net of the buffer tree that already feeds the register unit.
+# That net is driven by one of these buffers, keeps its load under this
+# many sinks with the new one, and takes one new buffer at most, so that
+# no driver of the base takes on much more load.
 set eco_tree_buffer       sg13g2_buf_2
 set eco_tree_pins         {RESET_B SCE}
+set eco_tree_drivers      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set eco_tree_max_sinks    6
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -67,3 +78,12 @@ set eco_scan_master       sg13g2_sdfrbpq_1
 
 # Rounds of antenna repair after the detailed route
 set eco_antenna_rounds    3
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Nets of the base that the ECO touched stay out of the repair, so that no
+# pin of the base moves to another net. Set to 1, the repair may buffer
+# them too, and the stage must then stop on the moved pins (a bad case).
+set eco_repair_touched    0
