@@ -264,3 +264,4 @@ signoff: $(SIGNOFF_BUILT)
 include ci.mk
 include flow/views.mk
 include flow/pins.mk
+include eco/eco.mk
