@@ -19,7 +19,7 @@ REV1_RTL_FILES = $(if $(wildcard $(REV1_OUT)/design.json), \
 REV1_BENCH_OUT ?= build/so_rev1_bench
 REV1_BENCH     ?= $(REV1_BENCH_OUT)/bench/obj/bench
 
-.PHONY: rev1_sources rev1_model rev1_bad rev1_vectors
+.PHONY: rev1_sources rev1_model rev1_vectors rev1_bad
 
 rev1_sources: $(REV1_OUT)/design.json
 
@@ -54,6 +54,20 @@ $(REV1_OUT)/design.json: $(REV1_OUT)/sources.stamp
 
 rev1_model: rev1_sources
 	$(PYTHON) -m unittest discover -s $(REV1_SRC)/tests/model
+
+# The release runs must stand unchanged within those of revision 1, and a
+# copy with one release record changed must fail that check
+rev1_vectors: rev1_sources
+	$(PYTHON) eco/rev1_vectors.py tests/cases $(REV1_SRC)/tests/cases
+	@rm -rf $(REV1_OUT)/bad_vectors
+	@cp -r $(REV1_SRC)/tests/cases $(REV1_OUT)/bad_vectors
+	@sed -i '2s/^./f/' $(REV1_OUT)/bad_vectors/records.expect.hex
+	@if $(PYTHON) eco/rev1_vectors.py tests/cases $(REV1_OUT)/bad_vectors > $(REV1_OUT)/bad_vectors.log 2>&1; then \
+	  echo "rev1: a changed release record passed the vector check"; exit 1; \
+	fi
+	@grep -q "FAIL records.expect.hex word 0:" $(REV1_OUT)/bad_vectors.log \
+	  || { echo "rev1: the changed record failed otherwise"; tail -3 $(REV1_OUT)/bad_vectors.log; exit 1; }
+	@echo "rev1: bad vectors fail as they must: $$(grep -m1 FAIL $(REV1_OUT)/bad_vectors.log)"
 
 # Every bad run of the patched vectors must fail on the patched bench
 rev1_bad: rev1_sources
