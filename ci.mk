@@ -6,15 +6,15 @@ CI_OUT       ?= build/ci
 CI_DEF       := $(LAYOUT_OUT)/7_place_detail.def
 CI_NETLIST   := $(LAYOUT_OUT)/7_place_detail.v
 
-.PHONY: ci ci_model ci_bench ci_layout ci_floorplan ci_early ci_eqcheck ci_reset
+.PHONY: ci ci_model ci_bench ci_rev1 ci_layout ci_floorplan ci_early ci_eqcheck ci_reset
 
-# Model, bench and mutants first, as they need only the sources; then the
-# layout through global placement, scan stitching and legalization, its own
-# checks, the early sign-off of the placed design and the equivalence of
-# its netlist, and last the reset sweep over the clock crossings. Cells of
-# a global placement may still lie over the keep-out, so the checks read the
-# legalized stage.
-ci: ci_model ci_bench ci_layout ci_floorplan ci_early ci_eqcheck ci_reset
+# Model, bench and mutants first, and then revision 1's patched copy, as
+# they need only the sources; then the layout through global placement,
+# scan stitching and legalization, its own checks, the early sign-off of
+# the placed design and the equivalence of its netlist, and last the reset
+# sweep over the clock crossings. Cells of a global placement may still lie
+# over the keep-out, so the checks read the legalized stage.
+ci: ci_model ci_bench ci_rev1 ci_layout ci_floorplan ci_early ci_eqcheck ci_reset
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -31,6 +31,15 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci_bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) -j $(THREADS) --out $(CI_OUT)/bench
+
+# ----------------------------------------------------------------------------
+# Revision 1: model tests, release runs, bench and bad runs of the copy
+# ----------------------------------------------------------------------------
+
+ci_rev1:
+	$(MAKE) --no-print-directory rev1_model rev1_vectors
+	$(SIGNOFF) run signoff/gmelinite_rev1.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/rev1_bench
+	$(MAKE) --no-print-directory rev1_bad REV1_BENCH_OUT=$(CI_OUT)/rev1_bench
 
 # ----------------------------------------------------------------------------
 # Layout through global placement
