@@ -264,4 +264,5 @@ signoff: $(SIGNOFF_BUILT)
 include ci.mk
 include flow/views.mk
 include flow/pins.mk
+include eco/eco.mk
 include flow/eco.mk
