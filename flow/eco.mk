@@ -12,7 +12,7 @@ ECO_START    := $(LAYOUT_OUT)/12_final.odb
 ECO_CHAINS   := $(LAYOUT_OUT)/scan_chains.txt
 
 # Words for a make of revision 1's own synthesis, final files and sign-off
-REV1_VARS    := SYNTH_OUT=$(REV1_OUT) LAYOUT_OUT=$(REV1_OUT) RTL_FILES="$(REV1_RTL_FILES)" \
+REV1_VARS     = SYNTH_OUT=$(REV1_OUT) LAYOUT_OUT=$(REV1_OUT) RTL_FILES="$(REV1_RTL_FILES)" \
                 SIGNOFF_CONFIG=$(REV1_CONFIG) SIGNOFF_OUT=$(REV1_SIGNOFF) EM_OUT=$(REV1_SIGNOFF) \
                 CLOCK_SPEF_DIR=$(REV1_SIGNOFF)/parasitics
 
@@ -196,3 +196,20 @@ eco_cases: $(REV1_OUT)/eco_4_scan.odb
 	@grep -q "pins of base flops moved" $(ECO_CASES)/repair_touched.log \
 	  || { echo "eco_cases: the repair of touched nets failed, but not on moved pins"; tail -5 $(ECO_CASES)/repair_touched.log; exit 1; }
 	@echo "eco_cases: repair_touched fails as it must: $$(grep -m1 'pins of base flops moved' $(ECO_CASES)/repair_touched.log)"
+
+# ----------------------------------------------------------------------------
+# Release and revision 1 side by side
+# ----------------------------------------------------------------------------
+
+# From the whole sign-off runs of both, in their own folders
+.PHONY: eco_compare
+eco_compare: eco_clock_report
+	@$(MAKE) --no-print-directory check_em EM_OUT=build/signoff/gmelinite > $(REV1_OUT)/em_base.log 2>&1 \
+	  || { tail -5 $(REV1_OUT)/em_base.log; exit 1; }
+	@$(MAKE) --no-print-directory check_em EM_OUT=$(REV1_SIGNOFF) > $(REV1_OUT)/em_rev1.log 2>&1 \
+	  || { tail -5 $(REV1_OUT)/em_rev1.log; exit 1; }
+	$(PYTHON) flow/eco_compare.py --out runs/eco_rev1_compare.rst \
+	  --base-report build/signoff/gmelinite/report.json --base-chains $(LAYOUT_OUT)/scan_chains.txt \
+	  --base-em $(REV1_OUT)/em_base.log --base-clock $(REV1_OUT)/eco_clock_gmelinite.rpt \
+	  --rev1-report $(REV1_SIGNOFF)/report.json --rev1-chains $(REV1_OUT)/scan_chains.txt \
+	  --rev1-em $(REV1_OUT)/em_rev1.log --rev1-clock $(REV1_OUT)/eco_clock_rev1.rpt

@@ -57,9 +57,9 @@ proc tap_net {net leaf} {
     dict set ::taps [$net getName] $net
     return $net
   }
-  set index [dict size $::taps]
+  set index $::tap_buffers
   set buffer [odb::dbInst_create $::block [find_master $::eco_tap_buffer] "${::eco_prefix}tap_$index"]
-  set tap [odb::dbNet_create $::block "${::eco_prefix}tap_$index"]
+  set tap [odb::dbNet_create $::block "${::eco_prefix}tap_${index}_net"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $tap
   dict set ::added_nets [$tap getName] 1
