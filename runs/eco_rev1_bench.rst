@@ -68,7 +68,7 @@ ring            ``CTRL`` written 0xFFFE reads 0x007E; ``CFAR_K1`` and
                 the four registers read back; ``CTRL`` with split alone and
                 with every bit but split; address 0x12 reads zero
 records         Split phase: 18 lines of scratches in both channels with
-                channel 0 at factor 64 and minimum 200 and channel 1 at 32 and
+                channel 0 at factor 64 and minimum 200 and channel 1 at 24 and
                 120, every record checked exactly against the model
 lines           Twelve retunes posted in mid-line (section 3.2), every record
                 checked exactly against the model
@@ -292,17 +292,22 @@ Channel 1 factor select stuck at 0                  records
 Channel 1 minimum select inverted                   records
 Channel 0 factor taken from ``CFAR_K1`` with split  records
 Channel 1 minimum bit 10 stuck at 0 with split      lines
-Channel 1 factor bit 5 stuck at 1 with split        survives
+Channel 1 factor bit 5 stuck at 1 with split        records
 =================================================== ========================
 
 The minimum's bit 10 survived while the lines run raised ``MIN_RESP1`` to
 2047, since no response comes near 1,023. The run now raises it to 1144,
-and the mutant fails the lines run at line 88. The factor's bit 5 still
-survives. The split phase uses ``CFAR_K1`` = 32, which has bit 5 set, and
-the retunes' 64 read as 96 leaves every record of their lines. In the split
-phase every bit of ``CFAR_K1`` and ``MIN_RESP1``, inverted alone, changes
-channel 1's records, but a bit stuck at the value that every run already
-holds cannot.
+and the mutant fails the lines run at line 88. The factor's bit 5 survived
+too, since the split phase used ``CFAR_K1`` = 32, which has bit 5 set, and
+the retunes' 64 read as 96 left every record of their lines. The split
+phase now uses ``CFAR_K1`` = 24, and the same mutant, built into a copy of
+the patched RTL, fails the records run on channel 1's records:
+
+.. code-block:: text
+
+   FAIL  bench        16 of 17 items passed, 20 s
+           fail run/test=records: BENCH FAIL records at 760079.111 ns (core cycle 89306):
+           trailing record 83: received a00bdfa1c24d ... expected a00bdf82824d
 
 6 Not checked
 =============
@@ -315,5 +320,4 @@ holds cannot.
 - A write that lands within a few core cycles of a line start is not
   checked. The specification fixes only that each line is processed with
   one setting, so the runs post every write in mid-line.
-- The hand mutant of the factor's bit 5 survives (section 5).
 - The bench times were taken on a shared machine and vary by about 20 %.
