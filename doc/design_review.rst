@@ -293,3 +293,91 @@ The findings are listed in the order in which they were raised.
        at that edge, since the gate-level runs take cells without delay.
        Sign-off's timing checks the paths from ``clk`` to ``rpt_clk``
        registers at coincident edges, for setup and hold at every corner.
+
+3 Revision 1
+============
+
+Revision 1 gives channel 1 a CFAR factor and a minimum response of its own
+and puts the revision into ``ID`` (interface specification, sections 6.1
+and 6.4). It is made as an ECO on the routed database of release 1.0
+(design specification, section 10). The plan of the change was reviewed
+before it was made (E1 to E3), and the change itself was reviewed once it
+stood, by a reviewer who had no part in it, working cases through the RTL
+patch, the ECO stages, their trial databases, the configuration of revision
+1, the documents and the patched bench (C1 to C3). The following table
+gives each finding with its fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - Nineteen or more new flops hung on the nearest clock leaf pass the
+       fanout limit of eight and slow its sinks, where fast-corner hold is
+       +0.085 ns. The scan-enable and reset nets overload the same way.
+     - high
+     - The 20 new flops get three leaf buffers of their own (8, 8 and 4
+       sinks), hung on two nets of the register branch that drive leaf
+       buffers and have a free slot, never on the SRAM branch. Reset and
+       scan enable reach them through buffers of their own on lightly
+       loaded nets of their trees. The repair works on the new nets alone.
+     - The ECO's sign-off run (electrical, clocks, slack) and the
+       project's clock check on the ECO layout (run record of revision 1).
+   * - E2
+     - With one ``CFAR_K`` for both channels, a retune of channel 0 while
+       lines run gives channel 1 the wrong threshold until software writes
+       its own value again.
+     - medium
+     - ``CTRL.split`` selects the second pair for channel 1. No write of one
+       channel's registers reaches the other's, and with split clear both
+       channels use ``CFAR_K`` and ``MIN_RESP`` as in release 1.0.
+     - The lines run retunes each of the four settings in mid-line and
+       requires the other channel's records to stay as they were; the
+       records run checks split with different pairs exactly; ``make
+       rev1_vectors`` shows every release run unchanged within revision 1's
+       runs, bar the ``ID`` and one ``CTRL`` read.
+   * - E3
+     - Hold buffers, diodes, tree buffers, removed repair buffers and
+       rerouted neighbours are not in the synthesized cone, so bounds taken
+       from the cone would fail.
+     - medium
+     - The bounds on cells added and removed and on nets rerouted are the
+       trial ECO run's figures with a margin of 10 %, and no cell of the
+       base may move (run record of revision 1).
+     - The goals of the ECO's sign-off run.
+   * - C1
+     - The trial ECO hung its three reset buffers on a net driven by an
+       ``sg13g2_buf_1``; the repair then rebuffered that net and moved the
+       resets of five flops of release 1.0 onto its new buffer, which no
+       frozen item shows.
+     - medium
+     - Base nets stay out of the repair. A base net that the new loads
+       would push past the fanout limit feeds them through one tap buffer.
+       Reset and scan-enable buffers hang on nets of at most five sinks,
+       one on each. The repair stage stops if any pin of a base flop has
+       left its net.
+     - ``make eco_cases``: with the touched nets open to the repair, the
+       stage stops on a moved pin, as it must. The ECO run moves none.
+   * - C2
+     - The buffers of the repair took names of the base's kind
+       (``fanout13347``), so that no later step could tell them apart.
+     - low
+     - Every cell and net that the repair adds takes the ECO's prefix.
+     - The ECO run's cells and nets (run record of revision 1).
+   * - C3
+     - No bad run showed that the bench catches a write of ``CFAR_K1`` or
+       ``MIN_RESP1`` that reaches channel 0, or split taking effect in
+       mid-line.
+     - low
+     - Two bad lines runs whose model lets a write of either pair reach the
+       other channel were added. A split that takes effect in mid-line is
+       caught by the split phase, whose write lands while the centre line
+       has hits past column 560, but has no bad run of its own.
+     - ``make rev1_bad``: the eight bad runs of revision 1 fail on their own
+       messages. The mid-line case stays without a bad run, and is listed
+       here as a weakness.
