@@ -15,3 +15,19 @@ gmelinite,setup_slack_ns,1.39768
 gmelinite,synth_cells,36698
 gmelinite,timed_endpoints,86113
 gmelinite,wire_length_um,2.65908e+06
+gmelinite_rev1,bench_line_cycles,1024
+gmelinite_rev1,bench_power_from_ns,336521
+gmelinite_rev1,bench_power_to_ns,582521
+gmelinite_rev1,cell_area_um2,962497
+gmelinite_rev1,core_area_um2,4.48084e+06
+gmelinite_rev1,die_area_um2,8.08015e+06
+gmelinite_rev1,excepted_endpoints,16498
+gmelinite_rev1,exceptions,16
+gmelinite_rev1,hold_slack_ns,0.083464
+gmelinite_rev1,max_delays_ns,8.5
+gmelinite_rev1,period_ns,8.511
+gmelinite_rev1,power_mw,120.396
+gmelinite_rev1,setup_slack_ns,1.39479
+gmelinite_rev1,synth_cells,36816
+gmelinite_rev1,timed_endpoints,86293
+gmelinite_rev1,wire_length_um,2.76491e+06

@@ -129,7 +129,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 608
+max    = 602
 
 [[goal]]
 figure = "cells_removed"
@@ -137,4 +137,4 @@ max    = 335
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1439
+max    = 1443
