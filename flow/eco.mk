@@ -20,6 +20,12 @@ ECO_ENV      := BUILD_DIR=$(REV1_OUT) THREADS=$(THREADS) NETLIST=$(REV1_OUT)/syn
                 ECO_START=$(ECO_START) ECO_CHAINS=$(ECO_CHAINS)
 ECO_WORDS    := pnr $(PNR) threads $(THREADS) start $(ECO_START) chains $(ECO_CHAINS)
 
+# The stitch stage writes the chain file on its way to the final database
+ifneq ($(LAYOUT_OUT),$(REV1_OUT))
+$(ECO_CHAINS): $(ECO_START)
+	@test -s $@
+endif
+
 # ----------------------------------------------------------------------------
 # Patched netlist and its cones
 # ----------------------------------------------------------------------------
