@@ -422,8 +422,9 @@ pin.
 .. include:: tables/scan_chains.rst
 
 Revision 1 stitches its 20 new flip-flops (``CTRL.split``, ``CFAR_K1`` and
-``MIN_RESP1``) into the scan chain of their clock branch. The lengths of
-its chains therefore differ from the table, and its own views give them.
+``MIN_RESP1``) into chain 7, between ``ack_rdata[6]`` and ``ack_rdata[11]``
+of the core branch, so chain 7 holds 1,221 flip-flops in revision 1 and the
+other chains are as in the table. Its own views give the order.
 
 9.3 Memory BIST and its status word
 -----------------------------------
@@ -567,14 +568,17 @@ the supply grid in the design specification (section 8.2).
 10.4 Views of revision 1
 ------------------------
 
-The views of revision 1 are built by ``make views`` for revision 1, from the
-final database of its change to the routed layout and the sign-off run of
-its own configuration (``signoff/gmelinite_rev1.toml``), and read back by
-``make check_views`` in the same way. They have the files of section 10.1.
-Their pins, pad list and abstract are those of release 1.0, while the
-netlists, parasitics, timing models and scan chains are those of the
-changed layout. The figures of revision 1 (pin timing, supply currents and
-scan chains) are given in the run record of revision 1.
+The views of revision 1 are built by ``make views_rev1``, with the rules of
+``make views``, from the final database of its change to the routed layout
+and the sign-off run of its own configuration
+(``signoff/gmelinite_rev1.toml``), and read back by ``make
+check_views_rev1`` in the same way. They have the files of section 10.1 and
+lie in ``build/rev1/views/``. Their pins, pad list and abstract are those
+of release 1.0, while the netlists, parasitics, timing models and scan
+chains are those of the changed layout. The timing, power and scan figures
+of revision 1 beside release 1.0 are given in the run record of revision 1.
+The pin timing and supply current tables of this document were not
+regenerated for revision 1.
 
 11 Known limits and open items
 ==============================

@@ -1099,13 +1099,21 @@ Sources             the patches of revision 1 applied to a copy of the release 1
 Synthesis           the patched RTL synthesized with the frozen settings of release 1.0
                     (section 7.6)
 Netlist change      the fan-in cones of the new and the changed registers taken from
-                    the new netlist into the routed database
-Clock               each new flip-flop on a leaf clock buffer of its own, of at most
+                    the new netlist into the routed database, and the gates left
+                    without a load removed; a net of the base that the new loads
+                    would take past the fanout limit feeds them through a tap buffer
+Placement           new cells on free sites near the cells that they connect to, with
+                    every cell of release 1.0 locked in place
+Clock               the new flip-flops on leaf clock buffers of their own, of at most
                     eight sinks, fed from the register branch of the core tree
-                    (section 9.4)
+                    (section 9.4); reset and scan enable through buffers of their
+                    own on lightly loaded nets of their trees
 Scan                the new flip-flops stitched into the scan chain of their clock
-                    branch
-Routing             incremental routing of the new and changed nets
+                    branch, where no synchronizer's stages part
+Repair              slew, fanout and hold of the ECO's own nets, with every net of
+                    release 1.0 left as it was
+Routing             incremental routing of the new and changed nets, with antenna
+                    repair after the global and after the detailed route
 Fill and seal       fill and seal ring made again on the changed layout
 =================== ====================================================================
 

@@ -50,3 +50,6 @@ signoff_fifth_extra_drc,2026-12-26,a252b2e,drc,,,,,0,,,the kit's extra DRC rules
 release_1_0,2026-12-26,ca50158,signoff,1.398,,0.085,,0,959137,36698,clean clone with an empty HOME; make signoff: SIGNOFF OPEN (30 passed; open: mutants); record 18 of 18; databases equal to the fifth run's
 release_1_0,2026-12-26,ca50158,release,1.398,,0.085,,0,959137,36698,signoff run --release: SIGNOFF FAIL (30 passed; failed: mutants 24 of 30)
 release_1_0_extra_drc,2026-12-26,ca50158,drc,,,,,0,,,the kit's extra DRC rules alone on the release GDS: 3 of 3 items passed in 8809 s; 0 errors of the maximum rule set
+rebuild_1_0,2026-12-26,a591290,signoff,1.398,,0.085,,0,959137,36698,clean clone with an empty HOME; make signoff rebuilt release 1.0: SIGNOFF OPEN (30 passed; open: mutants); final.odb 710032053c6f and 12_final.odb 227f4d929109 equal the release's
+eco_rev1_trial_1,2026-12-26,b45b512,signoff,1.396,,0.081,,,962525,36816,first trial ECO of revision 1; --only layout and timing checks: frozen passes with 304 removed cells and 23 clock-tree changes excepted; fill removal and refill do not count against placement; IR stops on the release bench
+eco_rev1_trial_2,2026-12-26,83b1359,signoff,1.395,,0.083,,0,962497,36816,trial ECO after the review's fixes; make signoff_rev1: SIGNOFF FAIL (30 passed; failed: mutants 24 of 30, pending row added after the run started); 547 cells added, 304 removed, 0 moved, 1311 nets rerouted
