@@ -97,7 +97,7 @@ def main():
         ".. runs; do not edit",
         "",
         rule,
-        " ".join(text.ljust(width) for text, width in zip(("Figure", "Release 1.0", "Revision 1"), widths)),
+        " ".join(text.ljust(width) for text, width in zip(("Figure", "Release 1.0", "Revision 1"), widths)).rstrip(),
         rule,
     ]
     for row in rows:
