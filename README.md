@@ -29,6 +29,15 @@ gave the same figures.
 The RTL is frozen at commit 7948210, where the sizing rule set
 `ORIENTATIONS` to 2 (specification, sections 1.1 and 7.6).
 
+**Revision 1 (release 1.1) is not signed off either.** It gives channel 1
+its own CFAR factor and minimum response under `CTRL.split` and reads
+0x6D0A in `ID` (interface specification, sections 6.1 and 6.4). It is
+made as an ECO on the routed release 1.0 database, with its RTL, model
+and bench changes as patches under `eco/rev1/` and its own sign-off
+configuration. Its whole sign-off run from a clone with an empty build
+folder (run record `runs/release_1_1.rst`) ended SIGNOFF OPEN with 31
+checks passed, on the mutant score alone; see the release 1.1 section.
+
 ## Targets and results
 
 The following table gives the specification's targets and what has been
@@ -56,6 +65,24 @@ measured, with the run and commit that gave each figure.
 Power on the workload is 120.22 mW at the typical corner, of which the pads
 take 13.46 mW (run record `runs/power.rst`, whose tables the release run
 regenerated unchanged).
+
+The following table gives revision 1's figures where they differ from
+release 1.0's, from its release run (`release_1_1`, commit 9bd3068). Every
+other target of the table above holds for revision 1 with the same figure
+(run record `runs/eco_rev1.rst`, section 6).
+
+| Target | Limit | Revision 1 | Run, commit |
+|---|---|---|---|
+| Core clock, setup | 8.511 ns, every mode and corner | +1.395 ns worst | `release_1_1`, 9bd3068 |
+| Hold | 50 ps uncertainty, every mode and corner | +0.083 ns worst | `release_1_1`, 9bd3068 |
+| Standard cells | as above | 36,816 synthesized (patched RTL) | `release_1_1`, 9bd3068 |
+| Static IR drop | 1.6% at peak power | 0.74% at 120.40 mW | `release_1_1`, 9bd3068 |
+| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.513 of the allowed half limit | `release_1_1`, 9bd3068 |
+| Scan | 8 chains, shift on the final netlist | 9,635 flops, chain 7 of 1,221, 10,413 bits shifted, 0 wrong | `release_1_1`, 9bd3068 |
+| ECO: cells moved | 0 | 0 | `release_1_1`, 9bd3068 |
+| ECO: cells added, removed, nets routed again | 602, 335, 1,443 (trial run + 10%) | 547, 304, 1,311 | `release_1_1`, 9bd3068 |
+| Equivalence | final netlist equal to the patched netlist | 6 of 6 items | `release_1_1`, 9bd3068 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), 16 of 20; no survivor in the changed code | `release_1_1`, 9bd3068 |
 
 ## Status
 
@@ -91,12 +118,26 @@ Closed:
   and unit (`make power_groups`), each held to the sign-off run.
 - RTL freeze at commit 7948210, with the frozen netlist's cell area and the
   outline it gives (specification, section 7.6).
+- Revision 1 as an ECO (eco/rev1/, flow/eco_*, specification, section 10):
+  patches of the RTL, model and bench applied to a copy, the patched RTL
+  synthesized with the frozen settings, and scripted ECO stages on the
+  routed release database, each saving its database. The patched bench
+  checks split, both pairs, mid-line retunes of each channel with the other
+  channel's records unchanged, `ID` 0x6D0A and the new registers, and
+  passes the release 1.0 vectors unchanged; its eight bad runs fail. The
+  ECO's frozen table, goals, sign-off run, views and review rows (E1 to E3
+  and C1 to C3 in the design review record) are in place.
+- `make tools_check` holds the installation check of the design tools,
+  and only `tools/` names them.
 
 Open (with its figure and cause in `signoff/pending`):
 
 - Mutants: 24 of 30 caught where 26 are needed, after four rounds of bench
   work. The six survivors change no output that the specification fixes;
   each is listed with its reason.
+- Mutants of revision 1: the same 24 of 30 on the patched RTL. Its one
+  mutant in the changed code is caught, and the six survivors are those of
+  release 1.0.
 
 Known weaknesses are listed in the design review record (F8: RTL
 simulation of the divided report clock) and in the integration notes
@@ -141,7 +182,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, synthesis, the layout to detailed placement with the
+coverage and mutant checks, the same for revision 1's patched copy (its
+model tests, lock, design and bench, the release runs within its runs and
+its bad runs), synthesis, the layout to detailed placement with the
 floorplan check and its bad cases, the early sign-off of the placed design
 and the equivalence of the placed netlist with the RTL.
 
@@ -153,6 +196,17 @@ checks. After it, `make views check_views` builds and reads back the
 hand-off views, `make doc_tables pin_timing power_groups` regenerates the
 documents' tables from the sign-off run, and `make doc_picture
 power_grid_picture` draws the layout and grid pictures.
+
+Revision 1 has targets of its own: `make rev1_sources` (the patched copy
+in `build/rev1/src` and its design description), `make rev1_model`,
+`make rev1_vectors` and `make rev1_bad` (its model tests, the release runs
+within its runs, and its bad runs), `make eco_rev1` (the release layout,
+the patched synthesis, the ECO stages and the final files in
+`build/rev1/`), `make signoff_rev1` (all of that and the whole sign-off of
+revision 1 with the project's own checks), `make views_rev1
+check_views_rev1`, `make eco_frozen` (the frozen table's exceptions),
+`make eco_cases` (the repair stage's bad case), and `make eco_compare
+eco_picture` (the tables and picture of its run record).
 
 The project needs the installed design tools named in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), OpenROAD, KLayout,
@@ -172,7 +226,8 @@ tool is missing from `PATH`.
 | model/ | reference model |
 | tests/ | model tests, unit benches, vectors, planted faults, check cases |
 | constraints/ | SDC by mode |
-| flow/ | layout stages and their settings |
+| flow/ | layout stages, the ECO stages of revision 1, and their settings |
+| eco/ | revision 1's patches of the RTL, model and bench, and the make rules that apply them |
 | tools/ | tool-specific scripts, versions and steps |
 | signoff/ | sign-off configuration, locked limits, own checks |
 | runs/ | table of runs and run records |
