@@ -67,9 +67,13 @@ take 13.46 mW (run record `runs/power.rst`, whose tables the release run
 regenerated unchanged).
 
 The following table gives revision 1's figures where they differ from
-release 1.0's, from its release run (`release_1_1`, commit 9bd3068). Every
-other target of the table above holds for revision 1 with the same figure
-(run record `runs/eco_rev1.rst`, section 6).
+release 1.0's, from its release run (`release_1_1`, commit 9bd3068). The
+other targets of the table above were met by revision 1 in the same run:
+line cycles, die area and utilization with release 1.0's figures, clock
+insertion at 2.49 ns (2.67 ns in shift, against 2.48 and 2.66 ns), signal
+layers and TopMetal2 spacing (floorplan check), DRC with 0 markers, LVS
+and memory BIST. Both releases stand
+side by side in the run record `runs/eco_rev1.rst`, section 6.
 
 | Target | Limit | Revision 1 | Run, commit |
 |---|---|---|---|
@@ -174,6 +178,29 @@ the grid, and the project's own checks. Open: the mutant score (24 of 30,
 26 needed), with each survivor's reason in `signoff/pending`. The
 integration notes (doc/integration.rst) give the chip integrator's data
 and, in section 11, the known limits.
+
+## Release 1.1
+
+Release 1.1 is revision 1 at commit 9bd3068, made as an ECO on release
+1.0's routed database. **Release 1.1 is not signed off.** Its release run
+from a clone with an empty build folder and an empty HOME (run record
+`runs/release_1_1.rst`) rebuilt release 1.0 with databases byte for byte
+the release's and SIGNOFF OPEN, and gave revision 1 SIGNOFF OPEN with 31
+checks passed and the mutant score open (24 of 30, 26 needed).
+The release bars on revision 1 gave SIGNOFF FAIL, with 31 checks passed
+and the mutant score as the one failed check. The figures of revision 1 are in the second targets
+table above, with release 1.0's beside them in the run record of revision 1
+(`runs/eco_rev1.rst`).
+
+The hand-off of revision 1 is built by make and is not committed:
+
+| Target | Builds |
+|---|---|
+| `make signoff_rev1` | release 1.0's layout, the patched copy and its synthesis, the ECO stages, the final files and the whole sign-off of revision 1 with the project's own checks |
+| `make views_rev1` | the views of section 10 of the integration notes in `build/rev1/views/` |
+| `make check_views_rev1` | reads them back against the interface pins and revision 1's sign-off run; accepts only SIGNOFF PASS |
+
+EXTRA_DRC_LINE
 
 ## Building and testing
 
