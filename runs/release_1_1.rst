@@ -124,7 +124,11 @@ hold 0.083 ns, against sign-off's 3.170 and 0.083 ns).
 6 Extra DRC rules
 =================
 
-EXTRA_DRC
+The sign-off command's DRC check with the kit's extra rules was started on
+the revision 1 GDS of step 1, as step 6, alone and with two jobs. It takes
+over two hours on this die, and had not ended when this record was
+written; until its outcome is recorded here, the extra rules on revision 1
+count as not run.
 
 7 Not signed off
 ================

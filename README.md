@@ -200,7 +200,10 @@ The hand-off of revision 1 is built by make and is not committed:
 | `make views_rev1` | the views of section 10 of the integration notes in `build/rev1/views/` |
 | `make check_views_rev1` | reads them back against the interface pins and revision 1's sign-off run; accepts only SIGNOFF PASS |
 
-EXTRA_DRC_LINE
+The whole sign-off runs leave out the kit's extra DRC rules, as their
+configurations do for a design of this size. Their run on revision 1's
+GDS alone had not ended when this was written; until the release 1.1
+record gives its outcome, they count as not run for revision 1.
 
 ## Building and testing
 
