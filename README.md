@@ -144,9 +144,12 @@ Open (with its figure and cause in `signoff/pending`):
   release 1.0.
 
 Known weaknesses are listed in the design review record (F8: RTL
-simulation of the divided report clock) and in the integration notes
-(section 11). `make check_views` fails on the fifth run's views for the
-verdict alone, since it accepts only SIGNOFF PASS.
+simulation of the divided report clock; C3: no bad run for split taking
+effect in mid-line) and in the integration notes (section 11). `make
+check_views` and `make check_views_rev1` fail on the release runs' views
+for the verdict alone, since they accept only SIGNOFF PASS. In revision 1,
+66 of the ECO's 448 cells found no free site within 12 rows of their
+spots and lie up to 276 um away (run record `runs/eco_rev1.rst`).
 
 The whole sign-off run leaves out the kit's extra DRC rules, as its
 configuration does for a design of this size. They were run on their own on
