@@ -219,3 +219,13 @@ eco_compare: eco_clock_report
 	  --base-em $(REV1_OUT)/em_base.log --base-clock $(REV1_OUT)/eco_clock_gmelinite.rpt \
 	  --rev1-report $(REV1_SIGNOFF)/report.json --rev1-chains $(REV1_OUT)/scan_chains.txt \
 	  --rev1-em $(REV1_OUT)/em_rev1.log --rev1-clock $(REV1_OUT)/eco_clock_rev1.rpt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO's final netlist with the patched RTL
+# ----------------------------------------------------------------------------
+
+# In functional mode, as for the placed netlist of the release
+.PHONY: equivalence_rev1
+equivalence_rev1: eco_rev1
+	@$(MAKE) --no-print-directory equivalence SYNTH_OUT=$(REV1_OUT) RTL_FILES="$(REV1_RTL_FILES)" \
+	  EQ_NETLIST=$(REV1_OUT)/final.v EQ_NAME=eco_final EQ_CONSTANTS="scan_en: 0, test_mode: 0"

@@ -193,11 +193,18 @@ CFAR cone lie further north, beside its macros, and are outside it.
 
 .. image:: eco_rev1_region.png
 
-8 Not checked
+8 Further checks
+================
+
+A stricter copy of the kit's KLayout antenna deck, which does not let a
+diode or a driver reached only through a higher metal excuse a gate, ran
+on the revision 1 GDS of the release run on its own (17 minutes). It
+reported no violation, so the antenna repair of the ECO's global and
+detailed routes holds in the GDS as well as in the router's check.
+
+9 Not checked
 =============
 
-- The kit's stricter antenna deck of the ``closing`` notes was not run on
-  the revision 1 GDS.
 - The 66 cells placed more than 12 rows from their spots lengthen their
   nets by up to 276 um. Timing passes with them, and no attempt was made to
   free sites for them by moving base cells, which the frozen placement

@@ -53,3 +53,7 @@ release_1_0_extra_drc,2026-12-26,ca50158,drc,,,,,0,,,the kit's extra DRC rules a
 rebuild_1_0,2026-12-26,a591290,signoff,1.398,,0.085,,0,959137,36698,clean clone with an empty HOME; make signoff rebuilt release 1.0: SIGNOFF OPEN (30 passed; open: mutants); final.odb 710032053c6f and 12_final.odb 227f4d929109 equal the release's
 eco_rev1_trial_1,2026-12-26,b45b512,signoff,1.396,,0.081,,,962525,36816,first trial ECO of revision 1; --only layout and timing checks: frozen passes with 304 removed cells and 23 clock-tree changes excepted; fill removal and refill do not count against placement; IR stops on the release bench
 eco_rev1_trial_2,2026-12-26,83b1359,signoff,1.395,,0.083,,0,962497,36816,trial ECO after the review's fixes; make signoff_rev1: SIGNOFF FAIL (30 passed; failed: mutants 24 of 30, pending row added after the run started); 547 cells added, 304 removed, 0 moved, 1311 nets rerouted
+release_1_1_base,2026-12-26,9bd3068,signoff,1.398,,0.085,,0,959137,36698,clone with an empty build folder and HOME; make signoff rebuilt release 1.0: SIGNOFF OPEN (30 passed; open: mutants); databases equal to release 1.0's
+release_1_1,2026-12-26,9bd3068,signoff,1.395,,0.083,,0,962497,36816,same clone; make signoff_rev1: SIGNOFF OPEN (31 passed; open: mutants 24 of 30); ECO databases equal to trial 2's; own checks pass
+release_1_1,2026-12-26,9bd3068,release,1.395,,0.083,,0,962497,36816,signoff run --release on revision 1: SIGNOFF FAIL (31 passed; failed: mutants)
+release_1_1_strict_antenna,2026-12-26,9bd3068,antenna,,,,,0,,,stricter copy of the kit's antenna deck on revision 1's GDS: 0 violations in 17 minutes
