@@ -202,6 +202,21 @@ on the revision 1 GDS of the release run on its own (17 minutes). It
 reported no violation, so the antenna repair of the ECO's global and
 detailed routes holds in the GDS as well as in the router's check.
 
+``make equivalence_rev1`` proves the ECO's final netlist equal to the
+patched RTL in functional mode (scan enable and test mode held at 0),
+beside sign-off's own equiv and rtl checks. It ran three times on the same
+inputs. The first and third runs ended EQUIVALENT, in 107 s and 157 s. The
+second, which ran while CI's own equivalence run, the extra DRC rules and
+a layout took most of the machine, ended INCONCLUSIVE with 18 compare
+points undecided when its budget of 3,600 s ran out. A proof that depends
+on the machine's load in this way can fail CI or a release run that
+shares the machine, so this target is not part of CI:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted 18 compare points are not decided
+
 9 Not checked
 =============
 
