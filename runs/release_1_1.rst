@@ -124,11 +124,18 @@ hold 0.083 ns, against sign-off's 3.170 and 0.083 ns).
 6 Extra DRC rules
 =================
 
-The sign-off command's DRC check with the kit's extra rules was started on
-the revision 1 GDS of step 1, as step 6, alone and with two jobs. It takes
-over two hours on this die, and had not ended when this record was
-written; until its outcome is recorded here, the extra rules on revision 1
-count as not run.
+The sign-off command's DRC check with the kit's extra rules ran on the
+revision 1 GDS of step 1, as step 6, alone and with two jobs, from a copy
+of the revision 1 configuration with ``extra_rules = true``. It took 107
+minutes and passed, with no note that the extra rules were left out:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6432 s
+           note: not counted: 894 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The deck item ran 863 KLayout rules with density, and the GDS held every
+shape and cell of the database.
 
 7 Not signed off
 ================

@@ -57,3 +57,4 @@ release_1_1_base,2026-12-26,9bd3068,signoff,1.398,,0.085,,0,959137,36698,clone w
 release_1_1,2026-12-26,9bd3068,signoff,1.395,,0.083,,0,962497,36816,same clone; make signoff_rev1: SIGNOFF OPEN (31 passed; open: mutants 24 of 30); ECO databases equal to trial 2's; own checks pass
 release_1_1,2026-12-26,9bd3068,release,1.395,,0.083,,0,962497,36816,signoff run --release on revision 1: SIGNOFF FAIL (31 passed; failed: mutants)
 release_1_1_strict_antenna,2026-12-26,9bd3068,antenna,,,,,0,,,stricter copy of the kit's antenna deck on revision 1's GDS: 0 violations in 17 minutes
+release_1_1_extra_drc,2026-12-26,9bd3068,drc,,,,,0,,,the kit's extra DRC rules alone on revision 1's release GDS: 3 of 3 items passed in 6432 s (863 rules with density)

@@ -204,9 +204,9 @@ The hand-off of revision 1 is built by make and is not committed:
 | `make check_views_rev1` | reads them back against the interface pins and revision 1's sign-off run; accepts only SIGNOFF PASS |
 
 The whole sign-off runs leave out the kit's extra DRC rules, as their
-configurations do for a design of this size. Their run on revision 1's
-GDS alone had not ended when this was written; until the release 1.1
-record gives its outcome, they count as not run for revision 1.
+configurations do for a design of this size. They were run on their own
+on revision 1's GDS of the release run and passed, 3 of 3 items
+(`runs/release_1_1.rst`, section 6).
 
 ## Building and testing
 
