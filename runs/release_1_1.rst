@@ -10,9 +10,10 @@ Release 1.1 run
 =====
 
 Release 1.1 is revision 1 at commit 9bd3068, on the frozen release 1.0.
-A clone of the repository was checked out at that commit with an empty
-build folder, and the following steps ran there with an empty HOME and
-only ``PATH``, ``PYTHON_EXE``, ``PDK_ROOT`` and ``FLOW_HOME`` set:
+A clone of the repository, made one commit earlier and brought to 9bd3068
+by a pull before anything was built in it, ran the following steps with an
+empty build folder, an empty HOME and only ``PATH``, ``PYTHON_EXE``,
+``PDK_ROOT`` and ``FLOW_HOME`` set:
 
 1. ``make eco_rev1``: synthesis and the layout of release 1.0 to its routed
    database, the patched copy of revision 1 and its synthesis, the ECO
@@ -38,7 +39,8 @@ The two sign-off runs then overlapped, each with six jobs. Step 5 ran at
 9bd3068, and ``make eco_compare`` once more at ae73a92, whose only change
 to what step 5 builds is the comparison table's header without trailing
 blanks; the clone had pulled the commits between, which touch documents
-alone.
+alone. Two makes in one build folder can race on a content stamp in this
+way, so the steps of a release run are best started one after the other.
 
 2 Release 1.0 rebuilt
 =====================
