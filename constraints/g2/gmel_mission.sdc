@@ -1,0 +1,100 @@
+# ============================================================================
+# gmel_mission.sdc    Speed grade 2 clocks and ports at speed
+# ============================================================================
+
+source constraints/gmel_common.sdc
+
+# ----------------------------------------------------------------------------
+# Test straps
+# ----------------------------------------------------------------------------
+
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 7.092 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Report clock and report port
+# ----------------------------------------------------------------------------
+
+# Created on the test clock mux after the divider register, since the tree
+# builder fails on a generated clock at a divider's own output
+create_generated_clock -name rpt_div -master_clock clk -source [get_ports clk] -divide_by 2 \
+  [get_pins u_core/u_clk_rst/u_rpt_mux/u_cell/X]
+set_clock_uncertainty -setup 0.25 [get_clocks rpt_div]
+set_clock_uncertainty -hold  0.05 [get_clocks rpt_div]
+
+# Forwarded with its data, so the receiver samples against the pad's edge
+create_generated_clock -name rpt_clk -master_clock rpt_div -source [get_pins u_core/u_clk_rst/u_rpt_mux/u_cell/X] \
+  -divide_by 1 [get_ports rpt_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks rpt_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks rpt_clk]
+
+set report_outputs [get_ports {rpt_sop rpt_data[*]}]
+set_output_delay -clock rpt_clk -max 7.5 $report_outputs
+set_output_delay -clock rpt_clk -min 0.0 $report_outputs
+
+# ----------------------------------------------------------------------------
+# Link clock and link inputs
+# ----------------------------------------------------------------------------
+
+create_clock -name lnk_clk -period 8.333 [get_ports lnk_clk]
+set_clock_uncertainty -setup 0.3  [get_clocks lnk_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks lnk_clk]
+
+set link_inputs [get_ports {lnk_lval lnk_dark[*] lnk_scat[*]}]
+set_input_delay -clock lnk_clk -max 4.5 $link_inputs
+set_input_delay -clock lnk_clk -min 0.0 $link_inputs
+
+# ----------------------------------------------------------------------------
+# Ring clock and ring ports
+# ----------------------------------------------------------------------------
+
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks ring_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks ring_clk]
+
+set ring_inputs [get_ports {ring_sin ring_din}]
+set_input_delay -clock ring_clk -max 20.0 $ring_inputs
+set_input_delay -clock ring_clk -min 0.0  $ring_inputs
+
+set ring_outputs [get_ports {ring_sout ring_dout}]
+set_output_delay -clock ring_clk -max 20.0 $ring_outputs
+set_output_delay -clock ring_clk -min 0.0  $ring_outputs
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Every pair of asynchronous clocks is bounded to one core period, so that
+# a Gray pointer or a toggle settles within one capture cycle, with no hold
+# check between them. Link to ring is bounded too: the lockup latch of scan
+# chain 7 (on lnk_clk) drives a ring register's scan input, and the two
+# periods have no common multiple within 100 ring cycles.
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks {clk rpt_div}] -to [get_clocks lnk_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks lnk_clk] -to [get_clocks {clk rpt_div}]
+set_false_path -hold -from [get_clocks {clk rpt_div}] -to [get_clocks lnk_clk]
+set_false_path -hold -from [get_clocks lnk_clk] -to [get_clocks {clk rpt_div}]
+
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks {clk rpt_div}] -to [get_clocks ring_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks {clk rpt_div}]
+set_false_path -hold -from [get_clocks {clk rpt_div}] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks {clk rpt_div}]
+
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks lnk_clk] -to [get_clocks ring_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks lnk_clk]
+set_false_path -hold -from [get_clocks lnk_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks lnk_clk]
+
+# ----------------------------------------------------------------------------
+# Chip reset
+# ----------------------------------------------------------------------------
+
+# Asserted asynchronously and released by each domain's own synchronizer
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
