@@ -20,8 +20,13 @@ LAYOUT_OUT   ?= $(SYNTH_OUT)
 NETLIST      ?= $(SYNTH_OUT)/synth.v
 SDC          ?= constraints/gmel_func.sdc
 
-LAYOUT_ENV   := BUILD_DIR=$(LAYOUT_OUT) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC)
-LAYOUT_WORDS := pnr $(PNR) threads $(THREADS) netlist $(NETLIST) sdc $(SDC)
+# A grade's settings stand in a folder of its own under flow/settings and
+# set again only what differs from the release
+GRADE          ?=
+GRADE_SETTINGS := $(if $(GRADE),$(sort $(wildcard flow/settings/$(GRADE)/*.tcl)))
+
+LAYOUT_ENV   := BUILD_DIR=$(LAYOUT_OUT) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) GRADE=$(GRADE)
+LAYOUT_WORDS := pnr $(PNR) threads $(THREADS) netlist $(NETLIST) sdc $(SDC) $(if $(GRADE),grade $(GRADE))
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 KIT_LEFS     := $(addprefix $(PLATFORM_LEF)/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef \
@@ -51,11 +56,11 @@ STAGE_INPUTS_2_pads         := flow/settings/pads.tcl $(LAYOUT_OUT)/1_floorplan.
 STAGE_INPUTS_3_macros       := flow/settings/macros.tcl $(LAYOUT_OUT)/2_pads.stamp
 STAGE_INPUTS_4_scan_swap    := flow/settings/scan.tcl $(LAYOUT_OUT)/3_macros.stamp
 STAGE_INPUTS_5_pdn          := flow/settings/pdn.tcl $(LAYOUT_OUT)/4_scan_swap.stamp
-STAGE_INPUTS_6_place_global := flow/settings/place.tcl flow/timing.tcl $(SDC) $(wildcard constraints/*.sdc) \
+STAGE_INPUTS_6_place_global := flow/settings/place.tcl flow/timing.tcl flow/signal_trees.tcl $(SDC) $(SDC_FILES) \
                                $(LAYOUT_OUT)/5_pdn.stamp
 STAGE_INPUTS_6_scan_stitch  := flow/settings/scan.tcl flow/settings/place.tcl flow/timing.tcl $(SDC) \
-                               $(wildcard constraints/*.sdc) $(LAYOUT_OUT)/6_place_global.stamp
-STAGE_INPUTS_7_place_detail := flow/settings/place.tcl flow/timing.tcl $(SDC) $(wildcard constraints/*.sdc) \
+                               $(SDC_FILES) $(LAYOUT_OUT)/6_place_global.stamp
+STAGE_INPUTS_7_place_detail := flow/settings/place.tcl flow/timing.tcl $(SDC) $(SDC_FILES) \
                                $(LAYOUT_OUT)/6_scan_stitch.stamp
 
 STAGE_BEFORE_2_pads         := 1_floorplan
@@ -75,9 +80,9 @@ STAGE_SCRIPT_10_fill         := flow/fill.tcl
 STAGE_SCRIPT_11_route_detail := flow/route_detail.tcl
 STAGE_SCRIPT_12_final        := flow/final.tcl
 
-TIMING_INPUTS := flow/scenes.tcl flow/settings/place.tcl $(wildcard constraints/*.sdc)
+TIMING_INPUTS := flow/scenes.tcl flow/settings/place.tcl $(SDC_FILES)
 
-STAGE_INPUTS_8_cts           := flow/settings/cts.tcl $(TIMING_INPUTS) $(LAYOUT_OUT)/7_place_detail.stamp
+STAGE_INPUTS_8_cts           := flow/settings/cts.tcl flow/divider_tap.tcl $(TIMING_INPUTS) $(LAYOUT_OUT)/7_place_detail.stamp
 STAGE_INPUTS_9_route_global  := flow/settings/cts.tcl flow/settings/route.tcl $(TIMING_INPUTS) \
                                 $(LAYOUT_OUT)/8_cts.stamp
 STAGE_INPUTS_10_fill         := flow/settings/route.tcl $(LAYOUT_OUT)/9_route_global.stamp
@@ -91,8 +96,8 @@ STAGE_BEFORE_11_route_detail := 10_fill
 STAGE_BEFORE_12_final        := 11_route_detail
 
 define layout_stage
-$(LAYOUT_OUT)/$(1).stamp: content_check flow/common.tcl flow/settings/floorplan.tcl $(STAGE_SCRIPT_$(1)) $(STAGE_INPUTS_$(1))
-	$$(call content_stamp,flow/common.tcl flow/settings/floorplan.tcl $(STAGE_SCRIPT_$(1)) $(STAGE_INPUTS_$(1)),$(LAYOUT_WORDS))
+$(LAYOUT_OUT)/$(1).stamp: content_check flow/common.tcl flow/settings/floorplan.tcl $(STAGE_SCRIPT_$(1)) $(STAGE_INPUTS_$(1)) $(GRADE_SETTINGS)
+	$$(call content_stamp,flow/common.tcl flow/settings/floorplan.tcl $(STAGE_SCRIPT_$(1)) $(STAGE_INPUTS_$(1)) $(GRADE_SETTINGS),$(LAYOUT_WORDS))
 
 $(LAYOUT_OUT)/$(1).odb: $(LAYOUT_OUT)/$(1).stamp | $(if $(STAGE_BEFORE_$(1)),$(LAYOUT_OUT)/$(STAGE_BEFORE_$(1)).odb)
 	@echo "layout: $(1)"
@@ -266,3 +271,4 @@ include flow/views.mk
 include flow/pins.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/g2.mk

@@ -71,4 +71,20 @@ proc microns_to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-source $flow_dir/settings/floorplan.tcl
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+# A stage's settings, then those of the grade that GRADE names, which set
+# again only what differs from the release
+proc use_settings {name} {
+  uplevel #0 [list source $::flow_dir/settings/$name.tcl]
+  if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set grade_file $::flow_dir/settings/$::env(GRADE)/$name.tcl
+    if {[file exists $grade_file]} {
+      uplevel #0 [list source $grade_file]
+    }
+  }
+}
+
+use_settings floorplan

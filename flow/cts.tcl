@@ -3,8 +3,8 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/cts.tcl
+use_settings place
+use_settings cts
 
 load_stage 7_place_detail
 set ::clock_tree_built 0
@@ -259,6 +259,10 @@ if {[llength [$leaf_net getITerms]] == 1} {
   }
 }
 puts "cts: $report_clock_port pad on [$root_net getName] ([llength [$root_net getITerms]] pins)"
+
+if {[info exists divider_register] && $divider_register ne ""} {
+  source $flow_dir/divider_tap.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/route.tcl
+use_settings route
 
 load_stage 9_route_global
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/place.tcl
+use_settings place
 
 load_stage 11_route_detail
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/macros.tcl
+use_settings macros
 
 load_stage 2_pads
 

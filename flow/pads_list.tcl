@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/pads.tcl
+use_settings pads
 
 load_stage 12_final
 

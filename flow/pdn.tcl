@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/pdn.tcl
+use_settings pdn
 
 load_stage 4_scan_swap
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/place.tcl
+use_settings place
 
 load_stage 6_scan_stitch
 source $flow_dir/timing.tcl

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/place.tcl
+use_settings place
 
 load_stage 5_pdn
 source $flow_dir/timing.tcl
@@ -20,6 +20,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # The scan enable and the resets reach thousands of pins and get their
 # buffer trees here. Ports keep no buffer: each has its pad cell.
+if {[info exists signal_tree_pins] && [llength $signal_tree_pins]} {
+  source $flow_dir/signal_trees.tcl
+}
 estimate_parasitics -placement
 repair_design
 

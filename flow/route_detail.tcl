@@ -3,8 +3,8 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/route.tcl
+use_settings place
+use_settings route
 
 load_stage 10_fill
 set ::clock_tree_built 1

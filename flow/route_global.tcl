@@ -3,9 +3,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/route.tcl
+use_settings place
+use_settings cts
+use_settings route
 
 load_stage 8_cts
 set ::clock_tree_built 1

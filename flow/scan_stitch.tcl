@@ -3,8 +3,8 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/scan.tcl
+use_settings place
+use_settings scan
 
 load_stage 6_place_global
 source $flow_dir/timing.tcl

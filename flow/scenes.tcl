@@ -22,12 +22,12 @@ foreach lib [concat $slow_libs $fast_libs] {
 
 # Every mode of sign-off, each with its own constraints, at both corners.
 # Setup binds at the slow corner and hold at the fast one, but each scene
-# is timed both ways.
-set timing_modes {
-  func  constraints/gmel_func.sdc
-  shift constraints/gmel_shift.sdc
-  mbist constraints/gmel_mbist.sdc
-}
+# is timed both ways. The modes' files stand beside the stage's own SDC.
+set sdc_dir [file dirname $::env(SDC)]
+set timing_modes [list \
+  func  $sdc_dir/gmel_func.sdc \
+  shift $sdc_dir/gmel_shift.sdc \
+  mbist $sdc_dir/gmel_mbist.sdc]
 
 proc read_modes {} {
   foreach {mode sdc} $::timing_modes {

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/place.tcl
+use_settings place
 
 set views_dir $::env(VIEWS_DIR)
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/scan.tcl
+use_settings scan
 
 set views_dir $::env(VIEWS_DIR)
 

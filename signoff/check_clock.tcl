@@ -4,7 +4,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/common.tcl
-source $root/flow/settings/cts.tcl
+use_settings cts
 
 set failed 0
 set passed 0
@@ -66,11 +66,11 @@ set corners [dict create \
     $kit_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]]
 set slow_corner slow_1p08V_125C
 
-set modes {
-  func  constraints/gmel_func.sdc
-  shift constraints/gmel_shift.sdc
-  mbist constraints/gmel_mbist.sdc
-}
+set sdc_dir [file dirname $::env(SDC)]
+set modes [list \
+  func  $sdc_dir/gmel_func.sdc \
+  shift $sdc_dir/gmel_shift.sdc \
+  mbist $sdc_dir/gmel_mbist.sdc]
 
 # ----------------------------------------------------------------------------
 # Layout and parasitics

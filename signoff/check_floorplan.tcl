@@ -4,7 +4,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/common.tcl
-source $root/flow/settings/scan.tcl
+use_settings scan
 
 set failed 0
 set passed 0
@@ -73,6 +73,23 @@ check utilization {
   set percent [expr {100.0 * $area / ($width * $height)}]
   verdict [expr {abs($percent - 100.0 * $core_utilization) <= 5.0}] utilization \
     [format "%.1f%% (cells and macros %.0f um2 over %.0f um2)" $percent $area [expr {$width * $height}]]
+
+  # A grade on the release's outline holds a ceiling instead of the rule
+  if {[info exists core_utilization_max]} {
+    set ceiling [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : $core_utilization_max}]
+    set cells 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isCore] && ![string match {sg13g2_fill_*} [$master getName]] \
+                           && ![string match {sg13g2_decap_*} [$master getName]]} {
+        set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+      }
+    }
+    set cells_max [expr {$ceiling * $width * $height - ($area - $cells)}]
+    verdict [expr {$percent <= 100.0 * $ceiling + 1e-9}] "utilization ceiling" \
+      [format "%.2f%% of at most %.1f%%, standard cells %.0f of at most %.0f um2" \
+         $percent [expr {100.0 * $ceiling}] $cells $cells_max]
+  }
 }
 
 # ----------------------------------------------------------------------------
