@@ -47,11 +47,14 @@ SDC_FILES    := $(wildcard constraints/*.sdc)
 # ----------------------------------------------------------------------------
 
 # A stamp is rewritten only when the content of its inputs or the words of
-# its command change, so a new date alone redoes no stage.
+# its command change, so a new date alone redoes no stage. Each update
+# writes a file named by its own shell's process ID, as two makes in one
+# folder can update one stamp at once and must not share a file.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@fresh=$@.new.$$$$; \
+	{ sha256sum $(1); printf '%s\n' $(2); } > $$fresh; \
+	if cmp -s $$fresh $@; then rm $$fresh; else mv $$fresh $@; fi
 endef
 
 .PHONY: content_check
