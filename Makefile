@@ -215,13 +215,15 @@ $(LAYOUT_OUT)/final.gds: $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/final.geometry fl
 # Clock check
 # ----------------------------------------------------------------------------
 
-# Sign-off's own parasitics are read where its last whole run left them
+# Sign-off's own parasitics are read where its last whole run left them.
+# The log stays beside the layout for the comparison table of revision 1.
 CLOCK_SPEF_DIR ?= build/signoff/gmelinite/parasitics
 
 .PHONY: check_clock
 check_clock: $(LAYOUT_OUT)/final.def
 	$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_OUT)/final.def CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
-	  $(OPENROAD) -no_init -exit signoff/check_clock.tcl
+	  $(OPENROAD) -no_init -exit signoff/check_clock.tcl > $(LAYOUT_OUT)/check_clock.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_OUT)/check_clock.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off

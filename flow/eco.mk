@@ -207,7 +207,11 @@ eco_cases: $(REV1_OUT)/eco_4_scan.odb
 # Release and revision 1 side by side
 # ----------------------------------------------------------------------------
 
-# From the whole sign-off runs of both, in their own folders
+# From the whole sign-off runs of both, in their own folders, with the
+# clock check's log that each make signoff leaves beside its layout
+BASE_CLOCK_LOG ?= $(LAYOUT_OUT)/check_clock.log
+REV1_CLOCK_LOG ?= $(REV1_OUT)/check_clock.log
+
 .PHONY: eco_compare
 eco_compare: eco_clock_report
 	@$(MAKE) --no-print-directory check_em EM_OUT=build/signoff/gmelinite > $(REV1_OUT)/em_base.log 2>&1 \
@@ -217,8 +221,10 @@ eco_compare: eco_clock_report
 	$(PYTHON) flow/eco_compare.py --out runs/eco_rev1_compare.rst \
 	  --base-report build/signoff/gmelinite/report.json --base-chains $(LAYOUT_OUT)/scan_chains.txt \
 	  --base-em $(REV1_OUT)/em_base.log --base-clock $(REV1_OUT)/eco_clock_gmelinite.rpt \
+	  --base-check-clock $(BASE_CLOCK_LOG) \
 	  --rev1-report $(REV1_SIGNOFF)/report.json --rev1-chains $(REV1_OUT)/scan_chains.txt \
-	  --rev1-em $(REV1_OUT)/em_rev1.log --rev1-clock $(REV1_OUT)/eco_clock_rev1.rpt
+	  --rev1-em $(REV1_OUT)/em_rev1.log --rev1-clock $(REV1_OUT)/eco_clock_rev1.rpt \
+	  --rev1-check-clock $(REV1_CLOCK_LOG)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the ECO's final netlist with the patched RTL

@@ -169,11 +169,25 @@ electromigration). The release run of section 6 gives its verdict.
 =============
 
 The release run of revision 1 is recorded with release 1.1 (run record of
-release 1.1), from a clone with an empty build folder. Its figures are
-those of the table below, which ``make eco_compare`` writes from the two
-whole sign-off runs of that clone.
+release 1.1), from a clone with an empty build folder. ``make
+eco_compare`` writes the table below from two whole sign-off runs and the
+clock check of each. They are the fifth sign-off run of release 1.0 and
+the sign-off of the second ECO trial, whose databases equal those of the
+release run. Every figure equals the release run's, bar the verdict of
+revision 1. The trial's run ended SIGNOFF FAIL on the mutant score alone,
+as its pending row was added after the run started, and the release run
+ended SIGNOFF OPEN.
 
 .. include:: eco_rev1_compare.rst
+
+Neither sign-off clock figure is the core insertion delay that the 3.5 ns
+target of the specification (section 9.4) bounds. The latency is that of
+the report clock, which runs through the divider by design, and the skew
+is set by the lockup latches of chain 7 in shift mode. Over the
+flip-flops of the same clock and mode the spread is 0.413 ns (0.425 ns in
+revision 1). The clock check puts the core insertion at 2.48 ns in
+functional mode and 2.66 ns in shift mode for release 1.0, and at 2.49
+and 2.67 ns for revision 1.
 
 The clock arrival near the new leaves is taken at the slow corner, with
 sign-off's parasitics, at every register under the two leaf-parent nets
