@@ -381,3 +381,41 @@ gives each finding with its fix and cover.
      - ``make rev1_bad``: the eight bad runs of revision 1 fail on their own
        messages. The mid-line case stays without a bad run, and is listed
        here as a weakness.
+
+4 Speed grade 2
+===============
+
+Speed grade 2 runs ``clk`` at 7.092 ns, ``lnk_clk`` at 8.333 ns and
+``ring_clk`` at 50 ns. One finding of the review of its constraints, G5,
+holds for release 1.0 and revision 1 as well, and is listed as a weakness
+of both. The following table gives it with its fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G5
+     - The constraints bound no path between ``lnk_clk`` and ``ring_clk``.
+       The lockup latch of chain 7 on ``lnk_clk`` (``scan_lockup_7_2``)
+       feeds the scan input of the ring register
+       ``u_core/u_ring/read_shift[4]``, and release 1.0 times this path as
+       synchronous, from the 45 ns fall of ``lnk_clk`` to the 50 ns rise of
+       ``ring_clk``. At 8.333 ns the two clocks have no common period within
+       100 ring cycles, and the edge pair that the timer picks means
+       nothing.
+     - low
+     - The constraints of the grade bound the pair both ways with a maximum
+       delay of 7.0 ns, clock latency ignored, and no hold check, as every
+       other crossing is bounded. The constraints of release 1.0 and
+       revision 1 stay frozen.
+     - Listed as a weakness of release 1.0 and revision 1 (integration
+       notes, section 11). The path carries data in shift mode alone, where
+       ``clk`` clocks both ends. Their sign-off runs time it in the func
+       and mbist modes at a setup slack of 1.961 ns (revision 1: 1.975 ns)
+       at the slow corner and a hold slack of 6.209 ns (6.203 ns) at the
+       fast corner. No run of the grade has timed the bound yet.

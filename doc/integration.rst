@@ -603,6 +603,17 @@ passing. The following limits and open items stand.
   layout, on which the gate-level bench ran, but were not simulated
   themselves.
 - Capture cycles of scan are neither timed nor simulated.
+- The constraints bound no path between ``lnk_clk`` and ``ring_clk``, which
+  are asynchronous. One path joins them, from the lockup latch of scan
+  chain 7 (``scan_lockup_7_2``, clocked by ``lnk_clk``) to the scan input
+  of the ring register ``u_core/u_ring/read_shift[4]``. It carries data in
+  shift mode alone, where ``clk`` clocks both ends. In the functional and
+  BIST modes sign-off times it as a synchronous path, from the 45 ns fall
+  of ``lnk_clk`` to the 50 ns rise of ``ring_clk``, and it meets that
+  check with a setup slack of 1.961 ns at the slow corner. The check
+  assumes a phase relation that the board does not give, and at other
+  periods of the two clocks it can fail or lose its meaning. Speed grade 2
+  bounds the pair instead (design review record, finding G5).
 - No package is defined, and no board-level signal integrity analysis has
   been made.
 - The tables and figures of this document are those of revision 0. The

@@ -145,7 +145,8 @@ Open (with its figure and cause in `signoff/pending`):
 
 Known weaknesses are listed in the design review record (F8: RTL
 simulation of the divided report clock; C3: no bad run for split taking
-effect in mid-line) and in the integration notes (section 11). `make
+effect in mid-line; G5: no bound between `lnk_clk` and `ring_clk`) and in
+the integration notes (section 11). `make
 check_views` and `make check_views_rev1` fail on the release runs' views
 for the verdict alone, since they accept only SIGNOFF PASS. In revision 1,
 66 of the ECO's 448 cells found no free site within 12 rows of their
