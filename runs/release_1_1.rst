@@ -42,6 +42,15 @@ blanks; the clone had pulled the commits between, which touch documents
 alone. Two makes in one build folder can race on a content stamp in this
 way, so the steps of a release run are best started one after the other.
 
+Each update of a content stamp now writes a temporary file named by its
+own shell's process ID (commit 70bd8fe). In a scratch test of 40 rounds,
+two makes of different targets that update one stamp failed in every
+round with the old macro, as step 3 did, and in none with the new one,
+which also left the stamp's content as before. Sign-off targets whose
+shared stages are up to date can therefore run side by side. Two makes
+that both have to rebuild one stage still build it twice into the same
+files, so such steps are still started one after the other.
+
 2 Release 1.0 rebuilt
 =====================
 
