@@ -30,15 +30,24 @@ GENERATOR = "tests/cases/gen_cases.py"
 # Chip and bench constants
 # ----------------------------------------------------------------------------
 
-CORE_NS = 8.511
+# Release 1.0's periods, which --core-ns and --link-ns replace. The bench
+# holds the ring clock at 50 ns and starts the link clock at 10 ns.
+RELEASE_CORE_NS = 8.511
+RELEASE_LINK_NS = 10.0
+CORE_NS = RELEASE_CORE_NS
 RING_NS = 50.0
-LINK_NS = 10.0
+LINK_NS = RELEASE_LINK_NS
+BENCH_LINK_NS = 10.0
 COLUMNS = 1024
 DUT = 1
 ROWS = 4096
 BIST_US = 400
-POLL_CYCLES = 300
 FILL_CYCLES = 1100
+
+# A poll step is a read frame and its return, 41 ring cycles, and the bound
+# of the BIST wait allows 51 for each of its two steps (300 core cycles at
+# 8.511 ns)
+POLL_RING_CYCLES = 51
 
 ID, CTRL, CMD, DELAY, SHIFT, LEARN, CFAR_K, MIN_RESP = range(8)
 STATUS, LINE, DROP_LINE, DROP_PIX, DROP_REC = range(8, 13)
@@ -100,6 +109,91 @@ def default_orientations():
 
 
 # ----------------------------------------------------------------------------
+# Timing from the periods
+# ----------------------------------------------------------------------------
+
+# Ring cycles from the start of one frame to the start of the next one that
+# the bench sends right behind it. A coarse BIST end is located to this
+# window, and a BIST command follows a posted fill by as much.
+FRAME_RING_CYCLES = 33
+
+# Narrowing runs of release 1.0, which leave the BIST end in a window of 4
+# or 5 ring cycles
+BIST_NARROWINGS = 3
+
+# Words of a channel's gain table, which a fill writes one a core cycle
+FILL_WORDS = 256
+
+# The late restart request of the restart run leaves the frame 2,740 ns
+# before the next line starts (274 pixels at 10 ns). The frame lands within
+# 2,300 ns of the request, which is ring time and does not scale.
+RESTART_LEAD_NS = 2740
+
+# A link reset sent at pixel 200 of the resets run's 600-pixel lines lands
+# about 1,850 ns later. The records must not change anywhere from 1,400 to
+# 2,600 ns, tried every 150 ns.
+CUT_SYNC_PIXEL = 200
+CUT_LENGTH = 600
+CUT_NS = 1850
+CUT_WINDOW_NS = (1400, 2600, 150)
+
+
+def set_periods(core_ns, link_ns):
+    global CORE_NS, LINK_NS
+    CORE_NS, LINK_NS = core_ns, link_ns
+
+
+def poll_cycles():
+    return math.ceil(POLL_RING_CYCLES * RING_NS / CORE_NS)
+
+
+def fill_left():
+    """Ring cycles of a channel 1 fill still to run when a BIST command
+    frame lands behind the fill's frame."""
+    return (FILL_WORDS * CORE_NS - FRAME_RING_CYCLES * RING_NS) / RING_NS
+
+
+def bist_narrowings():
+    """Narrowing runs of the bist run. The bench places a read one ring
+    cycle past the located window, plus one for the crossings, and wants it
+    inside what is left of the fill. Where the release's window is too wide
+    for that, the end is narrowed on, to one ring edge at 7.092 ns."""
+    window, narrowings = FRAME_RING_CYCLES, 0
+    while narrowings < BIST_NARROWINGS or window + 2 > fill_left():
+        if window == 1:
+            raise SystemExit(f"gen_cases: {fill_left():.1f} ring cycles of the fill are left behind a BIST"
+                             f" command, too few for a read past the BIST end")
+        window = (window + 1) // 2
+        narrowings += 1
+    return narrowings
+
+
+def period_options():
+    """The generator's options for periods other than the release's."""
+    options = []
+    if CORE_NS != RELEASE_CORE_NS:
+        options += ["--core-ns", f"{CORE_NS:g}"]
+    if LINK_NS != RELEASE_LINK_NS:
+        options += ["--link-ns", f"{LINK_NS:g}"]
+    return options
+
+
+def late_restart_pixel():
+    return COLUMNS - math.ceil(RESTART_LEAD_NS / LINK_NS)
+
+
+def cut_pixel():
+    return CUT_SYNC_PIXEL + round(CUT_NS / LINK_NS)
+
+
+def cut_points():
+    first, last, step = (round(ns / LINK_NS) for ns in CUT_WINDOW_NS)
+    if CUT_SYNC_PIXEL + last > CUT_LENGTH:
+        raise SystemExit(f"gen_cases: the link reset's window ends past the {CUT_LENGTH}-pixel line")
+    return range(CUT_SYNC_PIXEL + first, CUT_SYNC_PIXEL + last, step)
+
+
+# ----------------------------------------------------------------------------
 # Image
 # ----------------------------------------------------------------------------
 
@@ -141,6 +235,8 @@ class Case:
         self.link_ns = LINK_NS
         self.words.append(OP_HEADER << 56 | orientations << 48 | watchdog_us << 16)
         self.words.append(OP_BACKGROUND << 56 | seed << 24 | bases[0] << 12 | bases[1])
+        if LINK_NS != BENCH_LINK_NS:
+            self.link_period(LINK_NS)
 
         # link timing, in ns from the last pixel of the previous line
         self.previous = None
@@ -423,7 +519,7 @@ class Case:
         self._bist_result(slack, failed)
 
     def _bist_result(self, slack, failed):
-        self.elapsed(model.BIST_CYCLES, model.BIST_CYCLES + 2 * POLL_CYCLES + slack)
+        self.elapsed(model.BIST_CYCLES, model.BIST_CYCLES + 2 * poll_cycles() + slack)
         self.read(STATUS, BIST_DONE | failed << 2, 0x1FFF)
         self.bist = False
 
@@ -658,7 +754,7 @@ class Case:
                 waiting.append(record)
 
     def write_files(self, folder):
-        heading = f"// Generated by {GENERATOR} from the reference model; do not edit\n"
+        heading = f"// Generated by {' '.join([GENERATOR] + period_options())} from the reference model; do not edit\n"
         with open(folder / f"{self.name}.script.hex", "w") as out:
             out.write(heading)
             for word in self.words:
@@ -913,10 +1009,11 @@ def run_workload(orientations):
 
 
 def run_rate(orientations):
-    """One-cycle gaps at a link clock of 8.503 ns: a line every 1,024.0 core
-    cycles, no drop, and the mean spacing of the line markers."""
+    """One-cycle gaps at a link clock of 1,024/1,025 core periods (8.503 ns
+    at 8.511 ns): a line every 1,024.0 core cycles, no drop, and the mean
+    spacing of the line markers."""
     case = Case("rate", orientations, seed=5, watchdog_us=2500)
-    case.link_period(8.503)
+    case.link_period(round(CORE_NS * COLUMNS / (COLUMNS + 1), 3))
     case.start(ctrl=0x1 | 0x4 | 0x8, delay=3, shift=6, min_resp=150)
     warm_up(case)
     first = case.rows
@@ -940,11 +1037,12 @@ def run_restart(orientations):
     """Statistics restarts requested in mid-line at full link rate: every
     column restarts learning from the same line, so every scratch that
     follows the restart is seen alike in both channels. The request lands
-    within 170 to 230 pixels of the frame's start."""
+    1,700 to 2,300 ns after it is sent, and the last one is sent late in the
+    line, but early enough to land before the next line starts."""
     case = Case("restart", orientations, seed=11, watchdog_us=2500)
     case.start(ctrl=0x1 | 0x4, delay=2, learn=3, cfar_k=20, min_resp=150)
     warm_up(case, 10)
-    for pixel in (300, 5, 750):
+    for pixel in (300, 5, late_restart_pixel()):
         seq = case.line()
         case.line(hold=True)
         case.sync_pixel(seq, pixel)
@@ -980,9 +1078,11 @@ def run_lines(orientations):
             case.line(length=length, gap=gap)
             case.line()
             case.line()
-    case.line(length=990, gap=80)
+
+    # Gaps of 800 and 2,000 ns, which end after the padding
+    case.line(length=990, gap=round(800 / LINK_NS))
     case.line()
-    case.line(length=900, gap=200)
+    case.line(length=900, gap=round(2000 / LINK_NS))
     case.line()
     case.line(length=1000, gap=1)
     case.blank(3)
@@ -1163,9 +1263,13 @@ def run_bist(orientations):
     fill; table contents lost after it, and the chip set up again with low
     thresholds. Later BIST runs find the macro faults that the run's
     +sram_fault plusarg injects, locate the end of an idle BIST to a few
-    ring cycles, and show that a BIST commanded right behind a fill of
-    channel 1 ends after that."""
-    case = Case("bist", orientations, seed=29, watchdog_us=3000)
+    ring cycles, or to one where a short core period leaves little of the
+    fill, and show that a BIST commanded right behind a fill of channel 1
+    ends after that. Each narrowing run beyond the release's three adds one
+    BIST to the watchdog."""
+    narrowings = bist_narrowings()
+    extra_us = 100 * math.ceil((narrowings - BIST_NARROWINGS) * model.BIST_CYCLES * CORE_NS / 100000)
+    case = Case("bist", orientations, seed=29, watchdog_us=3000 + extra_us)
     case.start(ctrl=0x1 | 0x4 | 0x8, delay=2, shift=6, min_resp=150)
 
     # table access: advance, wrap within the channel, read without advance
@@ -1237,12 +1341,12 @@ def run_bist(orientations):
 
     # Macro faults of the run's plusargs, in two sets that appear at the
     # third and the fourth BIST and stay. The end of these idle BIST runs is
-    # located to a few ring cycles after the command, and a BIST commanded in
+    # located to a ring cycle or a few after the command, and a BIST commanded in
     # the frame after a fill of channel 1 must end later, because entry
     # waits for the fill.
     both = FAULTS_THIRD | FAULTS_FOURTH
     case.bist_timed(BIST_COARSE, FAULTS_THIRD)
-    for _ in range(3):
+    for _ in range(narrowings):
         case.bist_timed(BIST_NARROW, both)
     case.write(TAB_ADDR, 1 << 10)
     case.write(TAB_FILL, 500 << 6 | 7, posted=True)
@@ -1296,11 +1400,11 @@ def run_resets(orientations, cut=None):
     # Link resets in mid-line, one core cycle apart against the pair slot: the
     # rest of the line is ignored, the core pads the cut line, a line during
     # the padding is dropped
-    cut_at = 385 if cut is None else cut
+    cut_at = cut_pixel() if cut is None else cut
     for cycles in range(4):
-        seq = case.line(length=600, gap=1, cut_at=cut_at)
+        seq = case.line(length=CUT_LENGTH, gap=1, cut_at=cut_at)
         case.line()
-        case.sync_pixel(seq, 200)
+        case.sync_pixel(seq, CUT_SYNC_PIXEL)
         case.align(cycles)
         case.write(CMD, CMD_LINK)
         case.write(CMD, CMD_RESTART)
@@ -1401,8 +1505,17 @@ def bad_cases(orientations):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="bench vectors from the reference model")
     parser.add_argument("-n", "--orientations", type=int, default=default_orientations())
+    parser.add_argument("--core-ns", type=float, default=RELEASE_CORE_NS, help="clk period")
+    parser.add_argument("--link-ns", type=float, default=RELEASE_LINK_NS, help="lnk_clk period")
+    parser.add_argument("--out", type=Path, default=OUT, help="folder of the vectors")
     parser.add_argument("runs", nargs="*", help="runs to write; all by default")
     args = parser.parse_args(argv)
+    set_periods(args.core_ns, args.link_ns)
+    if period_options():
+        print(f"periods: clk {CORE_NS:g} ns, lnk_clk {LINK_NS:g} ns; {fill_left():.1f} ring cycles of fill behind a"
+              f" BIST command, {bist_narrowings()} narrowings; late restart at pixel {late_restart_pixel()};"
+              f" link reset cut at pixel {cut_pixel()}, tried at {cut_points().start} to {cut_points()[-1]}")
+    args.out.mkdir(parents=True, exist_ok=True)
     runs = {name[4:]: function for name, function in globals().items() if name.startswith("run_")}
     for name in args.runs or runs:
         case = runs[name](args.orientations)
@@ -1412,12 +1525,12 @@ def main(argv=None):
             case.check_level_bits((0, 1))
         if name == "resets":
             check_cut_points(case, args.orientations)
-        case.write_files(OUT)
+        case.write_files(args.out)
         print(case.summary())
     if not args.runs:
-        (OUT / "bad").mkdir(exist_ok=True)
+        (args.out / "bad").mkdir(exist_ok=True)
         for case in bad_cases(args.orientations):
-            case.write_files(OUT / "bad")
+            case.write_files(args.out / "bad")
     return 0
 
 
@@ -1425,7 +1538,7 @@ def check_cut_points(case, orientations):
     """The link reset's cut point is known only to a window of pixels; the
     records must not depend on where in it the line is cut."""
     expected = [(record["value"], record["flags"]) for record in case.records]
-    for cut in range(340, 460, 15):
+    for cut in cut_points():
         other = run_resets(orientations, cut)
         other.mark_collisions()
         if [(record["value"], record["flags"]) for record in other.records] != expected:
