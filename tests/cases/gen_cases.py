@@ -1529,9 +1529,26 @@ def main(argv=None):
         print(case.summary())
     if not args.runs:
         (args.out / "bad").mkdir(exist_ok=True)
-        for case in bad_cases(args.orientations):
+        for case in bad_cases(args.orientations) + (edge_bad_cases(args.orientations) if period_options() else []):
             case.write_files(args.out / "bad")
     return 0
+
+
+def edge_bad_cases(orientations):
+    """STATUS read one ring cycle before the BIST end expecting it done, and
+    one ring cycle after it expecting it running. They are written for
+    periods other than the release's alone, so that the release's folder
+    keeps its files."""
+    edge = math.ceil(RING_NS / CORE_NS)
+    cases = []
+    for name, cycles, bits in (("bist_edge_early", model.BIST_CYCLES - edge, BIST_DONE),
+                               ("bist_edge_late", model.BIST_CYCLES - 1 + edge, BIST_RUNNING)):
+        case = Case(name, orientations, watchdog_us=400)
+        case.reset()
+        case.status_at(cycles, bits)
+        case.words.append(OP_END << 56)
+        cases.append(case)
+    return cases
 
 
 def check_cut_points(case, orientations):
