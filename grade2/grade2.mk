@@ -1,0 +1,136 @@
+# ============================================================================
+# grade2.mk    Speed grade 2 sources, vectors and bench runs
+# ============================================================================
+
+G2_OUT       := build/g2
+G2_SRC       := $(G2_OUT)/src
+G2_CLK_NS    := 7.092
+G2_LNK_NS    := 8.333
+G2_RING_NS   := 50
+
+G2_VERILATOR ?= verilator
+G2_BENCH_OUT ?= $(G2_OUT)/bench
+G2_BENCH     := $(G2_BENCH_OUT)/obj/bench
+
+# Design files, bench files and macro models of the grade's description
+g2_list = $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+            print(" ".join($(1)))' $(G2_OUT)/design.json)
+
+.PHONY: g2_sources g2_bench g2_bad g2_vectors
+
+g2_sources: $(G2_OUT)/design.json
+
+# ----------------------------------------------------------------------------
+# Copy of revision 1 with the grade's vectors
+# ----------------------------------------------------------------------------
+
+$(G2_OUT)/sources.stamp: content_check $(REV1_OUT)/design.json
+	$(call content_stamp,$(REV1_OUT)/design.json $(REV1_OUT)/sources.stamp grade2/bench.patch grade2/g2_design.py,\
+	  $(G2_CLK_NS) $(G2_LNK_NS) $(G2_RING_NS))
+
+# Revision 1's bench reads its vectors from revision 1's copy. The grade's
+# copy of the bench takes a patch that points it at the grade's own copy,
+# so that a rebuilt revision 1 copy cannot take the grade's vectors away.
+$(G2_OUT)/design.json: $(G2_OUT)/sources.stamp
+	@echo "g2: copy of revision 1"
+	@rm -rf $(G2_SRC) $@
+	@mkdir -p $(G2_OUT)
+	@cp -r $(REV1_SRC) $(G2_SRC)
+	@find $(G2_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@patch -p1 -d $(G2_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < grade2/bench.patch
+	@echo "g2: vectors at clk $(G2_CLK_NS) ns, lnk_clk $(G2_LNK_NS) ns"
+	@$(PYTHON) $(G2_SRC)/tests/cases/gen_cases.py --core-ns $(G2_CLK_NS) --link-ns $(G2_LNK_NS) \
+	  --out $(G2_SRC)/tests/cases/g2 > $(G2_OUT)/vectors.log 2>&1 || { tail -20 $(G2_OUT)/vectors.log; exit 1; }
+	@cat $(G2_OUT)/vectors.log
+	$(PYTHON) grade2/g2_design.py $(REV1_OUT)/design.json $(G2_SRC) $@ \
+	  --period clk=$(G2_CLK_NS) --period lnk_clk=$(G2_LNK_NS) --period ring_clk=$(G2_RING_NS)
+
+# ----------------------------------------------------------------------------
+# Bench on the RTL
+# ----------------------------------------------------------------------------
+
+# Kit cells as the functions of the typical Liberty files, with the clock
+# gate modelled apart
+G2_CELL_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+G2_CELLS     := $(G2_OUT)/cells.v grade2/g2_cells.v
+
+$(G2_OUT)/cells.v: $(G2_CELL_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -l $(G2_OUT)/cells.log -p "$(foreach lib,$(G2_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) \
+	  write_verilog -noattr $@"
+
+# Built as the sign-off bench check builds it: two states, registers from
+# random values, no timing checks
+G2_VERILATOR_FLAGS := --binary --timing -j $(THREADS) --timescale 1ns/1ps --x-initial unique --x-assign unique \
+                      -DFUNCTIONAL -DUNIT_DELAY= -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+                      -Wno-TIMESCALEMOD -Wno-ZERODLY -CFLAGS -O1
+
+$(G2_BENCH): $(G2_OUT)/design.json $(G2_CELLS)
+	@rm -rf $(G2_BENCH_OUT)
+	@mkdir -p $(G2_BENCH_OUT)
+	@echo "g2: building the bench"
+	$(G2_VERILATOR) $(G2_VERILATOR_FLAGS) --top-module gmel_tb --Mdir $(G2_BENCH_OUT)/obj -o bench \
+	  $(call g2_list,design["files"]) $(G2_CELLS) $(wildcard $(G2_SRC)/tb/models/*.v) \
+	  $(call g2_list,design["bench"]["files"]) > $(G2_BENCH_OUT)/build.log 2>&1 \
+	  || { tail -20 $(G2_BENCH_OUT)/build.log; exit 1; }
+
+g2_bench: $(G2_BENCH)
+	$(PYTHON) grade2/g2_runs.py $(G2_OUT)/design.json $(G2_BENCH) $(G2_OUT)/runs -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Runs that must fail
+# ----------------------------------------------------------------------------
+
+# The grade's bad runs, each with the message that the bench must give,
+# at the grade's core period
+G2_BAD := g2/bad/bist_early="STATUS read on core cycle 20583 after the mark, expected 0001" \
+          g2/bad/bist_late="STATUS read on core cycle 20584 after the mark, expected 0002" \
+          g2/bad/bist_edge_early="STATUS read on core cycle 20576 after the mark, expected 0001" \
+          g2/bad/bist_edge_late="STATUS read on core cycle 20591 after the mark, expected 0002" \
+          g2/bad/bist_command_early="STATUS read on core cycle 20583 after the mark, expected 0001" \
+          g2/bad/rpt_early="first rpt_clk rise on clk edge 3 after rst_n rose, not 2" \
+          g2/bad/rpt_late="first rpt_clk rise on clk edge 3 after rst_n rose, not 4" \
+          g2/bad/id_release="register 00 read 6d0a, expected 6d02" \
+          g2/bad/split_read_lost="register 01 read 0040, expected 0000" \
+          g2/bad/cfar_k1_shared="register 10 read 0040, expected 0033" \
+          g2/bad/min_resp1_shared="register 11 read 0040, expected 0555" \
+          g2/bad/split_ignored="trailing record 0: received a0025b70489a trailing seg 2 line 9 col 439" \
+          g2/bad/pair_when_clear="trailing record 0: received a0029f51821b trailing seg 2 line 10 col 501" \
+          g2/bad/cfar_k_reaches_1="trailing record 139: received 801237c0489a trailing seg 0 line 72 col 892" \
+          g2/bad/cfar_k1_reaches_0="leading record 157: received 4014f8704899 leading seg 0 line 83 col 903"
+
+g2_bad: $(G2_BENCH)
+	$(PYTHON) grade2/g2_runs.py $(G2_OUT)/design.json $(G2_BENCH) $(G2_OUT)/bad_runs -j $(THREADS) --fails $(G2_BAD)
+
+# ----------------------------------------------------------------------------
+# Release and revision 1 vectors
+# ----------------------------------------------------------------------------
+
+# The generator at the release's periods must write the committed vectors,
+# and revision 1's copy must hold the vectors that it had before the
+# generator took periods. Each check must also fail once on a copy with one
+# changed word.
+g2_vectors: $(REV1_OUT)/design.json
+	@rm -rf $(G2_OUT)/release_vectors $(G2_OUT)/bad_release $(G2_OUT)/bad_rev1
+	@mkdir -p $(G2_OUT)
+	@$(PYTHON) tests/cases/gen_cases.py --out $(G2_OUT)/release_vectors > $(G2_OUT)/release_vectors.log 2>&1 \
+	  || { tail -20 $(G2_OUT)/release_vectors.log; exit 1; }
+	$(PYTHON) grade2/g2_vectors.py compare tests/cases $(G2_OUT)/release_vectors
+	$(PYTHON) grade2/g2_vectors.py digests grade2/rev1_vectors.sha256 $(REV1_SRC)/tests/cases
+	@cp -r $(G2_OUT)/release_vectors $(G2_OUT)/bad_release
+	@sed -i '2s/^./f/' $(G2_OUT)/bad_release/records.expect.hex
+	@if $(PYTHON) grade2/g2_vectors.py compare tests/cases $(G2_OUT)/bad_release > $(G2_OUT)/bad_release.log 2>&1; then \
+	  echo "g2: a changed release record passed the vector check"; exit 1; \
+	fi
+	@grep -q "FAIL records.expect.hex word 0:" $(G2_OUT)/bad_release.log \
+	  || { echo "g2: the changed release record failed otherwise"; cat $(G2_OUT)/bad_release.log; exit 1; }
+	@echo "g2: changed release vectors fail as they must: $$(grep -m1 FAIL $(G2_OUT)/bad_release.log)"
+	@cp -r $(REV1_SRC)/tests/cases $(G2_OUT)/bad_rev1
+	@sed -i '3s/^./f/' $(G2_OUT)/bad_rev1/bist.script.hex
+	@if $(PYTHON) grade2/g2_vectors.py digests grade2/rev1_vectors.sha256 $(G2_OUT)/bad_rev1 > $(G2_OUT)/bad_rev1.log 2>&1; then \
+	  echo "g2: a changed revision 1 script passed the vector check"; exit 1; \
+	fi
+	@grep -q "FAIL bist.script.hex has changed" $(G2_OUT)/bad_rev1.log \
+	  || { echo "g2: the changed revision 1 script failed otherwise"; cat $(G2_OUT)/bad_rev1.log; exit 1; }
+	@echo "g2: changed revision 1 vectors fail as they must: $$(grep -m1 FAIL $(G2_OUT)/bad_rev1.log)"
