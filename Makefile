@@ -266,3 +266,4 @@ include flow/views.mk
 include flow/pins.mk
 include eco/eco.mk
 include flow/eco.mk
+include grade2/grade2.mk
