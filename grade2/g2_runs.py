@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# g2_runs.py    Runs the bench of speed grade 2 and reports each run
+# g2_runs.py    Bench runs of speed grade 2 and their results
 # ============================================================================
 
-"""Runs every bench run of a design description from the project's root,
-with +period_ns of its first clock added last, side by side. A run passes
-when it prints BENCH PASS and no BENCH FAIL and exits with 0. With --fails,
-each run named there must fail instead, with its message."""
+"""Runs are started from the project's root, as the sign-off bench check
+starts them, with +period_ns of the first clock added last. A bad run
+passes when it fails with its message."""
 
 import argparse
 import concurrent.futures

@@ -3,14 +3,8 @@
 # g2_vectors.py    Checks that the release's and revision 1's vectors stand
 # ============================================================================
 
-"""Two checks of generated vectors, each over every .hex file of a folder
-and its subfolders.
-
-compare REFERENCE FOLDER: the files of FOLDER are those of REFERENCE, word
-for word; the first word that differs is named.
-
-digests LIST FOLDER: the files of FOLDER have the SHA-256 digests of LIST.
-With --write, LIST is written from FOLDER instead."""
+"""Every .hex file of a folder and its subfolders is compared, with a
+reference folder or with a list of digests."""
 
 import argparse
 import hashlib
