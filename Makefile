@@ -273,4 +273,5 @@ include flow/views.mk
 include flow/pins.mk
 include eco/eco.mk
 include flow/eco.mk
+include grade2/grade2.mk
 include flow/g2.mk
