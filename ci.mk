@@ -6,15 +6,16 @@ CI_OUT       ?= build/ci
 CI_DEF       := $(LAYOUT_OUT)/7_place_detail.def
 CI_NETLIST   := $(LAYOUT_OUT)/7_place_detail.v
 
-.PHONY: ci ci_model ci_bench ci_rev1 ci_layout ci_floorplan ci_early ci_equivalence ci_reset
+.PHONY: ci ci_model ci_bench ci_rev1 ci_g2 ci_layout ci_floorplan ci_early ci_equivalence ci_reset
 
 # Model, bench and mutants first, and then revision 1's patched copy, as
 # they need only the sources; then the layout through global placement,
 # scan stitching and legalization, its own checks, the early sign-off of
 # the placed design and the equivalence of its netlist, and last the reset
-# sweep over the clock crossings. Cells of a global placement may still lie
-# over the keep-out, so the checks read the legalized stage.
-ci: ci_model ci_bench ci_rev1 ci_layout ci_floorplan ci_early ci_equivalence ci_reset
+# sweep over the clock crossings, and speed grade 2 through placement. Cells
+# of a global placement may still lie over the keep-out, so the checks read
+# the legalized stage.
+ci: ci_model ci_bench ci_rev1 ci_layout ci_floorplan ci_early ci_equivalence ci_reset ci_g2
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -40,6 +41,27 @@ ci_rev1:
 	$(MAKE) --no-print-directory rev1_model rev1_vectors
 	$(SIGNOFF) run signoff/gmelinite_rev1.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/rev1_bench
 	$(MAKE) --no-print-directory rev1_bad REV1_BENCH_OUT=$(CI_OUT)/rev1_bench
+
+# ----------------------------------------------------------------------------
+# Speed grade 2: vectors, bench and bad runs, placement and early sign-off
+# ----------------------------------------------------------------------------
+
+# The utilization ceiling of the grade must fail on the release's placed
+# layout once the ceiling is set below it
+ci_g2: ci_layout
+	$(MAKE) --no-print-directory g2_sources g2_vectors
+	$(MAKE) --no-print-directory g2_bench G2_BENCH_OUT=$(CI_OUT)/g2_bench
+	$(MAKE) --no-print-directory g2_bad G2_BENCH_OUT=$(CI_OUT)/g2_bench
+	$(MAKE) --no-print-directory g2_place_detail
+	$(MAKE) --no-print-directory g2_check_floorplan CHECK_DEF=$(G2_OUT)/7_place_detail.def
+	@if $(MAKE) --no-print-directory g2_check_floorplan CHECK_DEF=$(CI_DEF) UTILIZATION_MAX=0.40 \
+	     > $(CI_OUT)/g2_ceiling_case.log 2>&1; then \
+	  echo "ci: the release's layout passed a ceiling of 40%"; exit 1; \
+	fi
+	@grep -q "^FAIL utilization ceiling" $(CI_OUT)/g2_ceiling_case.log \
+	  || { echo "ci: the ceiling case failed otherwise"; tail -5 $(CI_OUT)/g2_ceiling_case.log; exit 1; }
+	@echo "ci: ceiling case fails as it must: $$(grep -m1 '^FAIL utilization ceiling' $(CI_OUT)/g2_ceiling_case.log)"
+	$(SIGNOFF) run $(G2_CONFIG) --early $(G2_OUT)/7_place_detail.def -j $(THREADS) --out $(CI_OUT)/g2_early
 
 # ----------------------------------------------------------------------------
 # Layout through global placement

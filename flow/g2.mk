@@ -8,9 +8,15 @@ G2_SIGNOFF  := build/signoff/gmelinite_g2
 G2_SDC_DIR  := constraints/g2
 G2_SDC      := $(G2_SDC_DIR)/gmel_func.sdc
 
+# Layouts repeat exactly only at a fixed thread count: the grade's is 8,
+# and release 1.0's, whose database the grade is compared with, stays 4
+G2_THREADS      := 8
+RELEASE_THREADS := 4
+G2_JOBS         ?= 8
+
 # Words for a make of the grade's own synthesis, layout and sign-off. The
 # grade implements revision 1, so its RTL is the patched copy.
-G2_VARS      = SYNTH_OUT=$(G2_OUT) LAYOUT_OUT=$(G2_OUT) RTL_FILES="$(REV1_RTL_FILES)" \
+G2_VARS      = THREADS=$(G2_THREADS) SIGNOFF_JOBS=$(G2_JOBS) SYNTH_OUT=$(G2_OUT) LAYOUT_OUT=$(G2_OUT) RTL_FILES="$(REV1_RTL_FILES)" \
                SYNTH_SDC=$(G2_SDC) SDC=$(G2_SDC) SDC_FILES="$(wildcard $(G2_SDC_DIR)/*.sdc constraints/gmel_common.sdc)" \
                GRADE=g2 SIGNOFF_CONFIG=$(G2_CONFIG) SIGNOFF_OUT=$(G2_SIGNOFF) EM_OUT=$(G2_SIGNOFF) \
                CLOCK_SPEF_DIR=$(G2_SIGNOFF)/parasitics
@@ -41,5 +47,22 @@ $(addprefix g2_,$(G2_TARGETS)): g2_%: $(REV1_OUT)/design.json
 # The frozen table compares the grade's ports, pads and outline with
 # release 1.0's final database, which the release's own stages build
 .PHONY: signoff_g2
-signoff_g2: $(REV1_OUT)/design.json $(G2_OUT)/design.json $(LAYOUT_OUT)/final.odb
+signoff_g2: $(REV1_OUT)/design.json $(G2_OUT)/design.json
+	@$(MAKE) --no-print-directory final_odb THREADS=$(RELEASE_THREADS)
 	@$(MAKE) --no-print-directory signoff $(G2_VARS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the grade
+# ----------------------------------------------------------------------------
+
+# They carry the parasitics and figures of the grade's last whole sign-off
+# run, so make signoff_g2 comes first
+G2_VIEW_VARS = VIEW_SDC=$(G2_SDC) VIEW_SDC_func=$(G2_SDC_DIR)/gmel_func.sdc \
+               VIEW_SDC_shift=$(G2_SDC_DIR)/gmel_shift.sdc VIEW_SDC_mbist=$(G2_SDC_DIR)/gmel_mbist.sdc
+
+.PHONY: views_g2 check_views_g2
+views_g2: $(REV1_OUT)/design.json
+	@$(MAKE) --no-print-directory views $(G2_VARS) $(G2_VIEW_VARS)
+
+check_views_g2: views_g2
+	@$(MAKE) --no-print-directory check_views $(G2_VARS) $(G2_VIEW_VARS)

@@ -12,6 +12,13 @@ source $flow_dir/timing.tcl
 # Global placement
 # ----------------------------------------------------------------------------
 
+set signal_trees [expr {[info exists signal_tree_pins] && [llength $signal_tree_pins]}]
+if {$signal_trees} {
+  source $flow_dir/signal_trees.tcl
+  set signal_roots [signal_tree_roots]
+  hold_signal_nets $signal_roots
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
@@ -20,8 +27,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # The scan enable and the resets reach thousands of pins and get their
 # buffer trees here. Ports keep no buffer: each has its pad cell.
-if {[info exists signal_tree_pins] && [llength $signal_tree_pins]} {
-  source $flow_dir/signal_trees.tcl
+if {$signal_trees} {
+  build_signal_trees $signal_roots
 }
 estimate_parasitics -placement
 repair_design

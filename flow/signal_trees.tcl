@@ -59,9 +59,11 @@ proc build_signal_tree {net index} {
     set next {}
     set group 0
     foreach cluster [split_sinks $sinks $limit] {
+      # Buffer and net take names of their own: one name for both would
+      # leave the net without parasitics in an extracted SPEF
       set name [format "%s%d_%d_%d" $::signal_tree_prefix $index $level $group]
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
+      set branch [odb::dbNet_create $block ${name}_net]
       set sum_x 0
       set sum_y 0
       foreach item $cluster {
@@ -134,35 +136,63 @@ proc unbuffer {net buffers} {
   }
 }
 
-set block [ord::get_db_block]
-set tree_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+# Roots that reach at least signal_tree_min_sinks reset or scan enable
+# pins, each with the buffers below it
+proc signal_tree_roots {} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && [is_plain_buffer $driver]} {
+      continue
+    }
+    lassign [buffers_below $net] buffers pins
+    if {$pins >= $::signal_tree_min_sinks} {
+      lappend roots $net
     }
   }
-  if {$driver ne "NULL" && [is_plain_buffer $driver]} {
-    continue
-  }
-  lassign [buffers_below $net] buffers pins
-  if {$pins >= $signal_tree_min_sinks} {
-    lappend tree_nets [list $net $buffers]
+  return $roots
+}
+
+# Held from the placer's own buffering, so that each net keeps one tree
+# from its true root instead of chains of inverter pairs
+proc hold_signal_nets {roots} {
+  foreach net $roots {
+    $net setDoNotTouch 1
   }
 }
 
-set index 0
-foreach entry $tree_nets {
-  lassign $entry net buffers
-  unbuffer $net $buffers
-  set name  [$net getName]
-  set sinks [expr {[llength [$net getITerms]] - 1}]
-  lassign [build_signal_tree $net $index] depth added
-  puts [format "signal_trees: %-40s %5d sinks, %4d placement buffers out, depth %d, %4d buffers in" \
-          $name $sinks [llength $buffers] $depth $added]
-  incr index
+# Each tree is built from its root and then held from repair, which would
+# otherwise string buffers and delay cells along it
+proc build_signal_trees {roots} {
+  set index 0
+  foreach net $roots {
+    $net setDoNotTouch 0
+    lassign [buffers_below $net] buffers pins
+    unbuffer $net $buffers
+    set name  [$net getName]
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    lassign [build_signal_tree $net $index] depth added
+    puts [format "signal_trees: %-40s %5d sinks, %4d placement buffers out, depth %d, %4d buffers in" \
+            $name $sinks [llength $buffers] $depth $added]
+    $net setDoNotTouch 1
+    incr index
+  }
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${::signal_tree_prefix}* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "signal_trees: $held tree buffers and their nets held from repair"
 }

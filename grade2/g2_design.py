@@ -23,6 +23,7 @@ def main(argv=None):
     parser.add_argument("copy", type=Path, help="root of the grade's copy, relative to the project's root")
     parser.add_argument("out", type=Path, help="design description to write")
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS", help="a clock's period")
+    parser.add_argument("--sdc", action="append", default=[], help="the grade's functional constraints")
     args = parser.parse_args(argv)
     periods = {port: float(ns) for port, ns in (entry.split("=") for entry in args.period)}
     design = json.loads(args.revision.read_text())
@@ -47,6 +48,13 @@ def main(argv=None):
         sys.exit(f"g2_design: clocks {ports} are not those given, {list(periods)}")
     for clock in design["clocks"]:
         clock["period_ns"] = clock["target_ns"] = periods[clock["port"]]
+
+    # The grade's own constraints
+    if args.sdc:
+        missing_sdc = [path for path in args.sdc if not Path(path).exists()]
+        if missing_sdc:
+            sys.exit(f"g2_design: no constraints {missing_sdc[0]}")
+        design["flow"]["sdc"] = args.sdc
 
     # Bench runs
     runs = []

@@ -8,13 +8,8 @@ G2_CLK_NS    := 7.092
 G2_LNK_NS    := 8.333
 G2_RING_NS   := 50
 
-G2_VERILATOR ?= verilator
-G2_BENCH_OUT ?= $(G2_OUT)/bench
-G2_BENCH     := $(G2_BENCH_OUT)/obj/bench
-
-# Design files, bench files and macro models of the grade's description
-g2_list = $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-            print(" ".join($(1)))' $(G2_OUT)/design.json)
+G2_BENCH_OUT ?= build/so_g2_bench
+G2_BENCH     ?= $(G2_BENCH_OUT)/bench/obj/bench
 
 .PHONY: g2_sources g2_bench g2_bad g2_vectors
 
@@ -25,7 +20,8 @@ g2_sources: $(G2_OUT)/design.json
 # ----------------------------------------------------------------------------
 
 $(G2_OUT)/sources.stamp: content_check $(REV1_OUT)/design.json
-	$(call content_stamp,$(REV1_OUT)/design.json $(REV1_OUT)/sources.stamp grade2/bench.patch grade2/g2_design.py,\
+	$(call content_stamp,$(REV1_OUT)/design.json $(REV1_OUT)/sources.stamp grade2/bench.patch grade2/g2_design.py \
+	  constraints/g2/gmel_func.sdc,\
 	  $(G2_CLK_NS) $(G2_LNK_NS) $(G2_RING_NS))
 
 # Revision 1's bench reads its vectors from revision 1's copy. The grade's
@@ -43,40 +39,17 @@ $(G2_OUT)/design.json: $(G2_OUT)/sources.stamp
 	  --out $(G2_SRC)/tests/cases/g2 > $(G2_OUT)/vectors.log 2>&1 || { tail -20 $(G2_OUT)/vectors.log; exit 1; }
 	@cat $(G2_OUT)/vectors.log
 	$(PYTHON) grade2/g2_design.py $(REV1_OUT)/design.json $(G2_SRC) $@ \
-	  --period clk=$(G2_CLK_NS) --period lnk_clk=$(G2_LNK_NS) --period ring_clk=$(G2_RING_NS)
+	  --period clk=$(G2_CLK_NS) --period lnk_clk=$(G2_LNK_NS) --period ring_clk=$(G2_RING_NS) \
+	  --sdc constraints/g2/gmel_func.sdc
 
 # ----------------------------------------------------------------------------
 # Bench on the RTL
 # ----------------------------------------------------------------------------
 
-# Kit cells as the functions of the typical Liberty files, with the clock
-# gate modelled apart
-G2_CELL_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-G2_CELLS     := $(G2_OUT)/cells.v grade2/g2_cells.v
-
-$(G2_OUT)/cells.v: $(G2_CELL_LIBS)
-	@mkdir -p $(@D)
-	yosys -q -l $(G2_OUT)/cells.log -p "$(foreach lib,$(G2_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) \
-	  write_verilog -noattr $@"
-
-# Built as the sign-off bench check builds it: two states, registers from
-# random values, no timing checks
-G2_VERILATOR_FLAGS := --binary --timing -j $(THREADS) --timescale 1ns/1ps --x-initial unique --x-assign unique \
-                      -DFUNCTIONAL -DUNIT_DELAY= -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-                      -Wno-TIMESCALEMOD -Wno-ZERODLY -CFLAGS -O1
-
-$(G2_BENCH): $(G2_OUT)/design.json $(G2_CELLS)
-	@rm -rf $(G2_BENCH_OUT)
-	@mkdir -p $(G2_BENCH_OUT)
-	@echo "g2: building the bench"
-	$(G2_VERILATOR) $(G2_VERILATOR_FLAGS) --top-module gmel_tb --Mdir $(G2_BENCH_OUT)/obj -o bench \
-	  $(call g2_list,design["files"]) $(G2_CELLS) $(wildcard $(G2_SRC)/tb/models/*.v) \
-	  $(call g2_list,design["bench"]["files"]) > $(G2_BENCH_OUT)/build.log 2>&1 \
-	  || { tail -20 $(G2_BENCH_OUT)/build.log; exit 1; }
-
-g2_bench: $(G2_BENCH)
-	$(PYTHON) grade2/g2_runs.py $(G2_OUT)/design.json $(G2_BENCH) $(G2_OUT)/runs -j $(THREADS)
+# The bench is the one that the sign-off bench check builds, which runs
+# every grade run on the RTL at the grade's periods
+g2_bench: $(G2_OUT)/design.json
+	$(SIGNOFF) run signoff/gmelinite_g2.toml --only lock,design,bench -j $(THREADS) --out $(G2_BENCH_OUT)
 
 # ----------------------------------------------------------------------------
 # Runs that must fail
@@ -100,7 +73,8 @@ G2_BAD := g2/bad/bist_early="STATUS read on core cycle 20583 after the mark, exp
           g2/bad/cfar_k_reaches_1="trailing record 139: received 801237c0489a trailing seg 0 line 72 col 892" \
           g2/bad/cfar_k1_reaches_0="leading record 157: received 4014f8704899 leading seg 0 line 83 col 903"
 
-g2_bad: $(G2_BENCH)
+g2_bad: $(G2_OUT)/design.json
+	@test -x $(G2_BENCH) || { echo "g2: no bench at $(G2_BENCH); run make g2_bench first"; exit 1; }
 	$(PYTHON) grade2/g2_runs.py $(G2_OUT)/design.json $(G2_BENCH) $(G2_OUT)/bad_runs -j $(THREADS) --fails $(G2_BAD)
 
 # ----------------------------------------------------------------------------

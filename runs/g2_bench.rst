@@ -244,9 +244,11 @@ synthesized and on the final netlist, from three random starts
 (``+verilator+rand+reset+1``). The grade's own netlists are not built yet,
 so the grade's runs were tried at 7.092 ns on revision 1's synthesized
 netlist (``make rev1_synth``, 36,846 cells), which has the same function.
-The testbench was built in Verilator around the netlist, the cells as the
-functions of the typical Liberty files and the clock gate's own model
-(``grade2/g2_cells.v``). The results are given in the following table.
+For that trial the testbench was built in Verilator around the netlist,
+with the cells as the functions of the typical Liberty files and a model
+of the clock gate of its own. That build was a trial only and is not kept:
+the grade's netlists are run by the sign-off command's own gate-level
+check. The results are given in the following table.
 
 =============== ========= ========================
 Start           Result    CPU s, 12 runs

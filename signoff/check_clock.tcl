@@ -251,6 +251,16 @@ proc register_clock_pin {pin} {
   return [get_full_name $clock_pin]
 }
 
+# A layout that hangs the report clock divider on a tap of its own names it
+# in divider_register. The divider is the source of the report clock, so
+# it counts with that clock's tree rather than among the port registers.
+proc is_clock_divider {clock_pin} {
+  if {![info exists ::divider_register]} {
+    return 0
+  }
+  return [expr {$clock_pin eq "$::divider_register/CLK"}]
+}
+
 proc port_registers {mode scene} {
   set_mode $mode
   set groups {}
@@ -262,7 +272,7 @@ proc port_registers {mode scene} {
       continue
     }
     set clock_pin [register_clock_pin [get_property $path_end endpoint]]
-    if {$clock_pin ne ""} {
+    if {$clock_pin ne "" && ![is_clock_divider $clock_pin]} {
       dict lappend groups "[get_name $capture] in" $clock_pin
     }
   }
@@ -274,7 +284,7 @@ proc port_registers {mode scene} {
       continue
     }
     set clock_pin [register_clock_pin [get_property $path_end startpoint]]
-    if {$clock_pin ne ""} {
+    if {$clock_pin ne "" && ![is_clock_divider $clock_pin]} {
       dict lappend groups "[get_name $launch] out" $clock_pin
     }
   }

@@ -67,7 +67,7 @@ reason = "a lockup latch holds scan data for half a cycle where a chain passes f
 
 # Power from the saturated lines of the workload run
 [power]
-workload = "test=g2/workload"
+workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 

@@ -8,6 +8,8 @@ source constraints/gmel_common.sdc
 # Test straps
 # ----------------------------------------------------------------------------
 
+# Both straps are tied low on the board in operation, so the scan muxes
+# and test clock muxes stay on their functional inputs
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # ----------------------------------------------------------------------------
@@ -71,25 +73,28 @@ set_output_delay -clock ring_clk -min 0.0  $ring_outputs
 # Crossings
 # ----------------------------------------------------------------------------
 
-# Every pair of asynchronous clocks is bounded to one core period, so that
-# a Gray pointer or a toggle settles within one capture cycle, with no hold
-# check between them. Link to ring is bounded too: the lockup latch of scan
-# chain 7 (on lnk_clk) drives a ring register's scan input, and the two
-# periods have no common multiple within 100 ring cycles.
+# Link FIFO pointers, line flags and soft reset requests cross between the
+# core and link domains through synchronizers, held to one grade 2 core
+# period so that a Gray pointer settles within one capture cycle, with no
+# hold check between the asynchronous clocks
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks {clk rpt_div}] -to [get_clocks lnk_clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks lnk_clk] -to [get_clocks {clk rpt_div}]
 set_false_path -hold -from [get_clocks {clk rpt_div}] -to [get_clocks lnk_clk]
 set_false_path -hold -from [get_clocks lnk_clk] -to [get_clocks {clk rpt_div}]
 
+# Ring frames and register writes cross between the ring and core domains
+# through synchronized handshakes, held to one core period like the link
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks {clk rpt_div}] -to [get_clocks ring_clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks {clk rpt_div}]
 set_false_path -hold -from [get_clocks {clk rpt_div}] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks {clk rpt_div}]
 
+# The lockup latch of scan chain 7 (on lnk_clk) drives a ring register's
+# scan input. The two periods have no common multiple within 100 ring
+# cycles, so the path is bounded like the other crossings. No path runs
+# from ring_clk to lnk_clk, so that direction has no bound.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks lnk_clk] -to [get_clocks ring_clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks lnk_clk]
 set_false_path -hold -from [get_clocks lnk_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks lnk_clk]
 
 # ----------------------------------------------------------------------------
 # Chip reset
