@@ -1129,3 +1129,151 @@ macros, crossings and planted fault of the release configuration, and reads
 the patched sources, their synthesized netlist and the database and GDS of
 the ECO from the revision's own build folder. The layout and sign-off figures
 of revision 1 are given in the run record of revision 1.
+
+11 Speed Grade 2
+================
+
+11.1 Grade
+----------
+
+Speed grade 2 is revision 1 (section 10) built again from synthesis to a
+filled and sealed GDS for heads whose link runs at 120 MHz, so that a segment
+line arrives and is processed 20% sooner. Its function, pins, pad order, bond
+pads, die and core outline are those of release 1.1, so the same package and
+board take it, and ``ID`` reads 0x6D0A. The grade reads the patched copy of
+revision 1 and adds nothing to the RTL. Its clocks are given in the following
+table beside release 1.0's.
+
+=========================== ================== ==================
+Clock                       Release 1.0 (ns)   Grade 2 (ns)
+=========================== ================== ==================
+``clk``, func and mbist     8.511              7.092 (141.0 MHz)
+``rpt_div``, ``rpt_clk``    17.022             14.184
+``lnk_clk``                 10.0               8.333 (120 MHz)
+``ring_clk``                50.0               50.0
+``clk``, shift              50.0               50.0
+=========================== ================== ==================
+
+The port budgets stay in nanoseconds, because the transmitter and receiver
+on the board are the same devices: link inputs 4.5 ns after ``lnk_clk``,
+report outputs 7.5 ns before the receiver's edge, ring ports and every port
+in shift 20 ns of 50 ns. The level is ``gmelinite_g2``, signed off with
+``signoff/gmelinite_g2.toml`` on the locked limits of the grade.
+
+11.2 Constraints
+----------------
+
+The grade's constraints stand in ``constraints/g2/`` beside the release's,
+which stay frozen. They keep the release's arrangement by clock and
+interface and its derates, design rules and board loads
+(``constraints/gmel_common.sdc``). Every crossing and the chip reset are
+bounded to 7.0 ns, just under one grade 2 core period, with the clock
+latency ignored and no hold check. The bound
+also covers the path from ``lnk_clk`` to ``ring_clk``: the lockup latch of
+scan chain 7 on ``lnk_clk`` drives the scan input of a ring register, and at
+8.333 ns the two clocks have no common period within 100 ring cycles. No path
+runs from ``ring_clk`` to ``lnk_clk``, so that direction has no bound, since
+an exception that matches no path is refused at sign-off.
+
+11.3 Outline and utilization
+----------------------------
+
+The core keeps release 1.0's side of 2,116.80 um whatever side the rule of
+section 7.1 would derive. The rule is reported by the floorplan stage as an
+estimate only, and the grade holds a ceiling in its place. The following
+table derives it.
+
+================================= ======================================= ==============
+Figure                            Arithmetic                              Value (um2)
+================================= ======================================= ==============
+Core                              2,116.80 x 2,116.80                     4,480,842
+Cells and macros at 53.0%         0.530 x 4,480,842                       2,374,846
+Macros                            section 7.1                             1,387,180
+Routed standard cells             2,374,846 - 1,387,180                   987,666
+================================= ======================================= ==============
+
+The project's floorplan check holds the routed layout to this ceiling
+(``utilization ceiling``), fill and decap cells aside.
+
+11.4 Margins at 7.092 ns
+------------------------
+
+The following table gives the margins of section 9.7 at the grade's periods.
+
+=============================== ========================================= ==============
+Path                            Arithmetic                                Margin (ns)
+=============================== ========================================= ==============
+Core register to register       7.092 - 0.25                              6.842
+SRAM read, lead 0.70            7.092 + 0.70 - 6.73 - 0.40 - 0.25         0.07
+                                - 0.05 x 6.73
+SRAM read, lead 0.85            7.092 + 0.85 - 6.73 - 0.40 - 0.25         0.22
+                                - 0.05 x 6.73
+SRAM input hold, lead 0.85      1.07 + 0.05 - 0.85                        0.27 of delay
+                                                                          needed
+Link input                      8.333 - 4.5 - 0.3                         3.533
+Report output                   14.184 - 7.5 - 0.25                       6.434
+Core to report transfer         7.092 - 0.25                              6.842
+Core to report, insertion OCV   0.10 x 3.5                                0.35 lost
+Crossing                        bound                                     7.0
+=============================== ========================================= ==============
+
+At the release's lead of 0.70 ns the read path keeps 0.07 ns, too little for
+the wires and the capture register's clock edge. The grade clocks every macro
+0.85 ns (within 0.12 ns) ahead of the registers around it, which keeps
+0.22 ns and takes 0.15 ns more off the input hold. The branch of section 9.5
+brings the macros 0.79 to 0.82 ns ahead on this outline with no delay buffer,
+so it is used as it stands.
+
+The insertion limit of 3.5 ns from the ``clk`` pad at the slow corner
+protects the transfer from ``clk`` to ``rpt_div`` (report FIFO to
+transmitter), whose budget is 6.842 ns. On-chip variation takes up to
+0.10 x the insertion of it, 0.35 ns at the limit, which leaves the transfer
+6.49 ns for the FIFO's clock-to-output, the read mux and the capture setup.
+At the output port the insertion cancels, since ``rpt_clk`` leaves with its
+data.
+
+11.5 Clock, reset and scan enable structures
+--------------------------------------------
+
+Three structures of release 1.0 are built differently in the grade. The
+settings stand in ``flow/settings/g2/``.
+
+=============================== ============================================================
+Structure                       Grade 2
+=============================== ============================================================
+Report clock divider            ``rpt_div_q`` as ``sg13g2_sdfrbpq_2`` beside the test clock
+                                mux ``u_rpt_mux``, its scan load through a buffer, on the
+                                core tree net that brings the report registers closest to
+                                the core registers that launch into them
+Link clock mux, test input      on the core tree net on which ``clk`` reaches it first
+Resets and scan enable          each net of 64 or more reset or scan enable pins built as a
+                                buffer tree of at most eight sinks a buffer after global
+                                placement, kept from the placer's buffering and held from
+                                repair
+=============================== ============================================================
+
+The reasons and the figures before and after are given in the run record of
+the grade's structures.
+
+11.6 Testbench at the grade's rates
+-----------------------------------
+
+The testbench runs with ``+period_ns=7.092`` and with vectors of the grade's
+own under the test names ``g2/NAME``, written by the generator of the
+release with the grade's periods as parameters (``--core-ns 7.092
+--link-ns 8.333``). The ring keeps 50 ns while the core and link run 1.2
+times faster, so every step that the generator times against the ring is
+derived from the periods. The rate run sets the link to 7.085 ns, 1,025 link
+cycles a line of 1,024 core cycles. The release's and revision 1's vectors
+stay unchanged.
+
+11.7 Sign-off
+-------------
+
+The grade is signed off with ``signoff/gmelinite_g2.toml``. It takes the
+corners, modes, macros, crossings and planted fault of revision 1, the
+grade's constraints and its own synthesis and layout, and compares the
+grade's ports, pads, pad order and outline with release 1.0's final
+database (``[frozen]``). ``make signoff_g2`` builds release 1.0's database
+with its own thread count and the grade from a clean checkout, and runs the
+project's own checks at the grade's figures after the sign-off command.

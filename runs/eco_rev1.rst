@@ -171,12 +171,13 @@ electromigration). The release run of section 6 gives its verdict.
 The release run of revision 1 is recorded with release 1.1 (run record of
 release 1.1), from a clone with an empty build folder. ``make
 eco_compare`` writes the table below from two whole sign-off runs and the
-clock check of each. They are the fifth sign-off run of release 1.0 and
-the sign-off of the second ECO trial, whose databases equal those of the
-release run. Every figure equals the release run's, bar the verdict of
-revision 1. The trial's run ended SIGNOFF FAIL on the mutant score alone,
-as its pending row was added after the run started, and the release run
-ended SIGNOFF OPEN.
+clock check of each. The sign-off reports are those of the release run of
+release 1.1 (both releases, commit 9bd3068). The scan chains, the
+electromigration logs, the clock reports and the clock checks come from
+the fifth sign-off run of release 1.0 and the second ECO trial, whose
+databases equal those of the release run, and the generator was run on
+these files directly with their paths, since the release clone's build
+folder kept no clock check log.
 
 .. include:: eco_rev1_compare.rst
 
