@@ -108,9 +108,14 @@ if {[llength $report_pins] == 0 || [llength $launch_pins] == 0} {
 
 # Nets of the core tree whose driver lies near the divider, nearest first
 set candidates {}
+# The root net is left out: a load on the pad's own net slows the whole
+# tree. So is a net that has no free slot under the fanout limit.
 foreach net [tree_nets $core_root] {
   set driver [net_driver $net]
-  if {$driver eq "NULL" || $net eq $leaf_net} {
+  if {$driver eq "NULL" || $net eq $leaf_net || $net eq $core_root} {
+    continue
+  }
+  if {[llength [$net getITerms]] - 1 >= $clock_cluster_size} {
     continue
   }
   lassign [iterm_location $driver] x y
@@ -147,63 +152,3 @@ if {[llength [$leaf_net getITerms]] == 1} {
 }
 puts [format "divider_tap: %s on %s, report registers %.3f ns after their launch registers, %s" \
         $divider_register [$best_net getName] $best_offset $divider_master]
-
-# ----------------------------------------------------------------------------
-# Test clock inputs of the other clock muxes
-# ----------------------------------------------------------------------------
-
-# In scan shift the link registers are clocked from clk through the link
-# clock mux, and the link inputs' hold into them is checked against the
-# clk port. Each such mux input takes the core tree net, near it or the
-# root, on which clk reaches it first, so that the shift clock of its
-# registers is no later than the tree makes it.
-proc pin_arrival {pin_name} {
-  with_output_to_variable text [list report_arrival -scene shift_slow -digits 6 [get_pins $pin_name]]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "divider_tap: no clk arrival at $pin_name"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-foreach {mux_name pin} $test_clock_taps {
-  set mux  [$block findInst $mux_name]
-  set mux_pin [$mux findITerm $pin]
-  set old_net [$mux_pin getNet]
-  lassign [iterm_location $mux_pin] pin_x pin_y
-  set taps [list [list $core_root 0.0]]
-  foreach net [tree_nets $core_root] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || $net eq $old_net} {
-      continue
-    }
-    lassign [iterm_location $driver] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($unit)}]
-    if {$distance <= $divider_tap_radius} {
-      lappend taps [list $net $distance]
-    }
-  }
-  set taps [lrange [lsort -real -index 1 $taps] 0 [expr {$divider_tap_candidates - 1}]]
-  lappend taps [list $old_net 0.0]
-
-  set best_net $old_net
-  set best_arrival 1e9
-  foreach tap $taps {
-    set net [lindex $tap 0]
-    $mux_pin disconnect
-    $mux_pin connect $net
-    estimate_parasitics -placement
-    set arrival [pin_arrival $mux_name/$pin]
-    if {$net eq $old_net} {
-      set old_arrival $arrival
-    }
-    if {$arrival < $best_arrival} {
-      set best_net $net
-      set best_arrival $arrival
-    }
-  }
-  $mux_pin disconnect
-  $mux_pin connect $best_net
-  estimate_parasitics -placement
-  puts [format "divider_tap: %s/%s from %s at %.3f ns to %s at %.3f ns in shift" $mux_name $pin \
-          [$old_net getName] $old_arrival [$best_net getName] $best_arrival]
-}

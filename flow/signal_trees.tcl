@@ -154,6 +154,12 @@ proc signal_tree_roots {} {
     if {$driver ne "NULL" && [is_plain_buffer $driver]} {
       continue
     }
+
+    # A tie cell's net is left to the tie repair, which splits it among
+    # tie cells of their own
+    if {$driver ne "NULL" && [string match $::signal_tree_tie_cells [[$driver getMaster] getName]]} {
+      continue
+    }
     lassign [buffers_below $net] buffers pins
     if {$pins >= $::signal_tree_min_sinks} {
       lappend roots $net

@@ -76,7 +76,11 @@ check utilization {
 
   # A grade on the release's outline holds a ceiling instead of the rule
   if {[info exists core_utilization_max]} {
-    set ceiling [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : $core_utilization_max}]
+    # A test may lower the ceiling through the environment, never raise it
+    set ceiling $core_utilization_max
+    if {[info exists ::env(UTILIZATION_MAX)]} {
+      set ceiling [expr {min($ceiling, $::env(UTILIZATION_MAX))}]
+    }
     set cells 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]

@@ -7,12 +7,14 @@
 # ----------------------------------------------------------------------------
 
 # At 7.092 ns the read path keeps 7.092 + lead - 6.73 - 0.40 - 0.25 -
-# 0.05 x 6.73 = lead - 0.628 ns, 0.07 ns at the release's lead of 0.70 ns.
-# A lead of 0.85 ns leaves 0.22 ns there, and the data inputs then need
-# 1.07 + 0.05 - 0.85 = 0.27 ns of hold delay. The branch of the release
-# already brings the macros 0.79 to 0.82 ns ahead at this outline, inside
-# the tolerance, so it needs no delay buffers.
-set sram_lead           0.85
+# 0.05 x 6.73 = lead - 0.628 ns by the specification's margins, so the
+# lead may not fall below 0.63 ns. The branch of the release brings the
+# macros about 0.70 ns ahead on this outline and cannot bring them further,
+# so the lead is held to 0.72 ns within 0.08 ns, 0.00 to 0.17 ns of read
+# margin by that arithmetic. The data inputs then need 1.07 + 0.05 - 0.72 =
+# 0.40 ns of hold delay.
+set sram_lead           0.72
+set sram_lead_tolerance 0.08
 
 # ----------------------------------------------------------------------------
 # Report clock divider
@@ -29,9 +31,3 @@ set divider_tap_candidates 64
 set divider_mux            u_core/u_clk_rst/u_rpt_mux/u_cell
 set divider_side_buffer    sg13g2_buf_2
 
-# ----------------------------------------------------------------------------
-# Test clock inputs
-# ----------------------------------------------------------------------------
-
-# Mux and pin of each other clock that scan shift takes from clk
-set test_clock_taps        {u_core/u_clk_rst/u_lnk_mux/u_cell A1}
