@@ -43,7 +43,8 @@ ci_rev1:
 	$(MAKE) --no-print-directory rev1_bad REV1_BENCH_OUT=$(CI_OUT)/rev1_bench
 
 # ----------------------------------------------------------------------------
-# Speed grade 2: vectors, bench and bad runs, placement and early sign-off
+# Speed grade 2: vectors, bench and bad runs, placement, equivalence of the
+# placed netlist with the patched RTL, and early sign-off
 # ----------------------------------------------------------------------------
 
 # The utilization ceiling of the grade must fail on the release's placed
@@ -52,7 +53,7 @@ ci_g2: ci_layout
 	$(MAKE) --no-print-directory g2_sources g2_vectors
 	$(MAKE) --no-print-directory g2_bench G2_BENCH_OUT=$(CI_OUT)/g2_bench
 	$(MAKE) --no-print-directory g2_bad G2_BENCH_OUT=$(CI_OUT)/g2_bench
-	$(MAKE) --no-print-directory g2_place_detail
+	$(MAKE) --no-print-directory ci_layout ci_equivalence $(G2_VARS)
 	$(MAKE) --no-print-directory g2_check_floorplan CHECK_DEF=$(G2_OUT)/7_place_detail.def
 	@if $(MAKE) --no-print-directory g2_check_floorplan CHECK_DEF=$(CI_DEF) UTILIZATION_MAX=0.40 \
 	     > $(CI_OUT)/g2_ceiling_case.log 2>&1; then \

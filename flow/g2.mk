@@ -66,3 +66,20 @@ views_g2: $(REV1_OUT)/design.json
 
 check_views_g2: views_g2
 	@$(MAKE) --no-print-directory check_views $(G2_VARS) $(G2_VIEW_VARS)
+
+# ----------------------------------------------------------------------------
+# The kit's extra DRC rules on the grade's GDS
+# ----------------------------------------------------------------------------
+
+# The grade's configuration leaves them out, as the release's does, since
+# they take over an hour and a half on one core. A copy with them turned on
+# runs the DRC check alone on the GDS that sign-off judged.
+G2_EXTRA_CONFIG := $(G2_OUT)/gmelinite_g2_extra_drc.toml
+
+.PHONY: drc_extra_g2
+drc_extra_g2:
+	@test -s $(G2_OUT)/final.gds || { echo "g2: no GDS at $(G2_OUT)/final.gds; run make signoff_g2 first"; exit 1; }
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(G2_CONFIG) > $(G2_EXTRA_CONFIG)
+	@grep -q '^extra_rules = true$$' $(G2_EXTRA_CONFIG) || { echo "g2: the copy does not turn the extra rules on"; exit 1; }
+	sha256sum $(G2_OUT)/final.gds
+	$(SIGNOFF) run $(G2_EXTRA_CONFIG) --only drc -j 2 --out build/signoff/gmelinite_g2_extra_drc

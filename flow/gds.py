@@ -90,6 +90,8 @@ if "seal_file" in globals() and seal_file:
 
 save = db.SaveLayoutOptions()
 save.write_context_info = False
+# No dates in the file, so that a layout built again gives the same bytes
+save.gds2_write_timestamps = False
 merged.write(out_file, save)
 print(f"gds: {out_file}, {merged.cells()} cells, {len(via_cells)} via cells, {errors} errors")
 sys.exit(1 if errors else 0)

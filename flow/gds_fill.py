@@ -187,6 +187,8 @@ for name, number, bands in (("Activ", 1, activ_bands), ("GatPoly", 5, gatpoly_ba
 
 save = db.SaveLayoutOptions()
 save.write_context_info = False
+# No dates in the file, so that a layout built again gives the same bytes
+save.gds2_write_timestamps = False
 layout.write(out_file, save)
 
 if "report" in globals():
