@@ -25,7 +25,8 @@ SDC          ?= constraints/gmel_func.sdc
 GRADE          ?=
 GRADE_SETTINGS := $(if $(GRADE),$(sort $(wildcard flow/settings/$(GRADE)/*.tcl)))
 
-LAYOUT_ENV   := BUILD_DIR=$(LAYOUT_OUT) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) GRADE=$(GRADE)
+LAYOUT_ENV    = BUILD_DIR=$(LAYOUT_OUT) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) GRADE=$(GRADE) \
+               FINAL_FROM=$(STAGE_BEFORE_12_final)
 LAYOUT_WORDS := pnr $(PNR) threads $(THREADS) netlist $(NETLIST) sdc $(SDC) $(if $(GRADE),grade $(GRADE))
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -94,6 +95,18 @@ STAGE_BEFORE_9_route_global  := 8_cts
 STAGE_BEFORE_10_fill         := 9_route_global
 STAGE_BEFORE_11_route_detail := 10_fill
 STAGE_BEFORE_12_final        := 11_route_detail
+
+# A grade may size cells up on the routed database before the final stage
+ROUTE_ECO ?=
+ifneq ($(ROUTE_ECO),)
+LAYOUT_STAGES += 11_route_eco
+STAGE_SCRIPT_11_route_eco := flow/route_eco.tcl
+STAGE_INPUTS_11_route_eco := flow/route_eco_size.tcl flow/settings/route.tcl $(TIMING_INPUTS) \
+                             $(LAYOUT_OUT)/11_route_detail.stamp
+STAGE_BEFORE_11_route_eco := 11_route_detail
+STAGE_BEFORE_12_final     := 11_route_eco
+STAGE_INPUTS_12_final     := $(TIMING_INPUTS) $(LAYOUT_OUT)/11_route_eco.stamp
+endif
 
 define layout_stage
 $(LAYOUT_OUT)/$(1).stamp: content_check flow/common.tcl flow/settings/floorplan.tcl $(STAGE_SCRIPT_$(1)) $(STAGE_INPUTS_$(1)) $(GRADE_SETTINGS)

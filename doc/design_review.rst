@@ -386,9 +386,10 @@ gives each finding with its fix and cover.
 ===============
 
 Speed grade 2 runs ``clk`` at 7.092 ns, ``lnk_clk`` at 8.333 ns and
-``ring_clk`` at 50 ns. One finding of the review of its constraints, G5,
-holds for release 1.0 and revision 1 as well, and is listed as a weakness
-of both. The following table gives it with its fix and cover.
+``ring_clk`` at 50 ns (design specification, section 11). Its plan was
+reviewed before it was built (G1 to G5), and G5 holds for release 1.0 and
+revision 1 as well, where it is listed as a weakness of both. The following
+table gives each finding with its fix and cover.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +400,51 @@ of both. The following table gives it with its fix and cover.
      - Severity
      - Fix
      - Cover
+   * - G1
+     - The grade's bench fails its timed BIST check with the release's
+       vectors: at 7.092 ns only 3.3 ring cycles of fill remain around the
+       BIST end, while the vectors narrow it to a window of 4 or 5 edges.
+       Revision 1's vectors at 7.092 ns also fail the rate run (1,229 line
+       cycles) and the records of the drop numbering run.
+     - high
+     - The generator takes the periods as parameters and derives from them
+       every step that it times against the ring: the BIST end located to
+       one ring edge, the restart request before the next line start, the
+       reset cut points and the rate run's link period. The grade's vectors
+       stand under test names of their own (``g2/NAME``); the release's and
+       revision 1's vectors stay unchanged (``make g2_vectors``).
+     - The grade's bench, 12 runs at 7.092 ns with ``FIGURE line_cycles
+       1024``, and 15 bad runs that fail with their messages (run record of
+       the grade's bench).
+   * - G2
+     - The outline rule snaps the core up one step once the synthesized
+       area passes 726,301 um2, which would take the die over its goal.
+     - medium
+     - The grade keeps release 1.0's core and holds a ceiling of 53.0%
+       (987,666 um2 of routed standard cells); the rule's side is printed
+       as an estimate. The grade's netlist has 720,741 um2, under the step,
+       and the rule gives the same side.
+     - Die-area goal and the floorplan check's ``utilization ceiling`` on
+       the routed layout, which fails on the release's placed layout with
+       the ceiling set to 40% (CI).
+   * - G3
+     - A grade of revision 0 would drop revision 1's registers.
+     - medium
+     - The grade implements revision 1 from the patched copy.
+     - The grade's bench with revision 1's runs and ``ID`` 0x6D0A; its bad
+       runs ``id_release``, ``cfar_k1_shared`` and ``min_resp1_shared``.
+   * - G4
+     - The report budget was derived on the output port instead of the
+       ``clk`` to ``rpt_div`` transfer, and that transfer's hold padding was
+       missed.
+     - low
+     - The insertion limit is derived on the transfer (design
+       specification, section 11.4). The transfer's demand, functional mode
+       at the fast corner, came from the divider register's slow edge far
+       from its mux; the divider now stands beside the mux on an early tap,
+       and the transfer carries no delay cell.
+     - Run record of the grade's structures, section 2; the grade's slack
+       and hold figures and the clock check's insertion.
    * - G5
      - The constraints bound no path between ``lnk_clk`` and ``ring_clk``.
        The lockup latch of chain 7 on ``lnk_clk`` (``scan_lockup_7_2``)
@@ -409,13 +455,120 @@ of both. The following table gives it with its fix and cover.
        100 ring cycles, and the edge pair that the timer picks means
        nothing.
      - low
-     - The constraints of the grade bound the pair both ways with a maximum
-       delay of 7.0 ns, clock latency ignored, and no hold check, as every
-       other crossing is bounded. The constraints of release 1.0 and
-       revision 1 stay frozen.
+     - The grade's constraints bound the path from ``lnk_clk`` to
+       ``ring_clk`` with a maximum delay of 7.0 ns, clock latency ignored,
+       and no hold check, as every other crossing is bounded. No path runs
+       from ``ring_clk`` to ``lnk_clk``, and sign-off refuses an exception
+       that matches no path, so that direction has none; a new path there
+       would show as an unbounded crossing in sign-off's constrained check.
+       The constraints of release 1.0 and revision 1 stay frozen.
      - Listed as a weakness of release 1.0 and revision 1 (integration
        notes, section 11). The path carries data in shift mode alone, where
        ``clk`` clocks both ends. Their sign-off runs time it in the func
        and mbist modes at a setup slack of 1.961 ns (revision 1: 1.975 ns)
        at the slow corner and a hold slack of 6.209 ns (6.203 ns) at the
-       fast corner. No run of the grade has timed the bound yet.
+       fast corner. The grade's sign-off passes its exceptions and
+       constrained checks with the bound in place.
+
+The grade's implementation was then reviewed once it stood, by a reviewer
+who had no part in it, against the requirements, the plan and G1 to G5,
+from its constraints, settings, scripts, a complete trial layout and the
+first sign-off run of the grade (R1 to R12). The following table gives each
+finding with its fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The link inputs keep four to six delay cells; the demand was traced
+       but not removed.
+     - high
+     - The demand is scan shift's: the inputs are clocked ports against
+       ``clk`` there, and their capture clock crosses the core from the
+       ``clk`` pad. Sign-off keeps a clocked port's hold check, an earlier
+       test clock tap gained 0.11 ns and slowed the core tree, and a
+       shallow capture branch would give the setup back in its earlier
+       capture clock. The delay stays, held to the demand, and is listed
+       as a weakness with its setup figure.
+     - Run record of the grade's structures, section 3.
+   * - R2
+     - The test clock tap of the link mux took the clock pad's own net,
+       which raised the core insertion from 2.70 to 3.15 ns.
+     - high
+     - The tap was taken out. The divider's tap leaves out the pad's net
+       and every net without a free fanout slot.
+     - Tree stage log and the clock check's insertion on the final layout.
+   * - R3
+     - The reset and scan enable trees are held from repair, and the first
+       sign-off run had no parasitics on their nets.
+     - high
+     - Buffer and net take names of their own, so the extraction covers
+       them; the trees are timed and judged like every net.
+     - Sign-off's parasitics, electrical and slack checks; recovery and
+       removal of each tree with sign-off's parasitics (run record of the
+       grade's structures, section 4). Crosstalk onto the long reset nets
+       is not checked by any tool here and is listed as a weakness.
+   * - R4
+     - The SRAM lead setting of 0.85 ns had no effect: the tolerance let
+       the branch's own lead pass.
+     - medium
+     - The lead is re-derived from what the branch can give: 0.72 ns
+       within 0.08 ns, with the read margin of the specification's
+       arithmetic and sign-off's own read-path slack stated.
+     - Tree stage log of the leads and sign-off's slack.
+   * - R5
+     - A tie-high net was built into a tree of 426 buffers, feeding a
+       constant to 1,800 reset pins.
+     - medium
+     - Tie cells' nets are left to the tie repair.
+     - The final layout's tree list (place stage log).
+   * - R6
+     - Reset nets under 64 pins still grew chains (12 buffers in series on
+       a link reset path).
+     - medium
+     - Every reset or scan enable net of nine or more pins is built as a
+       tree.
+     - Tree report of the final layout.
+   * - R7
+     - Records were stale or overstated: an early tree report, a missing
+       run record, the G5 wording, the bench record's note on sign-off.
+     - medium
+     - Records written again from the final layout's runs.
+     - This record, the run records of the grade.
+   * - R8
+     - CI ran no equivalence of the grade's placed netlist.
+     - medium
+     - ``ci_g2`` proves the grade's placed netlist equal to the patched
+       RTL in functional mode.
+     - CI.
+   * - R9
+     - The divider is left out of the clock check's port skew by name.
+     - low
+     - Kept, with its reason in the check: the divider is the report
+       clock's source, a part of that clock's tree, which sign-off also
+       leaves out of its register figures.
+     - The clock check's insertion and port skew items.
+   * - R10
+     - The early-clocked divider drives its scan neighbour through a buffer
+       that hold repair turned into a delay cell, over a long wire.
+     - low
+     - None needed: shift runs at 50 ns.
+     - Scan shift simulation on the final netlist.
+   * - R11
+     - A test could raise the utilization ceiling through the environment.
+     - low
+     - The environment may only lower it.
+     - CI's ceiling case.
+   * - R12
+     - The bad runs ``bist_early`` and ``bist_command_early`` expect the
+       same message; the mode files are found by fixed names beside the
+       stage's SDC.
+     - low
+     - Listed as weaknesses.
+     - None.

@@ -617,4 +617,39 @@ passing. The following limits and open items stand.
 - No package is defined, and no board-level signal integrity analysis has
   been made.
 - The tables and figures of this document are those of revision 0. The
-  figures of revision 1 are given only in the run record of revision 1.
+  figures of revision 1 are given only in the run record of revision 1, and
+  those of speed grade 2 in its run records.
+- Speed grade 2 carries hold delay on every link data input, which scan
+  shift demands: in shift the link inputs are timed against ``clk``, and
+  their registers' clock crosses the core from the ``clk`` pad. The delay
+  takes setup margin from the link inputs at 8.333 ns (run record of the
+  grade's structures, section 3).
+- In speed grade 2 the reset and scan enable trees run long nets that
+  switch together, and no analysis of crosstalk onto them has been made.
+
+12 Speed grade 2
+================
+
+Speed grade 2 is a faster part of revision 1 for heads whose link runs at
+120 MHz. It is a drop-in part: its pins, pad order, bond pads and die are
+those of releases 1.0 and 1.1, and so are its registers, with ``ID`` reading
+0x6D0A. The board's transmitter and receiver are the same devices, so the
+port budgets of section 7 hold in nanoseconds. The following table gives
+what differs.
+
+=============================== ======================= =======================
+Figure                          Releases 1.0 and 1.1    Speed grade 2
+=============================== ======================= =======================
+``clk``                         117.5 MHz (8.511 ns)    141.0 MHz (7.092 ns)
+``rpt_clk``                     58.75 MHz (17.022 ns)   70.5 MHz (14.184 ns)
+``lnk_clk``                     100 MHz (10.0 ns)       120 MHz (8.333 ns)
+``ring_clk``, scan shift        20 MHz (50 ns)          20 MHz (50 ns)
+BIST, core cycles               20,584                  20,584
+=============================== ======================= =======================
+
+The BIST takes 20,584 core cycles as before, 0.146 ms at 141.0 MHz, and a
+ring write still takes effect within ten ``ring_clk`` cycles of its frame's
+end, which at the grade's rate is about 70 core cycles. The grade's hand-off
+views are built by ``make views_g2`` and read back by ``make
+check_views_g2`` in the same way as the release's (section 10).
+

@@ -5,7 +5,8 @@
 source [file join [file dirname [info script]] common.tcl]
 use_settings place
 
-load_stage 11_route_detail
+# The grade's layout reaches this stage through its sizing ECO
+load_stage [expr {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne "" ? $::env(FINAL_FROM) : "11_route_detail"}]
 set ::clock_tree_built 1
 source $flow_dir/scenes.tcl
 

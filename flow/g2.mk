@@ -83,3 +83,11 @@ drc_extra_g2:
 	@grep -q '^extra_rules = true$$' $(G2_EXTRA_CONFIG) || { echo "g2: the copy does not turn the extra rules on"; exit 1; }
 	sha256sum $(G2_OUT)/final.gds
 	$(SIGNOFF) run $(G2_EXTRA_CONFIG) --only drc -j 2 --out build/signoff/gmelinite_g2_extra_drc
+
+# ----------------------------------------------------------------------------
+# Picture of the grade's routed layout
+# ----------------------------------------------------------------------------
+
+.PHONY: g2_picture
+g2_picture: $(REV1_OUT)/design.json
+	@$(MAKE) --no-print-directory doc_picture $(G2_VARS) DOC_PICTURE=doc/layout_g2.png

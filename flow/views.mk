@@ -252,11 +252,13 @@ check_doc_tables_cases: $(VIEW_FILES) flow/views_tables.py
 
 # The 1,600-pixel view of the final layout, reduced to 640 pixels
 .PHONY: doc_picture power_grid_picture
+DOC_PICTURE ?= doc/layout.png
+
 doc_picture: $(LAYOUT_OUT)/final.def flow/picture.tcl
 	@rm -f $(LAYOUT_OUT)/final.png
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT_OUT)/final.def PICTURE_PNG=$(LAYOUT_OUT)/final.png \
 	  $(OPENROAD) -gui -no_init flow/picture.tcl > $(LAYOUT_OUT)/final.picture.log 2>&1
-	convert $(LAYOUT_OUT)/final.png -resize 640x640 -strip PNG8:doc/layout.png
+	convert $(LAYOUT_OUT)/final.png -resize 640x640 -strip PNG8:$(DOC_PICTURE)
 
 # The supply grid on the top metals, with the core ring and the keep-out's
 # ring segments, for the design specification

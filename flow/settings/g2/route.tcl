@@ -1,13 +1,13 @@
 # ============================================================================
-# route.tcl    Speed grade 2 routing repair settings
+# route.tcl    Speed grade 2 sizing ECO settings
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Repair on global routes
+# Sizing on the routed database
 # ----------------------------------------------------------------------------
 
 # The link inputs carry the hold delay that scan shift demands, so their
-# setup has little to spare at 8.333 ns, and the global routes' estimate
-# read 0.13 ns better there than the extracted layout. Setup is repaired
-# to that much margin, hold to the release's.
-set route_setup_margin  0.15
+# setup has a few picoseconds to spare at 8.333 ns. Cells on the paths that
+# the extracted layout leaves under this margin are sized up in place, and
+# sign-off read 7 ps less than the flow's extraction on such a path.
+set route_eco_setup_margin 0.03
