@@ -42,7 +42,7 @@ this machine at four threads.
 Target           Action                                         Time
 ================ ============================================== ============
 ``g2_sources``   Copy, grade bench patch, vectors, description  38 s
-``g2_bench``     Bench built in Verilator, 12 runs at 7.092 ns  22 s
+``g2_bench``     Sign-off bench check, 12 runs at 7.092 ns      19 s
 ``g2_bad``       15 bad runs, each must fail with its message   3 s
 ``g2_vectors``   Release and revision 1 vectors unchanged       22 s
 ================ ============================================== ============
@@ -173,7 +173,7 @@ The gaps are now 800 and 2,000 ns. The ``rate`` run sends a line every
 4 Runs at the Grade's Rates
 ===========================
 
-``make g2_bench`` runs every run at 7.092 ns, with ``lnk_clk`` at
+The sign-off bench check (``make g2_bench``) runs every run at 7.092 ns, with ``lnk_clk`` at
 8.333 ns and the ``rate`` run at 7.085 ns. Every run passes, and the
 ``rate`` run prints ``FIGURE line_cycles 1024``. The following table gives
 the runs on the RTL, with CPU time, simulated time and watchdog, beside
@@ -286,17 +286,18 @@ with one word changed and must fail on it:
 
 The following points failed or were not checked:
 
-* The grade's synthesized netlist (``build/g2/synth.v``) and its final
-  netlist do not exist yet, so the gate-level check has not been run on
-  either, and the final netlist's scan connections are untried.
-* On a netlist the twelve runs take 87 to 96 s of CPU time from each
-  start, so the gate-level check (four starts, two netlists) takes about
-  12 minutes of CPU time. Only the RTL runs keep within 40 s.
-* The sign-off command's gate-level and mutant checks were not run on the
-  grade, and the grade has no configuration of its own yet. Its
-  description keeps release 1.0's constraint file under ``flow``.
+* The runs were to pass on the RTL and on both netlists within 40 s
+  together. On the grade's own netlists the sign-off command's gate-level
+  check passed all 24 items (12 runs on each netlist, from three random
+  starts and all ones), but it took 541 s, and the bench check on the RTL
+  41.3 s (25.8 s of simulation). On a netlist the twelve runs take 87 to
+  96 s of CPU time from each start. The aim is missed.
+* The sign-off command's mutant check on the grade gave the verdicts of
+  revision 1's release run for all 52 mutants, 24 of 30 caught.
 * The restart and link reset times (2,740 ns lead, 1,850 ns landing,
   1,400 to 2,600 ns window) are the release's figures in nanoseconds. The
   pixel at which the restart starts to miss was measured at 8.333 ns only.
 * The runs were built in Verilator, as the sign-off command builds them.
   They were not run in the four-state simulator.
+* The bad runs ``bist_early`` and ``bist_command_early`` expect the same
+  message, so the second cannot show a different catch.

@@ -58,3 +58,13 @@ release_1_1,2026-12-26,9bd3068,signoff,1.395,,0.083,,0,962497,36816,same clone; 
 release_1_1,2026-12-26,9bd3068,release,1.395,,0.083,,0,962497,36816,signoff run --release on revision 1: SIGNOFF FAIL (31 passed; failed: mutants)
 release_1_1_strict_antenna,2026-12-26,9bd3068,antenna,,,,,0,,,stricter copy of the kit's antenna deck on revision 1's GDS: 0 violations in 17 minutes
 release_1_1_extra_drc,2026-12-26,9bd3068,drc,,,,,0,,,the kit's extra DRC rules alone on revision 1's release GDS: 3 of 3 items passed in 6432 s (863 rules with density)
+g2_synth,2026-12-26,e1c0ddc,synth,-1.338,-72.407,,,,720741,36916,speed grade 2: patched RTL of revision 1 at 7.092 ns; plain synthesis report with ideal clocks and fanout wires; 36833 standard cells (1611 buffers) of 720741 um2; timing judged at placement
+g2_first,2026-12-26,e1c0ddc,final,-0.021,-0.021,0.074,,0,966589,47650,first layout of the grade: divider beside its mux on an early tap (report registers 0.295 ns behind their launch registers against 2.170 on the leaf); link inputs 5 to 6 delay cells; the clk to rpt_div transfer none
+g2_first_signoff,2026-12-26,e1c0ddc,signoff,,,,,0,966589,47650,SIGNOFF FAIL: 1366 nets without parasitics (tree buffer and net of one name); 9 exceptions without reason; 2 exceptions with no path (ring_clk to lnk_clk); power workload misnamed; slack 60 of 60 on the remaining parasitics
+g2_trees_held,2026-12-26,80317ad,final,0.381,0.000,0.011,,0,962002,44202,trial build/g2x: reset and scan enable trees kept from the placer and held from repair (core reset 4 deep against 29 when left open); the link mux test clock took the pad's net (insertion 3.151 ns)
+g2_second_signoff,2026-12-26,80317ad,signoff,,,,,0,956924,46428,stopped after the timing checks: slew on 7 SRAM mask pins from a tie cell's net built as a tree; slack 60 of 60; exceptions, crossings, equiv and frozen pass
+g2_third,2026-12-26,6a9c497,final,-0.005,-0.005,0.039,,0,972624,46102,no tap on the pad's net, trees for every reset net of 9 pins or more but none for tie cells, SRAM lead 0.72 ns (0.698 to 0.775); flow's own extraction
+g2_third_signoff,2026-12-26,6a9c497,signoff,-0.012,,0.034,,0,972624,46102,SIGNOFF FAIL (29 passed; failed: slack, -0.01186 ns on lnk_dark[11], 1 of 20918 endpoints; open: mutants 24 of 30); own checks: floorplan 20 of 20 (52.66%), clock 30 of 30, scan shift 0 wrong, four-state, EM 0.597 pass; 144.01 mW, IR 0.89%
+g2_route_margin,2026-12-26,79af9d0,final,0.022,0.000,0.056,,0,974449,46344,trial build/g2x: setup repaired to 0.15 ns on global routes; sign-off's timing alone (parasitics and slack) then missed setup by 0.076 ns on an SRAM read and hold by 0.011 ns; margin taken back to 0.05 ns
+g2_route_eco,2026-12-26,79af9d0,final,-0.005,-0.005,0.039,,0,972624,46102,trial build/g2x: sizing ECO on the routed database under 0.03 ns; no cell could be sized up on the link input paths; left out of the build
+g2_pad_registers,2026-12-26,79af9d0,final,-0.107,-0.429,0.061,,0,970570,45829,trial build/g2x: 26 input registers moved to the core edge in front of their pads; hold repair took more delay and setup fell; taken out, script not kept
