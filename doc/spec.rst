@@ -1206,9 +1206,9 @@ Path                            Arithmetic                                Margin
 Core register to register       7.092 - 0.25                              6.842
 SRAM read, lead 0.70            7.092 + 0.70 - 6.73 - 0.40 - 0.25         0.07
                                 - 0.05 x 6.73
-SRAM read, lead 0.85            7.092 + 0.85 - 6.73 - 0.40 - 0.25         0.22
+SRAM read, lead 0.64 to 0.80    7.092 + lead - 6.73 - 0.40 - 0.25         0.01 to 0.17
                                 - 0.05 x 6.73
-SRAM input hold, lead 0.85      1.07 + 0.05 - 0.85                        0.27 of delay
+SRAM input hold, lead 0.72      1.07 + 0.05 - 0.72                        0.40 of delay
                                                                           needed
 Link input                      8.333 - 4.5 - 0.3                         3.533
 Report output                   14.184 - 7.5 - 0.25                       6.434
@@ -1217,12 +1217,14 @@ Core to report, insertion OCV   0.10 x 3.5                                0.35 l
 Crossing                        bound                                     7.0
 =============================== ========================================= ==============
 
-At the release's lead of 0.70 ns the read path keeps 0.07 ns, too little for
-the wires and the capture register's clock edge. The grade clocks every macro
-0.85 ns (within 0.12 ns) ahead of the registers around it, which keeps
-0.22 ns and takes 0.15 ns more off the input hold. The branch of section 9.5
-brings the macros 0.79 to 0.82 ns ahead on this outline with no delay buffer,
-so it is used as it stands.
+By this arithmetic the read path keeps lead - 0.628 ns, so the lead may not
+fall below 0.63 ns, and at the release's 0.70 ns only 0.07 ns is left. A
+macro is only delayed to its lead by the buffers at its clock pins, never
+brought forward, so the branch of section 9.5 sets the largest lead: about
+0.70 to 0.78 ns on this outline once the core tree takes no load on the
+pad's own net. The grade therefore holds the lead to 0.72 ns within
+0.08 ns (0.64 to 0.80 ns), and the read paths' real margin is sign-off's
+setup slack, which the run record of the grade's structures gives.
 
 The insertion limit of 3.5 ns from the ``clk`` pad at the slow corner
 protects the transfer from ``clk`` to ``rpt_div`` (report FIFO to
@@ -1235,7 +1237,7 @@ data.
 11.5 Clock, reset and scan enable structures
 --------------------------------------------
 
-Three structures of release 1.0 are built differently in the grade. The
+Two structures of release 1.0 are built differently in the grade. The
 settings stand in ``flow/settings/g2/``.
 
 =============================== ============================================================
@@ -1245,15 +1247,16 @@ Report clock divider            ``rpt_div_q`` as ``sg13g2_sdfrbpq_2`` beside the
                                 mux ``u_rpt_mux``, its scan load through a buffer, on the
                                 core tree net that brings the report registers closest to
                                 the core registers that launch into them
-Link clock mux, test input      on the core tree net on which ``clk`` reaches it first
-Resets and scan enable          each net of 64 or more reset or scan enable pins built as a
-                                buffer tree of at most eight sinks a buffer after global
-                                placement, kept from the placer's buffering and held from
-                                repair
+Resets and scan enable          each net of nine or more reset or scan enable pins, other
+                                than a tie cell's, built as a buffer tree of at most eight
+                                sinks a buffer after global placement, kept from the
+                                placer's buffering and held from repair
 =============================== ============================================================
 
-The reasons and the figures before and after are given in the run record of
-the grade's structures.
+The link data inputs keep the hold delay cells that scan shift demands of
+them, where they are timed against ``clk`` and their registers are clocked
+from the ``clk`` pad across the core. The reasons and the figures before
+and after are given in the run record of the grade's structures.
 
 11.6 Testbench at the grade's rates
 -----------------------------------
