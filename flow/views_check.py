@@ -501,11 +501,15 @@ item("parasitics", check_parasitics)
 
 
 def check_constraints():
-    committed = sorted(Path("constraints").glob("*.sdc"))
-    differ = [path.name for path in committed
-              if not (views / "constraints" / path.name).exists()
-              or (views / "constraints" / path.name).read_bytes() != path.read_bytes()]
-    check(not differ, f"constraints: {len(committed)} files as committed {differ}")
+    # Every copy under the views' constraints folder must equal the committed
+    # file at the same path, and every mode's own file must be among them
+    copied = sorted((views / "constraints").rglob("*.sdc"))
+    differ = [str(path.relative_to(views)) for path in copied
+              if not path.relative_to(views).exists()
+              or path.read_bytes() != path.relative_to(views).read_bytes()]
+    missing = [sdc for sdc in modes.values() if not (views / sdc).exists()]
+    check(copied and not differ and not missing,
+          f"constraints: {len(copied)} files as committed, differing {differ}, modes missing {missing}")
     note = (views / "constraints" / "clocks.rst").read_text()
     missing = [mode for mode in modes if not re.search(rf"^{mode}\s+\S+\s+\d", note, re.M)]
     check(not missing, f"constraints: clock note lists every mode {missing}")
