@@ -68,3 +68,6 @@ g2_third_signoff,2026-12-26,6a9c497,signoff,-0.012,,0.034,,0,972624,46102,SIGNOF
 g2_route_margin,2026-12-26,79af9d0,final,0.022,0.000,0.056,,0,974449,46344,trial build/g2x: setup repaired to 0.15 ns on global routes; sign-off's timing alone (parasitics and slack) then missed setup by 0.076 ns on an SRAM read and hold by 0.011 ns; margin taken back to 0.05 ns
 g2_route_eco,2026-12-26,79af9d0,final,-0.005,-0.005,0.039,,0,972624,46102,trial build/g2x: sizing ECO on the routed database under 0.03 ns; no cell could be sized up on the link input paths; left out of the build
 g2_pad_registers,2026-12-26,79af9d0,final,-0.107,-0.429,0.061,,0,970570,45829,trial build/g2x: 26 input registers moved to the core edge in front of their pads; hold repair took more delay and setup fell; taken out, script not kept
+release_1_2,2026-12-26,dfd0c36,signoff,-0.012,,0.034,,0,972624,36886,clean clone; make signoff and make signoff_rev1 rebuilt release 1.0 and revision 1 byte for byte (OPEN 30 and 31 passed); make signoff_g2: SIGNOFF OPEN (29 passed; open: mutants 24 of 30, slack -0.012 ns on lnk_dark[11]); own checks pass
+release_1_2,2026-12-26,dfd0c36,release,-0.012,,0.034,,0,972624,36886,signoff run --release on the grade: SIGNOFF FAIL (30 passed; failed: mutants, slack); check_views_g2 4 of 89 failed at d871d4e (verdict; shift setup of the rst_n bound 0.015 to 0.037 ns below sign-off)
+release_1_2_extra_drc,2026-12-26,dfd0c36,drc,,,,,0,,,the kit's extra DRC rules alone on the grade's GDS 97013eb33634 (the release run's): 3 of 3 items passed in 7893 s

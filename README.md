@@ -29,6 +29,13 @@ gave the same figures.
 The RTL is frozen at commit 7948210, where the sizing rule set
 `ORIENTATIONS` to 2 (specification, sections 1.1 and 7.6).
 
+**Speed grade 2 (release 1.2) is not signed off either.** It is revision
+1 built again for a 141.0 MHz core and a 120 MHz link on release 1.0's die,
+pads and core, with constraints, settings, vectors and a sign-off
+configuration of its own (specification, section 11). Its whole sign-off
+run ends with the setup of one link input 0.012 ns short at the slow
+corner and the mutant score open; see the release 1.2 section.
+
 **Revision 1 (release 1.1) is not signed off either.** It gives channel 1
 its own CFAR factor and minimum response under `CTRL.split` and reads
 0x6D0A in `ID` (interface specification, sections 6.1 and 6.4). It is
@@ -88,6 +95,32 @@ side by side in the run record `runs/eco_rev1.rst`, section 6.
 | Equivalence | final netlist equal to the patched netlist | 6 of 6 items | `release_1_1`, 9bd3068 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), 16 of 20; no survivor in the changed code | `release_1_1`, 9bd3068 |
 
+The following table gives speed grade 2's figures against the grade's
+targets, from the release run of release 1.2 (`release_1_2`, commit
+dfd0c36), which gave the same figures as the grade's third whole run.
+
+![Routed speed grade 2](doc/layout_g2.png)
+
+*Speed grade 2, routed on release 1.0's die. Drawn by `make g2_picture`.*
+
+| Target | Limit | Speed grade 2 | Run, commit |
+|---|---|---|---|
+| Core clock, setup | 141.0 MHz (7.092 ns), every mode and corner | -0.012 ns (open): one of 20,918 endpoints, `lnk_dark[11]` at 8.333 ns; +1.074 ns typical, +2.020 ns shift | `release_1_2`, dfd0c36 |
+| Hold | 50 ps uncertainty, every mode and corner | +0.034 ns worst | `release_1_2`, dfd0c36 |
+| Throughput | 1,024 core cycles a line at the grade's rates | `FIGURE line_cycles 1024` (link at 7.085 ns) | `release_1_2` bench, dfd0c36 |
+| Standard cells | ceiling 62,000 | 36,886 synthesized, 46,102 placed | `release_1_2`, dfd0c36 |
+| Die area | at most 8,080,148 um2 | 8,080,147 um2, release 1.0's die, pads and core (frozen table 4 of 4) | `release_1_2`, dfd0c36 |
+| Utilization | at most 53.0% routed (987,666 um2 of standard cells) | 52.66%, 972,624 um2 | `release_1_2`, dfd0c36 |
+| Core clock insertion | under 3.5 ns from the `clk` pad, slow corner | 2.739 ns (2.749 ns in shift) | `release_1_2`, dfd0c36 |
+| Crossings | every crossing and asynchronous input within 7.0 ns, `lnk_clk` to `ring_clk` included | bounded; exceptions 3 of 3, constrained 26 of 26 | `release_1_2`, dfd0c36 |
+| Static IR drop | 1.6% at peak power | 0.89% at 144.01 mW | `release_1_2`, dfd0c36 |
+| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.597 of the allowed half limit | `release_1_2`, dfd0c36 |
+| Signal layers, TM2.bR | Metal1 to Metal5; 5 um beside wide lines | 0 signal shapes above Metal5; 0 supply pairs closer | `release_1_2`, dfd0c36 |
+| DRC, LVS | clean with fill and seal ring | 0 markers; clean | `release_1_2`, dfd0c36 |
+| Scan | 8 chains, shift on the final netlist | 9,635 flops, 10,157 bits shifted, 0 wrong | `release_1_2`, dfd0c36 |
+| Memory BIST | passes in simulation on the final netlist | passes on RTL and both netlists (gate-level 24 of 24) | `release_1_2`, dfd0c36 |
+| Mutants | 26 of 30 | 24 of 30 (open), the draw and survivors of revision 1 | `release_1_2`, dfd0c36 |
+
 ## Status
 
 Closed:
@@ -133,6 +166,14 @@ Closed:
   and C1 to C3 in the design review record) are in place.
 - `make tools_check` holds the installation check of the design tools,
   and only `tools/` names them.
+- Speed grade 2 (grade2/, constraints/g2/, flow/settings/g2/,
+  specification, section 11): the generator's vectors at the grade's
+  periods under test names of their own, the grade's constraints with every
+  crossing bounded to 7.0 ns, synthesis and layout of the patched copy on
+  release 1.0's outline with the report divider beside its mux, reset and
+  scan enable built as buffer trees, a re-derived SRAM lead, a utilization
+  ceiling in the floorplan check, the whole sign-off run, views, review rows
+  G1 to G5 and R1 to R12.
 
 Open (with its figure and cause in `signoff/pending`):
 
@@ -142,13 +183,24 @@ Open (with its figure and cause in `signoff/pending`):
 - Mutants of revision 1: the same 24 of 30 on the patched RTL. Its one
   mutant in the changed code is caught, and the six survivors are those of
   release 1.0.
+- Mutants of speed grade 2: the same 24 of 30 as revision 1, mutant for
+  mutant.
+- Setup of speed grade 2 in func and mbist at the slow corner: -0.012 ns on
+  the link input `lnk_dark[11]`, one endpoint of 20,918. The link inputs
+  carry the hold delay that scan shift demands, and four attempts left the
+  window between that hold and this setup at about 0.05 ns (run record
+  `runs/g2_structures.rst`, section 3).
 
 Known weaknesses are listed in the design review record (F8: RTL
 simulation of the divided report clock; C3: no bad run for split taking
-effect in mid-line; G5: no bound between `lnk_clk` and `ring_clk`) and in
-the integration notes (section 11). `make
+effect in mid-line; G5: no bound between `lnk_clk` and `ring_clk` in
+releases 1.0 and 1.1; R1, R3 and R12: the grade's link input hold delay,
+no crosstalk analysis of its reset trees, two of its bad runs with one
+message) and in the integration notes (section 11). `make
 check_views` and `make check_views_rev1` fail on the release runs' views
-for the verdict alone, since they accept only SIGNOFF PASS. In revision 1,
+for the verdict alone, since they accept only SIGNOFF PASS, and `make
+check_views_g2` also on the shift-mode setup of the chip reset's bound
+(`runs/release_1_2.rst`, section 4). In revision 1,
 66 of the ECO's 448 cells found no free site within 12 rows of their
 spots and lie up to 276 um away (run record `runs/eco_rev1.rst`).
 
@@ -209,6 +261,35 @@ configurations do for a design of this size. They were run on their own
 on revision 1's GDS of the release run and passed, 3 of 3 items
 (`runs/release_1_1.rst`, section 6).
 
+## Release 1.2
+
+Release 1.2 is speed grade 2 at commit dfd0c36. **Release 1.2 is not
+signed off.** Its release run from a clean clone with an empty HOME (run
+record `runs/release_1_2.rst`) took each step after the last: `make
+signoff`, `make signoff_rev1`, `make signoff_g2`, the release bars on the
+grade, and the grade's views. It rebuilt release 1.0 and revision 1 with
+databases byte for byte their releases' (SIGNOFF OPEN with 30 and 31
+checks passed), and built the grade with the databases and GDS of its
+development run. `make signoff_g2` gave SIGNOFF OPEN with 29 checks
+passed, open the mutant score and the setup of one link input, and every
+check of the project's own passed at the grade's figures. The release bars
+on the grade gave SIGNOFF FAIL with 30 checks passed, failed on those two
+items. `make check_views_g2` read the grade's views back and failed 4 of 89
+items: the verdict, and the shift-mode setup of the chip reset's 7.0 ns
+bound, which the views' flat session reads 0.015 to 0.037 ns below
+sign-off.
+The kit's extra DRC rules passed on the grade's GDS of that digest, 3 of 3
+items (`runs/release_1_2.rst`, section 5).
+
+The hand-off of the grade is built by make and is not committed:
+
+| Target | Builds |
+|---|---|
+| `make signoff_g2` | release 1.0's layout at its own thread count, the patched copy with the grade's vectors, the grade's synthesis and layout and its whole sign-off with the project's own checks |
+| `make views_g2` | the views of section 10 of the integration notes in `build/g2/views/` |
+| `make check_views_g2` | reads them back against the interface pins and the grade's sign-off run; accepts only SIGNOFF PASS |
+| `make drc_extra_g2` | the kit's extra DRC rules on the grade's GDS |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
@@ -220,7 +301,11 @@ coverage and mutant checks, the same for revision 1's patched copy (its
 model tests, lock, design and bench, the release runs within its runs and
 its bad runs), synthesis, the layout to detailed placement with the
 floorplan check and its bad cases, the early sign-off of the placed design
-and the equivalence of the placed netlist with the RTL.
+and the equivalence of the placed netlist with the RTL, and for speed
+grade 2 its vectors and their check, its bench and bad runs, its layout to
+detailed placement with the floorplan check and the ceiling's bad case,
+the equivalence of its placed netlist with the patched RTL and its early
+sign-off.
 
 Other targets: `make synth`, `make place` (floorplan to detailed placement),
 `make equivalence`, `make early`, `make check_floorplan`, `make scan_sim`,
@@ -242,6 +327,17 @@ check_views_rev1`, `make eco_frozen` (the frozen table's exceptions),
 `make eco_cases` (the repair stage's bad case), and `make eco_compare
 eco_picture` (the tables and picture of its run record).
 
+Speed grade 2 has targets of its own: `make g2_sources` (the grade's
+copy, vectors and design description in `build/g2`), `make g2_vectors`,
+`make g2_bench` and `make g2_bad` (the release's and revision 1's vectors
+unchanged, the grade's runs through the sign-off bench check, and its bad
+runs), `make g2_synth` and `make g2_STAGE` for every layout stage and own
+check (for example `g2_place`, `g2_final_odb`, `g2_check_clock`),
+`make signoff_g2`, `make views_g2 check_views_g2`, `make drc_extra_g2` and
+`make g2_picture`. Every grade target passes `GRADE=g2`, which adds the
+settings of `flow/settings/g2/` over the release's, and the grade's own
+constraints, build folder and sign-off configuration.
+
 The project needs the installed design tools named in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), OpenROAD, KLayout,
 Verilator, Python 3, the IHP SG13G2 kit under `$PDK_ROOT`, the layout
@@ -259,9 +355,10 @@ tool is missing from `PATH`.
 | tb/ | top-level testbench, SRAM models |
 | model/ | reference model |
 | tests/ | model tests, unit benches, vectors, planted faults, check cases |
-| constraints/ | SDC by mode |
-| flow/ | layout stages, the ECO stages of revision 1, and their settings |
+| constraints/ | SDC by mode (the grade's in constraints/g2/) |
+| flow/ | layout stages, the ECO stages of revision 1, and their settings (the grade's in flow/settings/g2/) |
 | eco/ | revision 1's patches of the RTL, model and bench, and the make rules that apply them |
+| grade2/ | speed grade 2's bench patch, design description, vector checks and make rules |
 | tools/ | tool-specific scripts, versions and steps |
 | signoff/ | sign-off configuration, locked limits, own checks |
 | runs/ | table of runs and run records |
