@@ -55,13 +55,19 @@ g2_bench: $(G2_OUT)/design.json
 # Runs that must fail
 # ----------------------------------------------------------------------------
 
+# bist_early and bist_command_early read STATUS on the same cycle after
+# their marks, rst_n and the BIST command. Their messages must each fail
+# the other run, so that neither can pass on the other's read.
+G2_BIST_EARLY   := STATUS read on core cycle 20583 after the mark, expected 0001 under mask 0003
+G2_BIST_COMMAND := STATUS read on core cycle 20583 after the mark, expected 0000 under mask 0002
+
 # The grade's bad runs, each with the message that the bench must give,
 # at the grade's core period
-G2_BAD := g2/bad/bist_early="STATUS read on core cycle 20583 after the mark, expected 0001" \
+G2_BAD := g2/bad/bist_early="$(G2_BIST_EARLY)" \
           g2/bad/bist_late="STATUS read on core cycle 20584 after the mark, expected 0002" \
           g2/bad/bist_edge_early="STATUS read on core cycle 20576 after the mark, expected 0001" \
           g2/bad/bist_edge_late="STATUS read on core cycle 20591 after the mark, expected 0002" \
-          g2/bad/bist_command_early="STATUS read on core cycle 20583 after the mark, expected 0001" \
+          g2/bad/bist_command_early="$(G2_BIST_COMMAND)" \
           g2/bad/rpt_early="first rpt_clk rise on clk edge 3 after rst_n rose, not 2" \
           g2/bad/rpt_late="first rpt_clk rise on clk edge 3 after rst_n rose, not 4" \
           g2/bad/id_release="register 00 read 6d0a, expected 6d02" \
@@ -76,6 +82,16 @@ G2_BAD := g2/bad/bist_early="STATUS read on core cycle 20583 after the mark, exp
 g2_bad: $(G2_OUT)/design.json
 	@test -x $(G2_BENCH) || { echo "g2: no bench at $(G2_BENCH); run make g2_bench first"; exit 1; }
 	$(PYTHON) grade2/g2_runs.py $(G2_OUT)/design.json $(G2_BENCH) $(G2_OUT)/bad_runs -j $(THREADS) --fails $(G2_BAD)
+	@if $(PYTHON) grade2/g2_runs.py $(G2_OUT)/design.json $(G2_BENCH) $(G2_OUT)/swapped_runs -j $(THREADS) --fails \
+	     g2/bad/bist_early="$(G2_BIST_COMMAND)" g2/bad/bist_command_early="$(G2_BIST_EARLY)" \
+	     > $(G2_OUT)/swapped_runs.log 2>&1; then \
+	  echo "g2: bist_early and bist_command_early passed with each other's message"; exit 1; \
+	fi
+	@for name in bist_early bist_command_early; do \
+	  grep -Eq "^g2/bad/$$name +FAIL .*got: BENCH FAIL g2/bad/$$name " $(G2_OUT)/swapped_runs.log \
+	    || { echo "g2: $$name failed otherwise with the other's message"; cat $(G2_OUT)/swapped_runs.log; exit 1; }; \
+	done
+	@echo "g2: bist_early and bist_command_early each fail the other's message"
 
 # ----------------------------------------------------------------------------
 # Release and revision 1 vectors

@@ -496,11 +496,11 @@ class Case:
         """Core cycles since the last mark or release of rst_n."""
         self.words.append(OP_ELAPSED << 56 | most << 32 | least)
 
-    def status_at(self, cycles, bits):
+    def status_at(self, cycles, bits, mask=0x3):
         """STATUS read that lands on the core cycle this many cycles after
         the mark (the release of rst_n, or the landing of a placed BIST
-        command), with bits 1:0 as given."""
-        self.words.append(OP_STATUS_AT << 56 | 0x3 << 40 | bits << 24 | cycles)
+        command), compared under mask with bits, bits 1:0 by default."""
+        self.words.append(OP_STATUS_AT << 56 | mask << 40 | bits << 24 | cycles)
         self._busy(40 * RING_NS)
 
     def bist_edge(self, before):
@@ -1484,11 +1484,18 @@ def bad_cases(orientations):
         case.status_at(cycles, bits)
         cases.append(case)
 
+    # At other periods than the release's, the read on the last BIST cycle
+    # after a placed command compares the running bit alone. Its message then
+    # differs from bist_early's, whose read lands on the same cycle after
+    # rst_n, and the release's folder keeps its files.
     case = Case("bist_command_early", orientations, watchdog_us=800)
     case.reset()
     case.wait_bist()
     case.words.append(OP_BIST_TIMED << 56 | BIST_EXACT)
-    case.status_at(model.BIST_CYCLES - 1, BIST_DONE)
+    if period_options():
+        case.status_at(model.BIST_CYCLES - 1, 0, BIST_RUNNING)
+    else:
+        case.status_at(model.BIST_CYCLES - 1, BIST_DONE)
     cases.append(case)
 
     for name, edge in (("rpt_early", model.RPT_FIRST_EDGE - 1), ("rpt_late", model.RPT_FIRST_EDGE + 1)):
