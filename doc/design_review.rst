@@ -570,5 +570,11 @@ finding with its fix and cover.
        same message; the mode files are found by fixed names beside the
        stage's SDC.
      - low
-     - Listed as weaknesses.
-     - None.
+     - At the grade's periods ``bist_command_early`` compares the running
+       bit alone on the last BIST cycle after its command, and fails with
+       a message of its own (expected 0000 under mask 0002). The release's
+       and revision 1's bad runs keep their files and the shared message.
+       The mode files stay listed as a weakness.
+     - ``make g2_bad``, which also requires each of the two runs to fail
+       the other's message (run record of the grade's testbench vectors,
+       section 5.1).

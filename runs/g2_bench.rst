@@ -43,7 +43,7 @@ Target           Action                                         Time
 ================ ============================================== ============
 ``g2_sources``   Copy, grade bench patch, vectors, description  38 s
 ``g2_bench``     Sign-off bench check, 12 runs at 7.092 ns      19 s
-``g2_bad``       15 bad runs, each must fail with its message   3 s
+``g2_bad``       15 bad runs, each must fail with its message   4 s
 ``g2_vectors``   Release and revision 1 vectors unchanged       22 s
 ================ ============================================== ============
 
@@ -219,7 +219,7 @@ table.
 Run                            Message
 ============================== ==============================================
 ``g2/bad/bist_early``          STATUS read on core cycle 20583 after the
-                               mark, expected 0001
+                               mark, expected 0001 under mask 0003
 ``g2/bad/bist_late``           STATUS read on core cycle 20584 after the
                                mark, expected 0002
 ``g2/bad/bist_edge_early``     STATUS read on core cycle 20576 after the
@@ -227,13 +227,67 @@ Run                            Message
 ``g2/bad/bist_edge_late``      STATUS read on core cycle 20591 after the
                                mark, expected 0002
 ``g2/bad/bist_command_early``  STATUS read on core cycle 20583 after the
-                               mark, expected 0001
+                               mark, expected 0000 under mask 0002
 ============================== ==============================================
 
 The other ten (``rpt_early``, ``rpt_late`` and the eight of revision 1's
 split and second pair) fail with the same messages as on revision 1. The
 run script also fails where a good run fails, as the release's vectors at
 7.092 ns showed (9 of 12, exit 1).
+
+5.1 Early BIST Runs
+-------------------
+
+``bist_early`` reads ``STATUS`` on core cycle 20,583 after the release of
+``rst_n`` and expects BIST done. It is the ``chip_reset`` run's read on the
+first cycle done, moved one cycle early. ``bist_command_early`` made the
+same read after a BIST command placed to land on a known core cycle, the
+exact check of the ``bist`` run. The testbench counts both reads from its
+mark, the release of ``rst_n`` or the landing of the command, and does not
+name the mark. Both runs compared bits 1:0 with ``0001``, so they failed
+with one message, and either would have passed on the other's read.
+
+At the grade's periods the read of ``bist_command_early`` now compares the
+running bit alone and expects it clear, as if BIST from the command had
+ended one cycle early. It is the ``bist`` run's read on the last BIST
+cycle, which expects that bit set, with the bit turned. ``bist_early``
+keeps its read, and its message in the grade's list of bad runs now
+carries the mask. The following table gives the messages before and after
+the change.
+
+============================== ============================ ============================
+Run                            Before                       After
+============================== ============================ ============================
+``g2/bad/bist_early``          expected 0001 under mask     expected 0001 under mask
+                               0003                         0003
+``g2/bad/bist_command_early``  expected 0001 under mask     expected 0000 under mask
+                               0003                         0002
+============================== ============================ ============================
+
+Of the grade's 45 vector files only ``bad/bist_command_early.script.hex``
+changed, in its ``STATUS_AT`` word (``1500030001005067`` to
+``1500020000005067``). The command run now ends as follows:
+
+.. code-block:: text
+
+   BIST command lands on core cycle 21475
+   STATUS 0002 read on core cycle 20583 after the mark
+   BENCH FAIL g2/bad/bist_command_early at 299579.770 ns (core cycle 42242): STATUS read on
+     core cycle 20583 after the mark, expected 0000 under mask 0002; STATUS 0002 done 0 running 1 fill 0
+
+``make g2_bad`` then runs the two with each other's message, and each must
+fail. With the earlier vector and the shared message it stopped as it must:
+
+.. code-block:: text
+
+   g2: bist_early and bist_command_early passed with each other's message
+
+The release's periods give the earlier read, so that the release's bad
+runs (``make -C tests/cases bad``, 5 of 5) and revision 1's (``make
+rev1_bad``, 13 of 13) keep their files and their shared message. Those
+files belong to release 1.0 and revision 1. The release's vector check
+holds them byte for byte, revision 1's digests cover its bad runs, and
+revision 1's patch takes the release's message lines as its context.
 
 6 Netlists
 ==========
@@ -299,5 +353,7 @@ The following points failed or were not checked:
   pixel at which the restart starts to miss was measured at 8.333 ns only.
 * The runs were built in Verilator, as the sign-off command builds them.
   They were not run in the four-state simulator.
-* The bad runs ``bist_early`` and ``bist_command_early`` expect the same
-  message, so the second cannot show a different catch.
+* The testbench's ``STATUS`` message names neither mark, so
+  ``bist_early`` and ``bist_command_early`` are told apart by the bits that
+  their reads compare, and the command's landing shows only in the line
+  before the failure. At the release's periods the two keep one message.

@@ -195,8 +195,9 @@ Known weaknesses are listed in the design review record (F8: RTL
 simulation of the divided report clock; C3: no bad run for split taking
 effect in mid-line; G5: no bound between `lnk_clk` and `ring_clk` in
 releases 1.0 and 1.1; R1, R3 and R12: the grade's link input hold delay,
-no crosstalk analysis of its reset trees, two of its bad runs with one
-message) and in the integration notes (section 11). `make
+no crosstalk analysis of its reset trees, the layout's mode files found by
+fixed names, and two bad runs of releases 1.0 and 1.1 with one message)
+and in the integration notes (section 11). `make
 check_views` and `make check_views_rev1` fail on the release runs' views
 for the verdict alone, since they accept only SIGNOFF PASS, and `make
 check_views_g2` also on the shift-mode setup of the chip reset's bound
