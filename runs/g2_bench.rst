@@ -335,17 +335,38 @@ with one word changed and must fail on it:
 
 ``make rev1_vectors`` and ``signoff lock`` pass as before.
 
-8 Open Points
+8 Bench Time
+============
+
+The runs were to pass on the RTL and on both netlists within 40 s
+together. That aim is missed. The sign-off bench check on the RTL took
+41.3 s (25.8 s of simulation) in the grade's third whole sign-off run, and
+so missed the aim on its own. The release 1.2 record gives no bench time.
+The sign-off output of that run's steps 3 and 4 gives 32 s for the check,
+under the aim, and there the gate-level check missed it. The following
+table gives the two checks in each run.
+
+============================== ========= ============= ================= =========
+Run                            Commit    Bench check   Gate-level check  Aim
+                                         (RTL)         (both netlists)
+============================== ========= ============= ================= =========
+Third whole sign-off run       6a9c497   41.3 s        541 s             missed
+Release 1.2, ``signoff_g2``    dfd0c36   32 s          470 s             missed
+Release 1.2, release bars      dfd0c36   32 s          548 s             missed
+============================== ========= ============= ================= =========
+
+The gate-level check passed all 24 items in each run (12 runs on each
+netlist, from three random starts and all ones). On a netlist the twelve
+runs take 87 to 96 s of CPU time from each start. No run was shortened to
+meet the aim.
+
+9 Open Points
 =============
 
 The following points failed or were not checked:
 
-* The runs were to pass on the RTL and on both netlists within 40 s
-  together. On the grade's own netlists the sign-off command's gate-level
-  check passed all 24 items (12 runs on each netlist, from three random
-  starts and all ones), but it took 541 s, and the bench check on the RTL
-  41.3 s (25.8 s of simulation). On a netlist the twelve runs take 87 to
-  96 s of CPU time from each start. The aim is missed.
+* The aim of 40 s for the runs on the RTL and both netlists is missed
+  (section 8).
 * The sign-off command's mutant check on the grade gave the verdicts of
   revision 1's release run for all 52 mutants, 24 of 30 caught.
 * The restart and link reset times (2,740 ns lead, 1,850 ns landing,
