@@ -264,6 +264,10 @@ if {[info exists divider_register] && $divider_register ne ""} {
   source $flow_dir/divider_tap.tcl
 }
 
+if {[info exists link_delay]} {
+  source $flow_dir/link_delay.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
@@ -287,16 +291,20 @@ create_ndr -name $trunk_rule -width "$trunk_layers *$trunk_factor" -spacing "$tr
 # A trunk net feeds only buffers of the tree, so the rule ends at the
 # inputs of the last buffer level
 set trunk_count 0
-foreach net [tree_nets $core_root] {
-  set trunk 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![is_tree_buffer [$iterm getInst]]} {
-      set trunk 0
+if {[info exists trunk_clock_ports]} {
+  source $flow_dir/clock_trunks.tcl
+} else {
+  foreach net [tree_nets $core_root] {
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_tree_buffer [$iterm getInst]]} {
+        set trunk 0
+      }
     }
-  }
-  if {$trunk} {
-    assign_ndr -ndr $trunk_rule -net [$net getName]
-    incr trunk_count
+    if {$trunk} {
+      assign_ndr -ndr $trunk_rule -net [$net getName]
+      incr trunk_count
+    }
   }
 }
 puts "cts: $trunk_count trunk nets under $trunk_rule"
@@ -345,6 +353,9 @@ foreach {mode sdc} $timing_modes {
       set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins [$sram getName]/$pin]
     }
   }
+}
+if {[info exists link_setup_uncertainty]} {
+  source $flow_dir/link_margin.tcl
 }
 propagate_clocks
 

@@ -17,6 +17,9 @@ foreach {mode sdc} $timing_modes {
   set_clock_uncertainty -hold $sram_hold_uncertainty \
     [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*" *] -filter "name =~ A*CLK"]
 }
+if {[info exists link_setup_uncertainty]} {
+  source $flow_dir/link_margin.tcl
+}
 propagate_clocks
 
 # ----------------------------------------------------------------------------

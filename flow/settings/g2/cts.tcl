@@ -31,3 +31,43 @@ set divider_tap_candidates 64
 set divider_mux            u_core/u_clk_rst/u_rpt_mux/u_cell
 set divider_side_buffer    sg13g2_buf_2
 
+
+# ----------------------------------------------------------------------------
+# Functional link clock delay
+# ----------------------------------------------------------------------------
+
+# The functional branch of the link clock, from its pad to the mux's
+# functional input, is lengthened by clock buffers until the 25 link
+# capture registers take their clock this much later at the slow corner in
+# func. Shift clocks them through the mux's test input and does not move.
+# The derivation is in the specification's section on the grade.
+set link_delay            0.30
+set link_delay_tolerance  0.08
+set link_delay_pin        u_core/u_clk_rst/u_lnk_mux/u_cell/A0
+set link_delay_buffer     sg13g2_buf_4
+set link_delay_buffers    8
+set link_capture_registers {u_core/u_link_rx/dark_q* u_core/u_link_rx/scat_q* u_core/u_link_rx/lval_q*}
+set link_capture_count    25
+
+# ----------------------------------------------------------------------------
+# Link input repair margin
+# ----------------------------------------------------------------------------
+
+# Hold repair pads every end that has setup to spare, so the link inputs
+# keep in hand what sign-off must still find on them. Repair on global
+# routes reads them 0.13 ns kinder than the extraction, the aim at sign-off
+# is +0.15 ns and the final stage agrees with sign-off within 0.02 ns, so
+# their capture pins carry 0.30 ns of setup uncertainty above lnk_clk's
+# 0.30 ns while the flow repairs, in func and mbist. Hold keeps lnk_clk's.
+set link_setup_uncertainty 0.60
+set link_hold_uncertainty  0.05
+set link_uncertainty_modes {func mbist}
+
+# ----------------------------------------------------------------------------
+# Clock trunks
+# ----------------------------------------------------------------------------
+
+# The trunk rule runs from every clock pad, through the test clock muxes,
+# to the last buffer level
+set trunk_clock_ports {clk lnk_clk ring_clk}
+set trunk_clock_muxes {u_core/u_clk_rst/u_lnk_mux/u_cell u_core/u_clk_rst/u_ring_mux/u_cell}
