@@ -8,6 +8,10 @@ SIGNOFF      ?= signoff
 PNR          ?= laypnr
 PYTHON       ?= python3
 
+# Sourced by the layout tool's sessions whose timing is compared with
+# sign-off's
+TIMER_SETTINGS ?= tools/timer.tcl
+
 TOP          := gmel_chip
 ORIENTATIONS ?= 2
 THREADS      ?= 4
