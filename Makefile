@@ -16,6 +16,10 @@ include tools/tools.mk
 PNR          ?= openroad
 OPENROAD     ?= openroad
 
+# Timer settings that the layout tool's sessions source where their timing
+# is compared with sign-off's, if tools/tools.mk names a file
+TIMER_SETTINGS ?=
+
 LAYOUT_OUT   ?= $(SYNTH_OUT)
 NETLIST      ?= $(SYNTH_OUT)/synth.v
 SDC          ?= constraints/gmel_func.sdc

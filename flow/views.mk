@@ -21,7 +21,7 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 sdc_closure   = $(foreach sdc,$(1),$(sdc) $(call sdc_closure,$(shell sed -n 's/^[[:space:]]*source[[:space:]]\+//p' $(sdc))))
 VIEW_SDCS    := $(sort $(call sdc_closure,$(foreach mode,$(VIEW_MODES),$(VIEW_SDC_$(mode)))))
 
-VIEWS_ENV    := $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_ENV    := $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) TIMER_SETTINGS=$(TIMER_SETTINGS)
 FINAL_DB     := $(LAYOUT_OUT)/12_final.odb
 
 VIEW_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v \
@@ -64,7 +64,7 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(SIGNOFF_OUT)/parasitics/$$(SIGNOFF_CORNER_$$*).spe
 	cp $< $@
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(FINAL_DB) flow/views_timing.tcl flow/views_corners.tcl \
-    flow/common.tcl $(VIEW_SDCS)
+    flow/common.tcl $(VIEW_SDCS) $(TIMER_SETTINGS)
 	@echo "views: timing model, $* corner"
 	@rm -f $@
 	$(VIEWS_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR) -no_init -exit flow/views_timing.tcl \
@@ -124,6 +124,7 @@ define check_views_run
 	  for mode in $(VIEW_MODES); do \
 	    case $$mode in func) sdc=$(VIEW_SDC_func);; shift) sdc=$(VIEW_SDC_shift);; mbist) sdc=$(VIEW_SDC_mbist);; esac; \
 	    VIEWS_DIR=$(abspath $(1)) TOP=$(TOP) THREADS=$(THREADS) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=$$sdc \
+	      TIMER_SETTINGS=$(if $(TIMER_SETTINGS),$(abspath $(TIMER_SETTINGS))) \
 	      VIEWS_FIGURES=$(abspath $(2))/timing_$${corner}_$$mode.tsv \
 	      $(PNR) -no_init -exit flow/views_check_timing.tcl > $(2)/timing_$${corner}_$$mode.log 2>&1 \
 	      || echo "views_check: the timing session of $$corner, $$mode stopped (see $(2)/timing_$${corner}_$$mode.log)"; \
@@ -141,7 +142,7 @@ define check_views_run
 	  status=$$?; grep -h "^PASS\|^FAIL\|^views_check" $(2)/judge.log; exit $$status
 endef
 
-check_views: $(VIEW_FILES) flow/views_check.py flow/views_check_timing.tcl flow/views_check_model.tcl
+check_views: $(VIEW_FILES) flow/views_check.py flow/views_check_timing.tcl flow/views_check_model.tcl $(TIMER_SETTINGS)
 	$(call check_views_run,$(VIEWS_DIR),$(LAYOUT_OUT)/views_check,$(SIGNOFF_OUT))
 
 # ----------------------------------------------------------------------------
@@ -154,7 +155,7 @@ check_views: $(VIEW_FILES) flow/views_check.py flow/views_check_timing.tcl flow/
 VIEWS_CASES_DIR := $(LAYOUT_OUT)/views_cases
 VIEWS_CASES     ?= $(shell $(PYTHON) tests/cases/views/make_cases.py --list)
 
-check_views_cases: $(VIEW_FILES) flow/views_check.py flow/views_check_timing.tcl flow/views_check_model.tcl \
+check_views_cases: $(VIEW_FILES) flow/views_check.py flow/views_check_timing.tcl flow/views_check_model.tcl $(TIMER_SETTINGS) \
     tests/cases/views/make_cases.py
 	@rm -rf $(VIEWS_CASES_DIR)
 	@status=0; \

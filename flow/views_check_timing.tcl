@@ -30,6 +30,12 @@ read_verilog $views_dir/$top.v
 link_design $top
 figure linked [llength [get_cells *]]
 
+# The layout tool's own timer settings, which make it time gates as
+# sign-off's timer does (an empty name where it needs none)
+if {$::env(TIMER_SETTINGS) ne ""} {
+  source $::env(TIMER_SETTINGS)
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------

@@ -48,6 +48,11 @@ foreach file_name [sdc_files $sdc] {
 load_stage 12_final
 set top [[ord::get_db_block] getName]
 
+# The layout tool's own timer settings, as in the read-back of the views
+if {$::env(TIMER_SETTINGS) ne ""} {
+  source $::env(TIMER_SETTINGS)
+}
+
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
