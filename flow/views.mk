@@ -162,7 +162,7 @@ check_views_cases: $(VIEW_FILES) flow/views_check.py flow/views_check_timing.tcl
 	for case in $(VIEWS_CASES); do \
 	  dir=$(VIEWS_CASES_DIR)/$$case; \
 	  $(PYTHON) tests/cases/views/make_cases.py --case $$case --views $(VIEWS_DIR) --signoff $(SIGNOFF_OUT) \
-	    --out $$dir > $(VIEWS_CASES_DIR).$$case.log 2>&1 || { echo "check_views_cases: $$case not made"; \
+	    --shift-sdc $(VIEW_SDC_shift) --out $$dir > $(VIEWS_CASES_DIR).$$case.log 2>&1 || { echo "check_views_cases: $$case not made"; \
 	    cat $(VIEWS_CASES_DIR).$$case.log; status=1; continue; }; \
 	  if $(MAKE) --no-print-directory check_views_case CASE_VIEWS=$$dir/views CASE_SIGNOFF=$$dir/signoff \
 	       CASE_FIGURES=$$dir/figures > $$dir/check.log 2>&1; then \

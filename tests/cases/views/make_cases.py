@@ -75,7 +75,8 @@ def spoil_report_other_layout(text):
     return json.dumps(report, indent=1)
 
 
-# name: (folder, file, spoil, patterns of the FAIL lines that must appear)
+# name: (folder, file, spoil, patterns of the FAIL lines that must appear).
+# A file of None is the shift mode's constraints, whose path a grade sets.
 CASES = {
     "lef_missing_pin": ("views", f"{TOP}.lef", spoil_lef_missing_pin,
                         ["abstract: 52 signal pins", "abstract: 72 pin shapes"]),
@@ -96,7 +97,7 @@ CASES = {
                  ["parasitics slow: sign-off's extraction", "timing slow func: [0-9]+ cells linked"]),
     "spef_fast_from_slow": ("views", f"{TOP}_fast.spef", None,
                             ["parasitics fast: sign-off's extraction", "parasitics fast: [0-9]+ nets"]),
-    "sdc_shift_hold": ("views", "constraints/gmel_shift.sdc", spoil_sdc_shift_hold,
+    "sdc_shift_hold": ("views", None, spoil_sdc_shift_hold,
                        ["constraints: [0-9]+ files as committed", "timing slow shift: setup"]),
     "pads_row_missing": ("views", "pads.csv", spoil_pads_row_missing,
                          ["pad list: 72 pads", "abstract: 73 pin shapes"]),
@@ -149,12 +150,18 @@ def main():
     parser.add_argument("--views")
     parser.add_argument("--signoff")
     parser.add_argument("--out")
+    parser.add_argument("--shift-sdc")
     args = parser.parse_args()
     if args.list:
         print(" ".join(CASES))
         return 0
 
     folder, name, spoil, patterns = CASES[args.case]
+    if name is None:
+        if not args.shift_sdc:
+            print(f"make_cases: {args.case} needs --shift-sdc", file=sys.stderr)
+            return 1
+        name = args.shift_sdc
     out = Path(args.out)
     if out.exists():
         shutil.rmtree(out)
