@@ -277,7 +277,11 @@ on the grade gave SIGNOFF FAIL with 30 checks passed, failed on those two
 items. `make check_views_g2` read the grade's views back and failed 4 of 89
 items: the verdict, and the shift-mode setup of the chip reset's 7.0 ns
 bound, which the views' flat session reads 0.015 to 0.037 ns below
-sign-off.
+sign-off. The cause was found later in the layout tool's timer, which
+added delay to a gate whose two inputs both carry the chip reset. With that
+modelling off, the views read sign-off's slacks within 0.0024 ns and pass
+every timing item of the check (run record "Views check, shift-mode chip
+reset bound").
 The kit's extra DRC rules passed on the grade's GDS of that digest, 3 of 3
 items (`runs/release_1_2.rst`, section 5).
 
