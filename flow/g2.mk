@@ -91,3 +91,46 @@ drc_extra_g2:
 .PHONY: g2_picture
 g2_picture: $(REV1_OUT)/design.json
 	@$(MAKE) --no-print-directory doc_picture $(G2_VARS) DOC_PICTURE=doc/layout_g2.png
+
+# ----------------------------------------------------------------------------
+# Link input demand against sign-off
+# ----------------------------------------------------------------------------
+
+# One session a mode and corner times the 25 link capture registers on the
+# layout with sign-off's parasitics of that corner, and fails when a setup
+# or hold slack differs from sign-off's table of the same run by more than
+# the tolerance in flow/settings/demand.tcl. The layout tool reads its own
+# database, not the one that sign-off rebuilds from the DEF.
+DEMAND_TOOL     ?= $(PNR)
+DEMAND_DB       ?= $(G2_OUT)/12_final.odb
+DEMAND_SPEF_DIR ?= $(G2_SIGNOFF)/parasitics
+DEMAND_SIGNOFF  ?= $(G2_SIGNOFF)
+DEMAND_DIR      ?= $(G2_OUT)/demand
+DEMAND_THREADS  ?= 2
+DEMAND_RUNS     := slow_1p08V_125C/func slow_1p08V_125C/mbist typ_1p20V_25C/func typ_1p20V_25C/mbist \
+                   fast_1p32V_m40C/func fast_1p32V_m40C/mbist fast_1p32V_m40C/shift
+
+LINK_BITS := 0 1 2 3 4 5 6 7 8 9 10 11
+LINK_ENDS := $(foreach bit,$(LINK_BITS),u_core/u_link_rx/dark_q[$(bit)]$$_DFF_PN0_/D \
+               u_core/u_link_rx/scat_q[$(bit)]$$_DFF_PN0_/D) u_core/u_link_rx/lval_q$$_DFF_PN1_/D
+
+.PHONY: demand_correlation
+demand_correlation:
+	@mkdir -p $(DEMAND_DIR)
+	@rm -f $(DEMAND_DIR)/*.txt* $(DEMAND_DIR)/*.log
+	@status=0; \
+	for run in $(DEMAND_RUNS); do \
+	  corner=$${run%/*}; mode=$${run#*/}; name=$(DEMAND_DIR)/$${corner}_$$mode; \
+	  BUILD_DIR=$(DEMAND_DIR) THREADS=$(DEMAND_THREADS) GRADE=g2 DEMAND_CORNER=$$corner \
+	    DEMAND_MODES="$$mode $(G2_SDC_DIR)/gmel_$$mode.sdc" DEMAND_ENDS='$(LINK_ENDS)' DEMAND_OUT=$$name.txt \
+	    DEMAND_DB=$(DEMAND_DB) DEMAND_SPEF=$(if $(DEMAND_SPEF_DIR),$(DEMAND_SPEF_DIR)/$$corner.spef) \
+	    DEMAND_SIGNOFF=$(DEMAND_SIGNOFF) $(DEMAND_TOOL) -no_init -exit flow/hold_demand.tcl > $$name.log 2>&1 \
+	    || status=1; \
+	  grep -h "^hold_demand: \(worst\|FAIL\)" $$name.log || { tail -3 $$name.log; status=1; }; \
+	done; \
+	awk 'FNR > 1 || NR == 1' $(DEMAND_DIR)/*.txt.signoff > $(DEMAND_DIR)/correlation.txt 2>/dev/null; \
+	awk 'NR > 1 && $$7 != "missing" { d = $$7 < 0 ? -$$7 : $$7; if (d > worst) worst = d } \
+	     END { printf "demand_correlation: worst difference %.3f ns over %d rows\n", worst, NR - 1 }' \
+	  $(DEMAND_DIR)/correlation.txt; \
+	if [ $$status -ne 0 ]; then echo "demand_correlation: FAIL, see $(DEMAND_DIR)"; exit 1; fi; \
+	echo "demand_correlation: PASS, table in $(DEMAND_DIR)/correlation.txt"
