@@ -12,9 +12,9 @@
 set demand_stdcell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # The kit has two pad libraries at each corner, one for the 1.2 V core and
-# one for a 1.5 V core. Each is named here in full because a pattern takes
-# both, and the later one then sets the pad delays: 0.33 ns less on a link
-# input pad at the slow corner.
+# one for a 1.5 V core, so each is named here in full. A pattern takes both
+# in the folder's order, and the one read last sets the pad delays. At the
+# slow corner that was the 1.5 V core's, 0.33 ns faster on a link input pad.
 set demand_corners {
   slow_1p08V_125C  {io slow_1p08V_3p0V_125C  sram slow_1p08V_125C}
   typ_1p20V_25C    {io typ_1p2V_3p3V_25C     sram typ_1p20V_25C}
