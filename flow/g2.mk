@@ -130,7 +130,7 @@ demand_correlation:
 	done; \
 	awk 'FNR > 1 || NR == 1' $(DEMAND_DIR)/*.txt.signoff > $(DEMAND_DIR)/correlation.txt 2>/dev/null; \
 	awk 'NR > 1 && $$7 != "missing" { d = $$7 < 0 ? -$$7 : $$7; if (d > worst) worst = d } \
-	     END { printf "demand_correlation: worst difference %.3f ns over %d rows\n", worst, NR - 1 }' \
+	     END { printf "demand_correlation: worst difference %.3f ns over %d rows\n", worst, (NR > 1 ? NR - 1 : 0) }' \
 	  $(DEMAND_DIR)/correlation.txt; \
 	if [ $$status -ne 0 ]; then echo "demand_correlation: FAIL, see $(DEMAND_DIR)"; exit 1; fi; \
 	echo "demand_correlation: PASS, table in $(DEMAND_DIR)/correlation.txt"
