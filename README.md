@@ -333,10 +333,13 @@ copy, vectors and design description in `build/g2`), `make g2_vectors`,
 unchanged, the grade's runs through the sign-off bench check, and its bad
 runs), `make g2_synth` and `make g2_STAGE` for every layout stage and own
 check (for example `g2_place`, `g2_final_odb`, `g2_check_clock`),
-`make signoff_g2`, `make views_g2 check_views_g2`, `make drc_extra_g2` and
-`make g2_picture`. Every grade target passes `GRADE=g2`, which adds the
-settings of `flow/settings/g2/` over the release's, and the grade's own
-constraints, build folder and sign-off configuration.
+`make signoff_g2`, `make views_g2 check_views_g2`, `make drc_extra_g2`,
+`make g2_picture` and `make demand_correlation`, which holds the hold
+demand sessions of the 25 link capture registers to the grade's sign-off
+tables within 0.02 ns (Run record: hold demand sessions against sign-off).
+Every grade target passes `GRADE=g2`, which adds the settings of
+`flow/settings/g2/` over the release's, and the grade's own constraints,
+build folder and sign-off configuration.
 
 The project needs the installed design tools named in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), OpenROAD, KLayout,
