@@ -100,7 +100,7 @@ g2_picture: $(REV1_OUT)/design.json
 # layout with sign-off's parasitics of that corner, and fails when a setup
 # or hold slack differs from sign-off's table of the same run by more than
 # the tolerance in flow/settings/demand.tcl. The layout tool reads its own
-# database, not the one that sign-off rebuilds from the DEF.
+# database, since it cannot read final.odb, which OpenROAD writes.
 DEMAND_TOOL     ?= $(PNR)
 DEMAND_DB       ?= $(G2_OUT)/12_final.odb
 DEMAND_SPEF_DIR ?= $(G2_SIGNOFF)/parasitics

@@ -40,14 +40,15 @@ same mode and corner.
 =======
 
 Sign-off reads the layout platform's standard cell Liberty, the kit's pad
-Liberty of the corner and copies of the kit's SRAM Liberty. The session
-read the kit's standard cell Liberty and took its pad and SRAM Liberty by
-pattern. The pad pattern matches two files at every corner, one for the
-1.2 V core and one for a 1.5 V core (``sg13g2_io_slow_1p08V_3p0V_125C``
-and ``sg13g2_io_slow_1p35V_3p0V_125C`` at the slow corner). Both were
-read, in the folder's order, and the one read last sets the pad delays.
-At the slow corner that was the 1.5 V core's, while at the typical and
-fast corners the right file came last by chance.
+Liberty of the corner and its own copies of the platform's SRAM Liberty,
+which hold the same bytes as the kit's. The session read the kit's standard
+cell Liberty and took its pad and SRAM Liberty by pattern. The pad pattern
+matches two files at every corner, one for the 1.2 V core and one for a 1.5
+V core (``sg13g2_io_slow_1p08V_3p0V_125C`` and
+``sg13g2_io_slow_1p35V_3p0V_125C`` at the slow corner). Both were read, in
+the folder's order, and the one read last sets the pad delays. At the slow
+corner that was the 1.5 V core's, while at the typical and fast corners the
+right file came last by chance.
 
 The following table compares sign-off's path of ``lnk_dark[11]`` to
 ``dark_q[11]`` (setup, slow corner, func) with the same path in a session
