@@ -346,22 +346,118 @@ foreach {mode sdc} $modes {
 # default width is no stretch of wire and passes anywhere.
 set taper_max   [limit CLOCK_TAPER_MAX 5.0]
 set taper_reach [microns_to_dbu 1.0]
-check "trunk width" {
-  set trunk_nets {}
-  foreach net [tree_nets [pad_output_net clk]] {
-    set trunk 1
+
+# Clock ports whose trunks are held to the rule as well, for a layout
+# that gives the rule to them. Their walk goes on through the clock inputs
+# of the test clock multiplexers, so the link and ring trees are reached
+# from their own pads through A0 and from clk through A1. Each net is
+# named by the port that reaches it through the fewest test inputs, the
+# first one listed where two tie.
+set trunk_ports      [limit CLOCK_TRUNK_PORTS ""]
+set test_clock_muxes {u_core/u_clk_rst/u_lnk_mux/u_cell u_core/u_clk_rst/u_ring_mux/u_cell}
+set mux_clock_inputs {A0 A1}
+set mux_test_input   A1
+set trunk_muxes      {}
+
+proc is_mux_clock_input {iterm} {
+  return [expr {[lsearch -exact $::trunk_muxes [[$iterm getInst] getName]] >= 0
+                && [lsearch -exact $::mux_clock_inputs [[$iterm getMTerm] getName]] >= 0}]
+}
+
+proc is_trunk_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_tree_buffer [$iterm getInst]] && ![is_mux_clock_input $iterm]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nets from a pad's core side through tree buffers and the multiplexers,
+# each with the count of test inputs on its way
+proc trunk_walk {root} {
+  set tests [dict create $root 0]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![is_tree_buffer [$iterm getInst]]} {
-        set trunk 0
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        set count [dict get $tests $net]
+      } elseif {[is_mux_clock_input $iterm]} {
+        set count [expr {[dict get $tests $net] + ([[$iterm getMTerm] getName] eq $::mux_test_input)}]
+      } else {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        set next [$out getNet]
+        if {![dict exists $tests $next] || $count < [dict get $tests $next]} {
+          dict set tests $next $count
+          lappend queue $next
+        }
       }
     }
-    if {$trunk} {
-      lappend trunk_nets $net
+  }
+  return $tests
+}
+
+check "trunk width" {
+  set owner {}
+  if {[llength $trunk_ports] == 0} {
+    foreach net [tree_nets [pad_output_net clk]] {
+      if {[is_trunk_net $net]} {
+        dict set owner $net clk
+      }
+    }
+    if {[dict size $owner] == 0} {
+      error "no trunk net from the clk pad"
+    }
+  } else {
+    foreach name $test_clock_muxes {
+      # A name read from DEF keeps the escape of its hierarchy dividers
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {/ \\/} $name]]
+      }
+      if {$inst eq "NULL" || ![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+        error "no test clock multiplexer $name"
+      }
+      lappend trunk_muxes [$inst getName]
+    }
+    set reach {}
+    foreach port $trunk_ports {
+      if {[$block findBTerm $port] eq "NULL"} {
+        error "no port $port"
+      }
+      set found 0
+      dict for {net tests} [trunk_walk [pad_output_net $port]] {
+        if {![is_trunk_net $net]} {
+          continue
+        }
+        incr found
+        if {![dict exists $reach $net] || $tests < [lindex [dict get $reach $net] 1]} {
+          dict set reach $net [list $port $tests]
+        }
+      }
+      if {$found == 0} {
+        error "no trunk net from the $port pad"
+      }
+    }
+    foreach port $trunk_ports {
+      dict for {net way} $reach {
+        if {[lindex $way 0] eq $port} {
+          dict set owner $net $port
+        }
+      }
     }
   }
-  if {[llength $trunk_nets] == 0} {
-    error "no trunk net from the clk pad"
-  }
+  set trunk_nets [dict keys $owner]
 
   set rule [$block findNonDefaultRule $trunk_rule]
   set rule_faults {}
@@ -382,11 +478,14 @@ check "trunk width" {
 
   set unruled {}
   set narrow {}
+  set faults {}
   set length 0.0
   set longest_taper 0.0
   foreach net $trunk_nets {
-    if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne $trunk_rule} {
-      lappend unruled [$net getName]
+    set label [expr {[llength $trunk_ports] ? "[dict get $owner $net] [$net getName]" : [$net getName]}]
+    set ruled [expr {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq $trunk_rule}]
+    if {!$ruled} {
+      lappend unruled $label
     }
     set pin_boxes {}
     foreach iterm [$net getITerms] {
@@ -397,9 +496,13 @@ check "trunk width" {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-      lappend narrow "[$net getName] unrouted"
+      lappend narrow "$label unrouted"
+      lappend faults [list $label 0.0 unrouted $ruled 0]
       continue
     }
+    set net_length 0.0
+    set layers {}
+    set stretches 0
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
     set piece [odb::dbWirePathShape]
@@ -414,6 +517,8 @@ check "trunk width" {
         set width [expr {min([$shape getDX], [$shape getDY])}]
         set run   [um [expr {max([$shape getDX], [$shape getDY]) - $width}]]
         set length [expr {$length + $run}]
+        set net_length [expr {$net_length + $run}]
+        dict set layers [$layer getName] 1
         if {$width < $trunk_factor * [$layer getWidth] && $run > [um [$layer getWidth]]} {
           set at_pin 0
           foreach box $pin_boxes {
@@ -427,19 +532,52 @@ check "trunk width" {
             set longest_taper [expr {max($longest_taper, $run)}]
           }
           if {!$at_pin || $run > $taper_max} {
-            lappend narrow [format "%s %.2f um of %.2f um on %s at (%.1f %.1f)%s" [$net getName] $run [um $width] \
+            lappend narrow [format "%s %.2f um of %.2f um on %s at (%.1f %.1f)%s" $label $run [um $width] \
                               [$layer getName] [um [$shape xMin]] [um [$shape yMin]] \
                               [expr {$at_pin ? "" : ", away from its pins"}]]
+            incr stretches
           }
         }
       }
     }
+    if {!$ruled || $stretches > 0} {
+      lappend faults [list $label $net_length [lsort -dictionary [dict keys $layers]] $ruled $stretches]
+    }
   }
-  verdict [expr {[llength $unruled] == 0}] "trunk nets" \
-    "[llength $trunk_nets] nets from the clk pad to the last buffer level, [llength $unruled] without $trunk_rule [lrange $unruled 0 4]"
+
+  if {[llength $trunk_ports] == 0} {
+    verdict [expr {[llength $unruled] == 0}] "trunk nets" \
+      "[llength $trunk_nets] nets from the clk pad to the last buffer level, [llength $unruled] without $trunk_rule [lrange $unruled 0 4]"
+  } else {
+    set counts {}
+    foreach port $trunk_ports {
+      dict set counts $port 0
+    }
+    dict for {net port} $owner {
+      dict incr counts $port
+    }
+    set by_port {}
+    dict for {port count} $counts {
+      lappend by_port "$port $count"
+    }
+    verdict [expr {[llength $unruled] == 0}] "trunk nets" \
+      [format "%d nets from the %s pad%s to the last buffer level (%s), %d without %s%s" \
+         [llength $trunk_nets] [join $trunk_ports ", "] [expr {[llength $trunk_ports] > 1 ? "s" : ""}] \
+         [join $by_port ", "] [llength $unruled] $trunk_rule \
+         [expr {[llength $unruled] ? ": [join [lrange $unruled 0 4] {, }]" : ""}]]
+  }
   verdict [expr {[llength $narrow] == 0}] "trunk width" \
     [format "%.0f um of trunk wire, tapers at pins up to %.2f um (limit %.1f um), %d narrow stretches elsewhere or longer %s" \
        $length $longest_taper $taper_max [llength $narrow] [lrange $narrow 0 3]]
+
+  # Every net that fails either item, for the record
+  if {[llength $trunk_ports] > 0} {
+    foreach fault $faults {
+      lassign $fault label net_length layers ruled stretches
+      puts [format "  trunk fault %s: %.1f um on %s, %s, %d narrow stretches" $label $net_length [join $layers " "] \
+              [expr {$ruled ? "with $trunk_rule" : "without $trunk_rule"}] $stretches]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
