@@ -235,11 +235,16 @@ $(LAYOUT_OUT)/final.gds: $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/final.geometry fl
 
 # Sign-off's own parasitics are read where its last whole run left them.
 # The log stays beside the layout for the comparison table of revision 1.
-CLOCK_SPEF_DIR ?= build/signoff/gmelinite/parasitics
+# CLOCK_TRUNK_PORTS lists the clock ports whose trunks the layout holds to
+# the trunk rule, through the test clock multiplexers. Left empty, the
+# check walks the core clock's trunk alone.
+CLOCK_SPEF_DIR    ?= build/signoff/gmelinite/parasitics
+CLOCK_TRUNK_PORTS ?=
 
 .PHONY: check_clock
 check_clock: $(LAYOUT_OUT)/final.def
 	$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_OUT)/final.def CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	  CLOCK_TRUNK_PORTS="$(CLOCK_TRUNK_PORTS)" \
 	  $(OPENROAD) -no_init -exit signoff/check_clock.tcl > $(LAYOUT_OUT)/check_clock.log 2>&1; \
 	  status=$$?; cat $(LAYOUT_OUT)/check_clock.log; exit $$status
 

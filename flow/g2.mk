@@ -19,7 +19,7 @@ G2_JOBS         ?= 8
 G2_VARS      = THREADS=$(G2_THREADS) SIGNOFF_JOBS=$(G2_JOBS) SYNTH_OUT=$(G2_OUT) LAYOUT_OUT=$(G2_OUT) RTL_FILES="$(REV1_RTL_FILES)" \
                SYNTH_SDC=$(G2_SDC) SDC=$(G2_SDC) SDC_FILES="$(wildcard $(G2_SDC_DIR)/*.sdc constraints/gmel_common.sdc)" \
                GRADE=g2 SIGNOFF_CONFIG=$(G2_CONFIG) SIGNOFF_OUT=$(G2_SIGNOFF) EM_OUT=$(G2_SIGNOFF) \
-               CLOCK_SPEF_DIR=$(G2_SIGNOFF)/parasitics
+               CLOCK_SPEF_DIR=$(G2_SIGNOFF)/parasitics CLOCK_TRUNK_PORTS="clk lnk_clk ring_clk"
 
 # ----------------------------------------------------------------------------
 # Synthesis
