@@ -248,6 +248,43 @@ check_clock: $(LAYOUT_OUT)/final.def
 	  $(OPENROAD) -no_init -exit signoff/check_clock.tcl > $(LAYOUT_OUT)/check_clock.log 2>&1; \
 	  status=$$?; cat $(LAYOUT_OUT)/check_clock.log; exit $$status
 
+# The trunk case is made from the layout's own final DEF, so it runs with
+# the checks of a built layout and not in CI. Each line of its expect file
+# holds an item and a text, split by a bar, and the item's FAIL line must
+# hold the text.
+CLOCK_CASE_PORTS ?= $(or $(CLOCK_TRUNK_PORTS),clk lnk_clk ring_clk)
+CLOCK_CASES_OUT  := $(LAYOUT_OUT)/check_clock_cases
+
+.PHONY: check_clock_cases
+check_clock_cases: $(LAYOUT_OUT)/final.def tests/cases/clock/make_cases.py
+	@rm -rf $(CLOCK_CASES_OUT)
+	$(PYTHON) tests/cases/clock/make_cases.py --def $(LAYOUT_OUT)/final.def --out $(CLOCK_CASES_OUT) \
+	  --ports "$(CLOCK_CASE_PORTS)" --grade "$(GRADE)"
+	@status=0; \
+	for case in $(CLOCK_CASES_OUT)/*.def; do \
+	  name=$$(basename $$case .def); \
+	  log=$(CLOCK_CASES_OUT)/$$name.log; \
+	  if $(LAYOUT_ENV) CHECK_DEF=$$case CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_TRUNK_PORTS="$(CLOCK_CASE_PORTS)" \
+	       $(OPENROAD) -no_init -exit signoff/check_clock.tcl > $$log 2>&1; then \
+	    echo "check_clock_cases: $$name passed the check"; status=1; continue; \
+	  fi; \
+	  grep -q '^[^#]' $(CLOCK_CASES_OUT)/$$name.expect \
+	    || { echo "check_clock_cases: $$name expects nothing"; status=1; continue; }; \
+	  missed=0; \
+	  while IFS='|' read -r item text; do \
+	    case "$$item" in '#'*) continue ;; esac; \
+	    grep "^FAIL $$item: " $$log | grep -qF -- "$$text" \
+	      || { echo "check_clock_cases: $$name failed, but $$item does not name $$text"; missed=1; }; \
+	  done < $(CLOCK_CASES_OUT)/$$name.expect; \
+	  if [ $$missed = 0 ]; then \
+	    echo "check_clock_cases: $$name fails as it must, on:"; \
+	    grep "^FAIL\|^  trunk fault" $$log | cut -c1-240 | sed 's/^/    /'; \
+	  else \
+	    grep "^FAIL" $$log | head -5; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -261,6 +298,10 @@ check_clock: $(LAYOUT_OUT)/final.def
 # again from the judged database (a kept one had come from an earlier
 # layout and failed the shift of its chains).
 SIGNOFF_CHECKS += check_clock check_floorplan scan_sim xprop check_em
+
+# A layout that holds more clock pads' trunks to the rule is also seen to
+# fail its trunk case
+SIGNOFF_CHECKS += $(if $(CLOCK_TRUNK_PORTS),check_clock_cases)
 SIGNOFF_BUILT  := $(SYNTH_OUT)/synth.v $(LAYOUT_OUT)/12_final.odb $(LAYOUT_OUT)/final.odb \
                   $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/final.gds
 SIGNOFF_FINAL  := CHECK_DEF=$(LAYOUT_OUT)/final.def SCAN_DB=$(LAYOUT_OUT)/12_final.odb $(addprefix -o ,$(SIGNOFF_BUILT))
