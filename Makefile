@@ -285,6 +285,38 @@ check_clock_cases: $(LAYOUT_OUT)/final.def tests/cases/clock/make_cases.py
 	done; \
 	exit $$status
 
+# Release 1.0 and revision 1 hold only the core clock's trunk to the rule.
+# The probe runs the check on their final layouts as they stand, with the
+# trunks of every clock pad, and keeps the logs. Their trunk items fail,
+# which is the finding; the target fails only where the check could not
+# run or no longer finds a trunk net without the rule.
+FROZEN_CLOCK_PORTS   := clk lnk_clk ring_clk
+FROZEN_CLOCK_SDC     := constraints/gmel_func.sdc
+FROZEN_CLOCK_OUT     ?= build/check_clock_frozen
+FROZEN_CLOCK_LAYOUTS ?= release_1_0:build/gmelinite/final.def:build/signoff/gmelinite/parasitics \
+                        rev1:$(REV1_OUT)/final.def:$(REV1_SIGNOFF)/parasitics
+
+.PHONY: check_clock_frozen
+check_clock_frozen:
+	@mkdir -p $(FROZEN_CLOCK_OUT)
+	@status=0; \
+	for layout in $(FROZEN_CLOCK_LAYOUTS); do \
+	  name=$${layout%%:*}; rest=$${layout#*:}; def=$${rest%%:*}; spef=$${rest#*:}; \
+	  log=$(FROZEN_CLOCK_OUT)/$$name.log; \
+	  test -s $$def || { echo "check_clock_frozen: $$name has no layout at $$def"; status=1; continue; }; \
+	  BUILD_DIR=$(FROZEN_CLOCK_OUT) THREADS=$(THREADS) SDC=$(FROZEN_CLOCK_SDC) GRADE= CHECK_DEF=$$def \
+	    CLOCK_SPEF_DIR=$$spef CLOCK_TRUNK_PORTS="$(FROZEN_CLOCK_PORTS)" \
+	    $(OPENROAD) -no_init -exit signoff/check_clock.tcl > $$log 2>&1; \
+	  echo "check_clock_frozen: $$name, $$(grep '^check_clock: ' $$log || echo 'no verdict'), log $$log"; \
+	  grep "^FAIL\|^  trunk fault" $$log | cut -c1-240 | sed 's/^/    /'; \
+	  if ! grep -q "^check_clock: " $$log || grep -q "check could not run" $$log; then \
+	    echo "check_clock_frozen: the check could not run on $$name"; tail -5 $$log; status=1; \
+	  elif ! grep -q "^FAIL trunk nets: " $$log; then \
+	    echo "check_clock_frozen: $$name has every trunk net under the rule"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
