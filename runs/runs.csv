@@ -71,3 +71,5 @@ g2_pad_registers,2026-12-26,79af9d0,final,-0.107,-0.429,0.061,,0,970570,45829,tr
 release_1_2,2026-12-26,dfd0c36,signoff,-0.012,,0.034,,0,972624,36886,clean clone; make signoff and make signoff_rev1 rebuilt release 1.0 and revision 1 byte for byte (OPEN 30 and 31 passed); make signoff_g2: SIGNOFF OPEN (29 passed; open: mutants 24 of 30, slack -0.012 ns on lnk_dark[11]); own checks pass
 release_1_2,2026-12-26,dfd0c36,release,-0.012,,0.034,,0,972624,36886,signoff run --release on the grade: SIGNOFF FAIL (30 passed; failed: mutants, slack); check_views_g2 4 of 89 failed at d871d4e (verdict; shift setup of the rst_n bound 0.015 to 0.037 ns below sign-off)
 release_1_2_extra_drc,2026-12-26,dfd0c36,drc,,,,,0,,,the kit's extra DRC rules alone on the grade's GDS 97013eb33634 (the release run's): 3 of 3 items passed in 7893 s
+clock_trunks_frozen,2026-12-26,30886b3,check_clock,,,,,,,,make check_clock_frozen on release 1.0 and revision 1 with every clock pad's trunk: 28 of 30 passed on each; 48 trunk nets without clock_trunk (clk 2; lnk_clk 33; ring_clk 13); 16865 um at default width
+clock_trunks_g2,2026-12-26,30886b3,check_clock,,,,,,,,grade with CLOCK_TRUNK_PORTS: release 1.2 layout 28 of 30 (38 of 242 trunk nets without clock_trunk); new tree stage's layout 30 of 30 (244 nets); check_clock_cases fails as it must on clknet_6_0__f__00657_

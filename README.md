@@ -336,7 +336,13 @@ check (for example `g2_place`, `g2_final_odb`, `g2_check_clock`),
 `make signoff_g2`, `make views_g2 check_views_g2`, `make drc_extra_g2` and
 `make g2_picture`. Every grade target passes `GRADE=g2`, which adds the
 settings of `flow/settings/g2/` over the release's, and the grade's own
-constraints, build folder and sign-off configuration.
+constraints, build folder and sign-off configuration. The grade's clock
+check holds the trunks of `clk`, `lnk_clk` and `ring_clk` to the trunk
+rule, and its sign-off also runs `make check_clock_cases`, which must see
+the check fail on a copy of the layout with one link clock trunk net at
+the default width. `make check_clock_frozen` runs the same check on the
+final layouts of release 1.0 and revision 1 and keeps its logs (run
+record "clock trunks from every clock pad").
 
 The project needs the installed design tools named in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), OpenROAD, KLayout,
