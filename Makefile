@@ -93,7 +93,7 @@ STAGE_INPUTS_9_route_global  := flow/settings/cts.tcl flow/settings/route.tcl fl
                                 $(LAYOUT_OUT)/8_cts.stamp
 STAGE_INPUTS_10_fill         := flow/settings/route.tcl $(LAYOUT_OUT)/9_route_global.stamp
 STAGE_INPUTS_11_route_detail := flow/settings/route.tcl $(TIMING_INPUTS) $(LAYOUT_OUT)/10_fill.stamp
-STAGE_INPUTS_12_final        := flow/settings/cts.tcl flow/final_paths.tcl $(TIMING_INPUTS) $(LAYOUT_OUT)/11_route_detail.stamp
+STAGE_INPUTS_12_final        := $(TIMING_INPUTS) $(LAYOUT_OUT)/11_route_detail.stamp
 
 STAGE_BEFORE_8_cts           := 7_place_detail
 STAGE_BEFORE_9_route_global  := 8_cts
@@ -110,7 +110,7 @@ STAGE_INPUTS_11_route_eco := flow/route_eco_size.tcl flow/settings/route.tcl $(T
                              $(LAYOUT_OUT)/11_route_detail.stamp
 STAGE_BEFORE_11_route_eco := 11_route_detail
 STAGE_BEFORE_12_final     := 11_route_eco
-STAGE_INPUTS_12_final     := flow/settings/cts.tcl flow/final_paths.tcl $(TIMING_INPUTS) $(LAYOUT_OUT)/11_route_eco.stamp
+STAGE_INPUTS_12_final     := $(TIMING_INPUTS) $(LAYOUT_OUT)/11_route_eco.stamp
 endif
 
 define layout_stage

@@ -53,6 +53,7 @@ ci_g2: ci_layout
 	$(MAKE) --no-print-directory g2_sources g2_vectors
 	$(MAKE) --no-print-directory g2_bench G2_BENCH_OUT=$(CI_OUT)/g2_bench
 	$(MAKE) --no-print-directory g2_bad G2_BENCH_OUT=$(CI_OUT)/g2_bench
+	$(MAKE) --no-print-directory final_correlation_cases
 	$(MAKE) --no-print-directory ci_layout ci_equivalence $(G2_VARS)
 	$(MAKE) --no-print-directory g2_check_floorplan CHECK_DEF=$(G2_OUT)/7_place_detail.def
 	@if $(MAKE) --no-print-directory g2_check_floorplan CHECK_DEF=$(CI_DEF) UTILIZATION_MAX=0.40 \

@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 use_settings place
-use_settings cts
 
 # The grade's layout reaches this stage through its sizing ECO
 load_stage [expr {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne "" ? $::env(FINAL_FROM) : "11_route_detail"}]
@@ -38,8 +37,3 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_pa
 write_spef $build_dir/final.spef
 read_spef  $build_dir/final.spef
 report_scenes final
-
-# Ends that the grade compares with sign-off
-if {[info exists link_capture_registers]} {
-  source $flow_dir/final_paths.tcl
-}

@@ -34,7 +34,8 @@ g2_synth: $(REV1_OUT)/design.json
 # ----------------------------------------------------------------------------
 
 G2_TARGETS := floorplan pads macros scan_swap pdn place_global scan_stitch place_detail place cts route_global \
-              fill route_detail final final_odb gds check_clock check_floorplan scan_sim xprop check_em early
+              fill route_detail final final_odb gds check_clock check_floorplan scan_sim xprop check_em early \
+              final_timing final_correlation
 
 .PHONY: $(addprefix g2_,$(G2_TARGETS)) signoff_g2
 $(addprefix g2_,$(G2_TARGETS)): g2_%: $(REV1_OUT)/design.json
@@ -134,3 +135,52 @@ demand_correlation:
 	  $(DEMAND_DIR)/correlation.txt; \
 	if [ $$status -ne 0 ]; then echo "demand_correlation: FAIL, see $(DEMAND_DIR)"; exit 1; fi; \
 	echo "demand_correlation: PASS, table in $(DEMAND_DIR)/correlation.txt"
+
+# ----------------------------------------------------------------------------
+# Final timing against sign-off
+# ----------------------------------------------------------------------------
+
+# The layout tool's own extraction read the link inputs and SRAM reads up
+# to 0.12 ns away from sign-off, so the final database is extracted again
+# with OpenROAD, as sign-off extracts it, and timed on sign-off's Liberty.
+# The comparison fails where a link input or SRAM read slack differs from
+# sign-off's last whole run by more than 0.02 ns.
+FINAL_TIMING_INPUTS := flow/final_timing.tcl flow/final_paths.tcl flow/settings/demand.tcl flow/settings/cts.tcl \
+                       flow/common.tcl $(GRADE_SETTINGS) $(SDC_FILES)
+
+$(LAYOUT_OUT)/final_nominal.spef: $(LAYOUT_OUT)/final.odb flow/final_extract.tcl
+	@rm -f $@
+	$(LAYOUT_ENV) $(OPENROAD) -no_init -exit flow/final_extract.tcl > $(LAYOUT_OUT)/final_extract.log 2>&1 \
+	  || { tail -20 $(LAYOUT_OUT)/final_extract.log; exit 1; }
+	@grep -h "^final_extract: " $(LAYOUT_OUT)/final_extract.log
+
+$(LAYOUT_OUT)/final.paths.tsv: $(LAYOUT_OUT)/final_nominal.spef $(LAYOUT_OUT)/12_final.odb $(FINAL_TIMING_INPUTS)
+	@rm -f $@
+	$(LAYOUT_ENV) $(PNR) -no_init -exit flow/final_timing.tcl > $(LAYOUT_OUT)/final_timing.log 2>&1 \
+	  || { tail -20 $(LAYOUT_OUT)/final_timing.log; exit 1; }
+	@grep -h "^final_paths: " $(LAYOUT_OUT)/final_timing.log
+
+.PHONY: final_timing final_correlation final_correlation_cases
+final_timing: $(LAYOUT_OUT)/final.paths.tsv
+
+final_correlation: $(LAYOUT_OUT)/final.paths.tsv flow/final_correlation.py
+	@$(PYTHON) flow/final_correlation.py $(LAYOUT_OUT)/final.paths.tsv $(SIGNOFF_OUT)/timing \
+	  > $(LAYOUT_OUT)/final_correlation.txt; status=$$?; cat $(LAYOUT_OUT)/final_correlation.txt; exit $$status
+
+# Each case must fail the comparison with the message that it names
+final_correlation_cases: flow/final_correlation.py
+	@log=$$(mktemp); \
+	for case in tests/cases/correlation/*/; do \
+	  name=$$(basename $$case); \
+	  expect=$$(cat $$case/expect); \
+	  if $(PYTHON) flow/final_correlation.py $$case/paths.tsv $$case/signoff > $$log 2>&1; then \
+	    echo "final_correlation: case $$name passed"; rm -f $$log; exit 1; \
+	  fi; \
+	  grep -qF -- "$$expect" $$log \
+	    || { echo "final_correlation: case $$name failed otherwise"; cat $$log; rm -f $$log; exit 1; }; \
+	  echo "final_correlation: case $$name fails as it must: $$expect"; \
+	done; \
+	rm -f $$log
+
+# The grade's sign-off compares its final timing as one of its own checks
+SIGNOFF_CHECKS += $(if $(filter g2,$(GRADE)),final_correlation)

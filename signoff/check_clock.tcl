@@ -354,7 +354,7 @@ set taper_reach [microns_to_dbu 1.0]
 # named by the port that reaches it through the fewest test inputs, the
 # first one listed where two tie.
 set trunk_ports      [limit CLOCK_TRUNK_PORTS ""]
-set test_clock_muxes {u_core/u_clk_rst/u_lnk_mux/u_cell u_core/u_clk_rst/u_ring_mux/u_cell}
+set test_clock_muxes {u_core/u_clk_rst/u_lnk_mux/u_cell u_core/u_clk_rst/u_ring_mux/u_cell u_core/u_clk_rst/u_rpt_mux/u_cell}
 set mux_clock_inputs {A0 A1}
 set mux_test_input   A1
 set trunk_muxes      {}

@@ -23,6 +23,15 @@ set demand_corners {
 set demand_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # ----------------------------------------------------------------------------
+# Corner extraction
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules are nominal only. Sign-off scales their
+# capacitance by 1.12 at its slow corner and 0.88 at its fast one, and the
+# grade's final timing does the same.
+set final_capacitance_scale {slow 1.12 fast 0.88}
+
+# ----------------------------------------------------------------------------
 # Agreement with sign-off
 # ----------------------------------------------------------------------------
 

@@ -63,6 +63,14 @@ set link_setup_uncertainty 0.60
 set link_hold_uncertainty  0.05
 set link_uncertainty_modes {func mbist}
 
+# The final stage read the SRAM read paths up to 0.06 ns kinder than
+# sign-off, so their 640 capture registers carry that much setup
+# uncertainty above clk's 0.25 ns while the flow repairs
+set sram_read_registers   {u_core/u_chan*/u_*/dout* u_core/u_coinc/u_bitmap*/dout*}
+set sram_read_count       640
+set sram_read_uncertainty 0.31
+set sram_read_hold        0.05
+
 # ----------------------------------------------------------------------------
 # Clock trunks
 # ----------------------------------------------------------------------------
@@ -70,4 +78,8 @@ set link_uncertainty_modes {func mbist}
 # The trunk rule runs from every clock pad, through the test clock muxes,
 # to the last buffer level
 set trunk_clock_ports {clk lnk_clk ring_clk}
-set trunk_clock_muxes {u_core/u_clk_rst/u_lnk_mux/u_cell u_core/u_clk_rst/u_ring_mux/u_cell}
+set trunk_clock_muxes {
+  u_core/u_clk_rst/u_lnk_mux/u_cell
+  u_core/u_clk_rst/u_ring_mux/u_cell
+  u_core/u_clk_rst/u_rpt_mux/u_cell
+}
