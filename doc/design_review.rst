@@ -578,3 +578,140 @@ finding with its fix and cover.
      - ``make g2_bad``, which also requires each of the two runs to fail
        the other's message (run record of the grade's testbench vectors,
        section 5.1).
+
+5 Link window of speed grade 2
+==============================
+
+Release 1.2 left one link input of the grade -0.012 ns short of setup. The
+plan to close it (a functional capture delay on the link clock, the trunk
+rule from every clock pad, a repair margin of the link inputs' own and
+timing that agrees with sign-off, and views that time as sign-off does) was
+reviewed before it was built (L1 to L4). The following table gives each
+finding with its fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - D sized to the hold limit from a diagnostic figure that is not
+       sign-off's, measured on one of the 25 ends in func only.
+     - high
+     - D is sized from the setup need with margin, 0.30 ns at the slow
+       corner, with both derates stated, and the functional hold of all 25
+       ends is taken from sign-off's own tables at the fast and typical
+       corners in func and mbist (design specification, section 11.8).
+     - Sign-off's setup and hold of the 25 ends before and after, in the
+       run record of the grade's link window, sections 2 and 5.
+   * - L2
+     - The correlation gap was put on the flow, and 0.02 ns cannot hold
+       where repair runs on estimates.
+     - medium
+     - The link inputs carry 0.30 ns of setup uncertainty of their own
+       while the flow repairs, and the SRAM read registers 0.06 ns. The
+       diagnostic session reads sign-off's Liberty files and agrees within
+       0.008 ns. The final timing extracts the final database as sign-off
+       does and times it on sign-off's Liberty.
+     - ``make demand_correlation`` (run record of the hold demand sessions
+       against sign-off) and ``make final_correlation`` with its three bad
+       cases in CI; the correlation table of the run record of the link
+       window, section 4.
+   * - L3
+     - The trunk rule and the clock check cover only the ``clk`` pad.
+     - medium
+     - The tree stage and the clock check walk from every clock pad
+       through tree buffers and the clock inputs of the test clock muxes.
+       Releases 1.0 and 1.1 are probed with the same check and keep 48
+       trunk nets at default width, listed as their weakness.
+     - The grade's clock check, ``make check_clock_cases`` (one link clock
+       trunk net at default width must fail) and ``make
+       check_clock_frozen`` (run record of the clock trunks).
+   * - L4
+     - A buffered test clock feed cannot remove one delay cell.
+     - low
+     - Dropped from the plan.
+     - None needed.
+
+The change was then reviewed once it stood, by a reviewer who had no part
+in it, from its scripts, settings, the first trial layout and that trial's
+sign-off timing (V1 to V8). The following table gives each finding with its
+fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - The final stage read the link inputs up to 0.087 ns and the SRAM
+       reads up to 0.060 ns away from sign-off: it times on the kit's
+       Liberty and the layout tool's own extraction, while sign-off reads
+       the platform's Liberty and extracts the final database itself.
+     - high
+     - The grade's final timing extracts the final database with OpenROAD
+       and the kit's nominal rules, scales them to the corners as sign-off
+       does and times them on sign-off's Liberty. On the first trial it
+       read all 135 compared slacks within 0.009 ns of sign-off.
+       ``make final_correlation`` runs after the grade's sign-off and
+       fails above 0.02 ns.
+     - Run record of the link window, section 4, and the three bad cases
+       of ``make final_correlation_cases`` in CI.
+   * - V2
+     - The slack rows of the link input stayed in ``signoff/pending``, so
+       sign-off failed them once the path met.
+     - medium
+     - Both rows removed.
+     - The slack check of the release 1.3 run.
+   * - V3
+     - The report divider's mux ``u_rpt_mux`` was left out of the trunk
+       walk, so four trunk nets of the report clock stayed at default
+       width.
+     - medium
+     - The mux joins the walk of the tree stage and of the clock check
+       (248 trunk nets).
+     - The grade's clock check in the release 1.3 run.
+   * - V4
+     - The specification, the run record, the review rows, the README and
+       the integration notes did not give D, the margins or the new trunk
+       rule, and the grade has no table of pin timing.
+     - medium
+     - Specification section 11.8, the run record of the link window, this
+       section, the README and the integration notes. The pin timing table
+       stays the release's, and the run record gives the link inputs'
+       figures.
+     - The documents named.
+   * - V5
+     - D is taken as the mean of early and late arrivals, and any value
+       from 0.22 to 0.38 ns passes.
+     - low
+     - Kept: the tolerance is stated and the tree stage logs D at the slow
+       and fast corners. Sign-off's figures of the routed layout (0.26 ns
+       slow, 0.16 ns typical, 0.11 ns fast) are given in the run record.
+     - Run record of the link window, section 3.
+   * - V6
+     - The 0.13 ns estimate error behind the margin is release 1.2's; with
+       D in place global routes read the link inputs about 0.07 ns kinder
+       than sign-off.
+     - low
+     - The margin is kept at 0.30 ns, which covers the aim and the larger
+       figure; both figures are stated.
+     - Run record of the link window, section 3.
+   * - V7
+     - Release 1.0 and revision 1 were not rebuilt after the change.
+     - low
+     - Both rebuilt from a clean clone in the release 1.3 run.
+     - Digests in the run record of release 1.3.
+   * - V8
+     - The views check was not run on the new layout.
+     - low
+     - Run in the release 1.3 run.
+     - Run record of release 1.3.

@@ -621,9 +621,18 @@ passing. The following limits and open items stand.
   those of speed grade 2 in its run records.
 - Speed grade 2 carries hold delay on every link data input, which scan
   shift demands: in shift the link inputs are timed against ``clk``, and
-  their registers' clock crosses the core from the ``clk`` pad. The delay
-  takes setup margin from the link inputs at 8.333 ns (run record of the
-  grade's structures, section 3).
+  their registers' clock crosses the core from the ``clk`` pad. In func and
+  mbist the grade's link registers capture about 0.26 ns later at the slow
+  corner (0.11 ns at the fast one) than the ``lnk_clk`` pad's tree alone
+  would clock them, through clock buffers ahead of the link clock mux, so
+  the link inputs keep their setup at 8.333 ns (design specification,
+  section 11.8). Their setup and hold at the pins therefore differ from
+  release 1.2's by about that delay.
+- In releases 1.0 and 1.1 the trunks of ``lnk_clk`` and ``ring_clk``, and
+  two nets of the core clock's trunk that also feed the test clock muxes,
+  are routed at the default width (48 nets). The double-width rule held
+  only from the ``clk`` pad through tree buffers there. Speed grade 2 gives
+  the rule to every clock pad's trunk (run record of the clock trunks).
 - In speed grade 2 the reset and scan enable trees run long nets that
   switch together, and no analysis of crosstalk onto them has been made.
 

@@ -1256,7 +1256,8 @@ Resets and scan enable          each net of nine or more reset or scan enable pi
 The link data inputs keep the hold delay cells that scan shift demands of
 them, where they are timed against ``clk`` and their registers are clocked
 from the ``clk`` pad across the core. The reasons and the figures before
-and after are given in the run record of the grade's structures.
+and after are given in the run record of the grade's structures. Section
+11.8 gives the functional capture delay that opens their setup window.
 
 11.6 Testbench at the grade's rates
 -----------------------------------
@@ -1280,3 +1281,79 @@ grade's ports, pads, pad order and outline with release 1.0's final
 database (``[frozen]``). ``make signoff_g2`` builds release 1.0's database
 with its own thread count and the grade from a clean checkout, and runs the
 project's own checks at the grade's figures after the sign-off command.
+
+11.8 Link capture delay
+-----------------------
+
+In scan shift the 25 link capture registers (``dark_q``, ``scat_q`` and
+``lval_q`` of ``u_link_rx``) are clocked from the ``clk`` pad through the
+test input of ``u_lnk_mux``, while their data arrive from the link pads
+with a least input delay of 0 ns, so hold repair gives each link input four
+to seven delay cells. In func and mbist the same registers are clocked from
+the ``lnk_clk`` pad through the mux's functional input, close to their
+data. Release 1.2 left these inputs -0.012 ns of setup at 8.333 ns. The
+grade therefore delays the functional branch alone, from the ``lnk_clk``
+pad to input A0 of ``u_lnk_mux``, by a chain of clock buffers. Every link
+register then captures D later in func and mbist, and shift's capture
+clock, with the delay cells that it demands, does not move.
+
+D is sized from the setup that the link inputs need, with margin. Sign-off
+times the capture clock with the early derate of 0.95 in setup and the late
+derate of 1.05 in hold, and the buffers are about 2.3 times slower at the
+slow corner than at the fast one and 1.6 times slower than at the typical
+one. The following table derives D from release 1.2's sign-off figures of
+all 25 ends (the release 1.2 run).
+
+=================================== ======================================= ==============
+Figure                              Arithmetic                              Value (ns)
+=================================== ======================================= ==============
+Setup needed for +0.15 ns           0.15 - (-0.012)                         0.162
+Least D at the slow corner          0.162 / 0.95                            0.17
+D aimed at, slow corner             0.17 and margin                         0.30
+Setup gained                        0.95 x 0.30                             0.285
+Functional hold lost, fast          1.05 x 0.30 / 2.3                       0.137
+Functional hold lost, typical       1.05 x 0.30 / 1.6                       0.197
+Functional hold left, fast          0.402 - 0.137                           +0.265
+Functional hold left, typical       0.627 - 0.197                           +0.430
+Shift hold, fast, not moved         release 1.2                             +0.086
+=================================== ======================================= ==============
+
+The functional hold left stays above the +0.10 ns aim and above shift's,
+so shift, not func, still sets the delay cells, and func keeps its hold
+even if the hold figures were 0.25 ns optimistic. The tree stage measures
+the mean clock arrival of the 25 registers at the slow corner and adds
+``sg13g2_buf_4`` cells ahead of A0 until D is within 0.08 ns of 0.30 ns.
+Two buffers gave 0.247 ns at the slow corner and 0.107 ns at the fast one
+on placement estimates. The crossings between ``lnk_clk`` and the other
+clocks are bounded with the clock latency ignored, and the link FIFO, the
+link reset synchronizers and the lockup latch of scan chain 7 have both
+ends under D, so none of them moves.
+
+Hold repair pads every end that has setup to spare, so two groups of
+registers carry extra setup uncertainty while the flow repairs, in func and
+mbist. The final stage's timing has none of it.
+
+=============================== ===================== ========================================
+Registers                       Setup uncertainty     Reason
+=============================== ===================== ========================================
+25 link capture registers       0.60 ns (0.30 more)   0.13 ns of estimate error on global
+                                                      routes, the +0.15 ns aim and 0.02 ns
+                                                      of final timing error
+640 SRAM read registers         0.31 ns (0.06 more)   the final stage's own timing read them
+                                                      0.043 to 0.060 ns kinder than sign-off
+                                                      on the first trial layout
+=============================== ===================== ========================================
+
+The double-width trunk rule of section 2 holds from every clock pad. The
+tree stage walks from the ``clk``, ``lnk_clk`` and ``ring_clk`` pads
+through tree buffers and the clock inputs of the test clock muxes
+(``u_lnk_mux``, ``u_ring_mux``, ``u_rpt_mux``), the D chain included, and
+gives ``clock_trunk`` to every net whose loads are all such inputs. The
+project's clock check walks the same way for the grade.
+
+The grade's final timing extracts the final database with the kit's
+nominal rules as sign-off does, scales the capacitance by 1.12 at the slow
+corner and 0.88 at the fast one, and times it with sign-off's Liberty
+files, so that its link input and SRAM read slacks agree with sign-off's
+within 0.02 ns (``make final_correlation``).
+

@@ -22,12 +22,15 @@ gives the verdicts and messages of before.
 
 The walk starts on the core side of each listed port's input pad (the
 pad's ``p2c`` output) and goes on through tree buffers and through the
-clock inputs of the two test clock multiplexers. A net of the walk is a
+clock inputs of the three test clock multiplexers. A net of the walk is a
 trunk net when every input pin on it is a tree buffer's input or a clock
 input of those multiplexers, and every trunk net must carry the rule and
 keep its routed width, with the tapers at pins allowed as before (1 um of
 a pin, 5 um at most). The multiplexers are
-``u_core/u_clk_rst/u_lnk_mux/u_cell`` and ``u_core/u_clk_rst/u_ring_mux/u_cell``.
+``u_core/u_clk_rst/u_lnk_mux/u_cell``, ``u_core/u_clk_rst/u_ring_mux/u_cell``
+and the report divider's ``u_core/u_clk_rst/u_rpt_mux/u_cell``, which the
+first version of the walk left out (finding V3 of the design review
+record).
 The following table gives the pins that the walk passes, which are also
 the only loads that a trunk net may have.
 
@@ -35,9 +38,9 @@ the only loads that a trunk net may have.
 Cell                                Input          Walk
 =================================== ============== ===============
 Tree buffer (``sg13g2_buf_4/8/16``) ``A``          on to ``X``
-Link or ring multiplexer            ``A0``, ``A1`` on to ``X``
-Link or ring multiplexer            ``S``          stops
-``u_rpt_mux``, any other cell       any            stops
+Test clock multiplexer              ``A0``, ``A1`` on to ``X``
+Test clock multiplexer              ``S``          stops
+Any other cell                      any            stops
 =================================== ============== ===============
 
 ``A0`` is the pad's own clock and ``A1`` is ``clk``, so the link and ring
@@ -234,8 +237,7 @@ since their own check walks the core clock alone.
 * The layout of the new tree stage has not been through sign-off. Its
   clock check ran with parasitics that the check extracted itself, and the
   rule's wider wires were not checked for DRC here.
-* The report clock's tree behind ``u_rpt_mux`` and the select inputs of
-  the multiplexers are outside the walk.
+* The select inputs of the multiplexers are outside the walk.
 * The generator of the case walks the trunk in Python from the DEF, a
   second reading of the same definition. It agreed with the check on the
   number of trunk nets by port on both grade layouts (242 and 244), and a
