@@ -9,7 +9,7 @@ scan_o4_t2,2026-12-25,68f08e6,scan_stitch,-2.812,-3.137,-0.688,,,970818,48262,8 
 scan_o4_t2,2026-12-25,68f08e6,place_detail,-3.506,-4.594,-0.691,,,970818,48262,floorplan check 18 of 18; scan shift 10491 bits with 0 wrong
 synth_o4,2026-12-25,455357c,synth,-1.445,-22.429,,,,778204,41510,ORIENTATIONS 4; ideal clocks; layout estimate meets by 0.04 ns
 synth_o3,2026-12-25,455357c,synth,-1.292,-14.026,,,,752243,39370,ORIENTATIONS 3; layout estimate meets by 0.03 ns
-synth_o2,2026-12-25,455357c,synth,-1.273,-16.075,,,,717733,36642,ORIENTATIONS 2 nearest 31000 but not within 10%, so not taken; layout estimate meets by 0.04 ns; equivalent to RTL
+synth_o2,2026-12-25,455357c,synth,-1.273,-16.075,,,,717733,36642,"ORIENTATIONS 2 nearest 31000 but not within 10%, so not taken; layout estimate meets by 0.04 ns; equivalent to RTL"
 synth_o5,2026-12-25,455357c,synth,-1.457,-53.165,,,,796474,42970,ORIENTATIONS 5 for the step per orientation; layout estimate meets by 0.007 ns
 synth_o4_eq,2026-12-25,4903ad4,synth,-1.191,-19.372,,,,778348,41331,ORIENTATIONS 4 as kept; layout estimate meets by 0.05 ns; equivalent to RTL in 20 s
 place_o4_core2147,2026-12-25,e4d0816,place_global,1.041,0.000,-0.673,,,969917,47942,netlist of 4 orientations on the core of 2147.04 um; four threads
@@ -52,7 +52,7 @@ release_1_0,2026-12-26,ca50158,release,1.398,,0.085,,0,959137,36698,signoff run 
 release_1_0_extra_drc,2026-12-26,ca50158,drc,,,,,0,,,the kit's extra DRC rules alone on the release GDS: 3 of 3 items passed in 8809 s; 0 errors of the maximum rule set
 rebuild_1_0,2026-12-26,a591290,signoff,1.398,,0.085,,0,959137,36698,clean clone with an empty HOME; make signoff rebuilt release 1.0: SIGNOFF OPEN (30 passed; open: mutants); final.odb 710032053c6f and 12_final.odb 227f4d929109 equal the release's
 eco_rev1_trial_1,2026-12-26,b45b512,signoff,1.396,,0.081,,,962525,36816,first trial ECO of revision 1; --only layout and timing checks: frozen passes with 304 removed cells and 23 clock-tree changes excepted; fill removal and refill do not count against placement; IR stops on the release bench
-eco_rev1_trial_2,2026-12-26,83b1359,signoff,1.395,,0.083,,0,962497,36816,trial ECO after the review's fixes; make signoff_rev1: SIGNOFF FAIL (30 passed; failed: mutants 24 of 30, pending row added after the run started); 547 cells added, 304 removed, 0 moved, 1311 nets rerouted
+eco_rev1_trial_2,2026-12-26,83b1359,signoff,1.395,,0.083,,0,962497,36816,"trial ECO after the review's fixes; make signoff_rev1: SIGNOFF FAIL (30 passed; failed: mutants 24 of 30, pending row added after the run started); 547 cells added, 304 removed, 0 moved, 1311 nets rerouted"
 release_1_1_base,2026-12-26,9bd3068,signoff,1.398,,0.085,,0,959137,36698,clone with an empty build folder and HOME; make signoff rebuilt release 1.0: SIGNOFF OPEN (30 passed; open: mutants); databases equal to release 1.0's
 release_1_1,2026-12-26,9bd3068,signoff,1.395,,0.083,,0,962497,36816,same clone; make signoff_rev1: SIGNOFF OPEN (31 passed; open: mutants 24 of 30); ECO databases equal to trial 2's; own checks pass
 release_1_1,2026-12-26,9bd3068,release,1.395,,0.083,,0,962497,36816,signoff run --release on revision 1: SIGNOFF FAIL (31 passed; failed: mutants)
@@ -62,14 +62,17 @@ g2_synth,2026-12-26,e1c0ddc,synth,-1.338,-72.407,,,,720741,36916,speed grade 2: 
 g2_first,2026-12-26,e1c0ddc,final,-0.021,-0.021,0.074,,0,966589,47650,first layout of the grade: divider beside its mux on an early tap (report registers 0.295 ns behind their launch registers against 2.170 on the leaf); link inputs 5 to 6 delay cells; the clk to rpt_div transfer none
 g2_first_signoff,2026-12-26,e1c0ddc,signoff,,,,,0,966589,47650,SIGNOFF FAIL: 1366 nets without parasitics (tree buffer and net of one name); 9 exceptions without reason; 2 exceptions with no path (ring_clk to lnk_clk); power workload misnamed; slack 60 of 60 on the remaining parasitics
 g2_trees_held,2026-12-26,80317ad,final,0.381,0.000,0.011,,0,962002,44202,trial build/g2x: reset and scan enable trees kept from the placer and held from repair (core reset 4 deep against 29 when left open); the link mux test clock took the pad's net (insertion 3.151 ns)
-g2_second_signoff,2026-12-26,80317ad,signoff,,,,,0,956924,46428,stopped after the timing checks: slew on 7 SRAM mask pins from a tie cell's net built as a tree; slack 60 of 60; exceptions, crossings, equiv and frozen pass
-g2_third,2026-12-26,6a9c497,final,-0.005,-0.005,0.039,,0,972624,46102,no tap on the pad's net, trees for every reset net of 9 pins or more but none for tie cells, SRAM lead 0.72 ns (0.698 to 0.775); flow's own extraction
-g2_third_signoff,2026-12-26,6a9c497,signoff,-0.012,,0.034,,0,972624,46102,SIGNOFF FAIL (29 passed; failed: slack, -0.01186 ns on lnk_dark[11], 1 of 20918 endpoints; open: mutants 24 of 30); own checks: floorplan 20 of 20 (52.66%), clock 30 of 30, scan shift 0 wrong, four-state, EM 0.597 pass; 144.01 mW, IR 0.89%
+g2_second_signoff,2026-12-26,80317ad,signoff,,,,,0,956924,46428,"stopped after the timing checks: slew on 7 SRAM mask pins from a tie cell's net built as a tree; slack 60 of 60; exceptions, crossings, equiv and frozen pass"
+g2_third,2026-12-26,6a9c497,final,-0.005,-0.005,0.039,,0,972624,46102,"no tap on the pad's net, trees for every reset net of 9 pins or more but none for tie cells, SRAM lead 0.72 ns (0.698 to 0.775); flow's own extraction"
+g2_third_signoff,2026-12-26,6a9c497,signoff,-0.012,,0.034,,0,972624,46102,"SIGNOFF FAIL (29 passed; failed: slack, -0.01186 ns on lnk_dark[11], 1 of 20918 endpoints; open: mutants 24 of 30); own checks: floorplan 20 of 20 (52.66%), clock 30 of 30, scan shift 0 wrong, four-state, EM 0.597 pass; 144.01 mW, IR 0.89%"
 g2_route_margin,2026-12-26,79af9d0,final,0.022,0.000,0.056,,0,974449,46344,trial build/g2x: setup repaired to 0.15 ns on global routes; sign-off's timing alone (parasitics and slack) then missed setup by 0.076 ns on an SRAM read and hold by 0.011 ns; margin taken back to 0.05 ns
 g2_route_eco,2026-12-26,79af9d0,final,-0.005,-0.005,0.039,,0,972624,46102,trial build/g2x: sizing ECO on the routed database under 0.03 ns; no cell could be sized up on the link input paths; left out of the build
-g2_pad_registers,2026-12-26,79af9d0,final,-0.107,-0.429,0.061,,0,970570,45829,trial build/g2x: 26 input registers moved to the core edge in front of their pads; hold repair took more delay and setup fell; taken out, script not kept
-release_1_2,2026-12-26,dfd0c36,signoff,-0.012,,0.034,,0,972624,36886,clean clone; make signoff and make signoff_rev1 rebuilt release 1.0 and revision 1 byte for byte (OPEN 30 and 31 passed); make signoff_g2: SIGNOFF OPEN (29 passed; open: mutants 24 of 30, slack -0.012 ns on lnk_dark[11]); own checks pass
-release_1_2,2026-12-26,dfd0c36,release,-0.012,,0.034,,0,972624,36886,signoff run --release on the grade: SIGNOFF FAIL (30 passed; failed: mutants, slack); check_views_g2 4 of 89 failed at d871d4e (verdict; shift setup of the rst_n bound 0.015 to 0.037 ns below sign-off)
+g2_pad_registers,2026-12-26,79af9d0,final,-0.107,-0.429,0.061,,0,970570,45829,"trial build/g2x: 26 input registers moved to the core edge in front of their pads; hold repair took more delay and setup fell; taken out, script not kept"
+release_1_2,2026-12-26,dfd0c36,signoff,-0.012,,0.034,,0,972624,36886,"clean clone; make signoff and make signoff_rev1 rebuilt release 1.0 and revision 1 byte for byte (OPEN 30 and 31 passed); make signoff_g2: SIGNOFF OPEN (29 passed; open: mutants 24 of 30, slack -0.012 ns on lnk_dark[11]); own checks pass"
+release_1_2,2026-12-26,dfd0c36,release,-0.012,,0.034,,0,972624,36886,"signoff run --release on the grade: SIGNOFF FAIL (30 passed; failed: mutants, slack); check_views_g2 4 of 89 failed at d871d4e (verdict; shift setup of the rst_n bound 0.015 to 0.037 ns below sign-off)"
 release_1_2_extra_drc,2026-12-26,dfd0c36,drc,,,,,0,,,the kit's extra DRC rules alone on the grade's GDS 97013eb33634 (the release run's): 3 of 3 items passed in 7893 s
 clock_trunks_frozen,2026-12-26,30886b3,check_clock,,,,,,,,make check_clock_frozen on release 1.0 and revision 1 with every clock pad's trunk: 28 of 30 passed on each; 48 trunk nets without clock_trunk (clk 2; lnk_clk 33; ring_clk 13); 16865 um at default width
 clock_trunks_g2,2026-12-26,30886b3,check_clock,,,,,,,,grade with CLOCK_TRUNK_PORTS: release 1.2 layout 28 of 30 (38 of 242 trunk nets without clock_trunk); new tree stage's layout 30 of 30 (244 nets); check_clock_cases fails as it must on clknet_6_0__f__00657_
+g2_link_a,2026-12-26,3c52f1c,signoff_timing,0.275,,0.032,,,975367,46427,trial A of the link window: two clock buffers ahead of u_lnk_mux A0 (0.247 ns slow on estimates; 0.261 ns routed); link capture pins with 0.30 ns more setup uncertainty in repair; link and ring trunks ruled; sign-off timing: link setup +0.326 ns; SRAM reads +0.275 ns (below release 1.2); u_rpt_mux left out of the trunk walk; whole run stopped after its timing; not released
+g2_link_b,2026-12-26,555773f,final_timing,0.227,,0.033,,0,972557,46041,trial B: u_rpt_mux in the trunk walk (248 nets); SRAM read registers with 0.06 ns more setup uncertainty in repair; final timing on OpenROAD's extraction and sign-off's Liberty: link setup +0.227 ns; SRAM reads +0.287 ns; shift hold +0.118 ns; released as 1.3
+release_1_3,2026-12-26,555773f,signoff,0.227,,0.018,,0,972557,36886,clean clone; make signoff_g2 rebuilt release 1.0 byte for byte and gave SIGNOFF OPEN (30 passed; open: mutants 24 of 30); link setup +0.227 ns; SRAM reads +0.290 ns; own checks pass (clock 30 of 30 with 248 trunk nets; final_correlation 0.005 ns); make eco_rev1 rebuilt revision 1 byte for byte; check_views_g2 1 of 89 failed (verdict)

@@ -18,19 +18,19 @@ gmelinite,wire_length_um,2.65908e+06
 gmelinite_g2,bench_line_cycles,1024
 gmelinite_g2,bench_power_from_ns,285274
 gmelinite_g2,bench_power_to_ns,490266
-gmelinite_g2,cell_area_um2,972624
+gmelinite_g2,cell_area_um2,972557
 gmelinite_g2,core_area_um2,4.48084e+06
 gmelinite_g2,die_area_um2,8.08015e+06
 gmelinite_g2,excepted_endpoints,16502
 gmelinite_g2,exceptions,18
-gmelinite_g2,hold_slack_ns,0.033513
+gmelinite_g2,hold_slack_ns,0.018002
 gmelinite_g2,max_delays_ns,7
 gmelinite_g2,period_ns,7.092
-gmelinite_g2,power_mw,144.012
-gmelinite_g2,setup_slack_ns,-0.01186
+gmelinite_g2,power_mw,143.979
+gmelinite_g2,setup_slack_ns,0.226795
 gmelinite_g2,synth_cells,36886
 gmelinite_g2,timed_endpoints,86293
-gmelinite_g2,wire_length_um,2.74312e+06
+gmelinite_g2,wire_length_um,2.7461e+06
 gmelinite_rev1,bench_line_cycles,1024
 gmelinite_rev1,bench_power_from_ns,336521
 gmelinite_rev1,bench_power_to_ns,582521
