@@ -685,9 +685,9 @@ fix and cover.
        rule, and the grade has no table of pin timing.
      - medium
      - Specification section 11.8, the run record of the link window, this
-       section, the README and the integration notes. The pin timing table
-       stays the release's, and the run record gives the link inputs'
-       figures.
+       section, the README and the integration notes. ``make
+       pin_timing_g2`` writes the grade's own pin timing tables from its
+       sign-off run (``doc/pin_timing_table_g2.rst``).
      - The documents named.
    * - V5
      - D is taken as the mean of early and late arrivals, and any value

@@ -184,3 +184,12 @@ final_correlation_cases: flow/final_correlation.py
 
 # The grade's sign-off compares its final timing as one of its own checks
 SIGNOFF_CHECKS += $(if $(filter g2,$(GRADE)),final_correlation)
+
+# ----------------------------------------------------------------------------
+# Pin timing of the grade
+# ----------------------------------------------------------------------------
+
+.PHONY: pin_timing_g2
+pin_timing_g2: $(REV1_OUT)/design.json
+	@$(MAKE) --no-print-directory pin_timing $(G2_VARS) PIN_SDC=$(G2_SDC) PINS_OUT=$(G2_OUT)/pins \
+	  PIN_TABLES="doc/pin_timing_table_g2.rst doc/ring_chain_table_g2.rst"

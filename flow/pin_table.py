@@ -167,6 +167,12 @@ def run_name(signoff_dir, layout_dir):
             raise TableError(f"{report_path}: {error}")
     judged = [digest for name, digest in report.get("inputs", {}).items()
               if os.path.basename(name) == "final.odb"]
+
+    # A run that also compares the layout with a frozen one names both
+    if len(judged) > 1:
+        own = os.path.normpath(os.path.join(layout_dir, "final.odb"))
+        judged = [digest for name, digest in report.get("inputs", {}).items()
+                  if os.path.normpath(name) == own]
     if len(judged) != 1:
         raise TableError(f"{report_path}: names {len(judged)} final.odb inputs, not one")
     layout = os.path.join(layout_dir, "final.odb")

@@ -78,7 +78,13 @@ Layout (final DEF)              Trunk nets By port        No rule    Passed
 =============================== ========== ============== ========== =========
 Release 1.2 (bbf0ea3b931d)      242        206, 26, 10    38         28 of 30
 New tree stage (bf2a724da816)   244        206, 28, 10    0          30 of 30
+Release 1.3 (555773f)           248        210, 28, 10    0          30 of 30
 =============================== ========== ============== ========== =========
+
+The layout of release 1.3 passes the report divider's mux too, so four
+more nets of the report clock's trunk carry the rule, and the release run
+gave 30 of 30 with its sign-off's parasitics. Its bad case failed on the
+same net as before (``clknet_6_0__f__00657_``, 658.6 um).
 
 On the layout of release 1.2 the 38 nets are every trunk net of the link
 and ring clocks and the two core tree nets that carry ``clk`` to the

@@ -204,6 +204,7 @@ every capture register alike, and its insertion from the ``clk`` pad is
   gave 0.247 ns on estimates, 0.053 ns short of the aim and inside the
   tolerance.
 * No crosstalk analysis of the D chain or the trunks was run.
-* The grade has no pin timing table of its own. The link inputs' setup and
-  hold at the pins move by about D (0.26 ns slow, 0.11 ns fast) from
-  release 1.2's, as the tables of this record show at the registers.
+* The grade's pin timing tables (``make pin_timing_g2``) were written from
+  the release 1.3 run after it. Against the 4.5 ns input budget the link
+  inputs need 3.61 ns of setup at the pins at the slow corner, of the
+  3.83 ns that 8.333 ns leaves.
