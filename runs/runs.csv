@@ -76,3 +76,4 @@ clock_trunks_g2,2026-12-26,30886b3,check_clock,,,,,,,,grade with CLOCK_TRUNK_POR
 g2_link_a,2026-12-26,3c52f1c,signoff_timing,0.275,,0.032,,,975367,46427,trial A of the link window: two clock buffers ahead of u_lnk_mux A0 (0.247 ns slow on estimates; 0.261 ns routed); link capture pins with 0.30 ns more setup uncertainty in repair; link and ring trunks ruled; sign-off timing: link setup +0.326 ns; SRAM reads +0.275 ns (below release 1.2); u_rpt_mux left out of the trunk walk; whole run stopped after its timing; not released
 g2_link_b,2026-12-26,555773f,final_timing,0.227,,0.033,,0,972557,46041,trial B: u_rpt_mux in the trunk walk (248 nets); SRAM read registers with 0.06 ns more setup uncertainty in repair; final timing on OpenROAD's extraction and sign-off's Liberty: link setup +0.227 ns; SRAM reads +0.287 ns; shift hold +0.118 ns; released as 1.3
 release_1_3,2026-12-26,555773f,signoff,0.227,,0.018,,0,972557,36886,clean clone; make signoff_g2 rebuilt release 1.0 byte for byte and gave SIGNOFF OPEN (30 passed; open: mutants 24 of 30); link setup +0.227 ns; SRAM reads +0.290 ns; own checks pass (clock 30 of 30 with 248 trunk nets; final_correlation 0.005 ns); make eco_rev1 rebuilt revision 1 byte for byte; check_views_g2 1 of 89 failed (verdict)
+release_1_3,2026-12-26,555773f,release,0.227,,0.018,,0,972557,36886,signoff run --release on the grade: SIGNOFF FAIL (31 passed; failed: mutants); lock 3 of 3 and record 18 of 18 passed
