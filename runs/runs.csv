@@ -77,3 +77,4 @@ g2_link_a,2026-12-26,3c52f1c,signoff_timing,0.275,,0.032,,,975367,46427,trial A 
 g2_link_b,2026-12-26,555773f,final_timing,0.227,,0.033,,0,972557,46041,trial B: u_rpt_mux in the trunk walk (248 nets); SRAM read registers with 0.06 ns more setup uncertainty in repair; final timing on OpenROAD's extraction and sign-off's Liberty: link setup +0.227 ns; SRAM reads +0.287 ns; shift hold +0.118 ns; released as 1.3
 release_1_3,2026-12-26,555773f,signoff,0.227,,0.018,,0,972557,36886,clean clone; make signoff_g2 rebuilt release 1.0 byte for byte and gave SIGNOFF OPEN (30 passed; open: mutants 24 of 30); link setup +0.227 ns; SRAM reads +0.290 ns; own checks pass (clock 30 of 30 with 248 trunk nets; final_correlation 0.005 ns); make eco_rev1 rebuilt revision 1 byte for byte; check_views_g2 1 of 89 failed (verdict)
 release_1_3,2026-12-26,555773f,release,0.227,,0.018,,0,972557,36886,signoff run --release on the grade: SIGNOFF FAIL (31 passed; failed: mutants); lock 3 of 3 and record 18 of 18 passed
+release_1_3_extra_drc,2026-12-26,555773f,drc,,,,,0,,,the kit's extra DRC rules alone on the grade's GDS c5596c71d484 (the release run's): 3 of 3 items passed in 7791 s

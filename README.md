@@ -29,12 +29,13 @@ gave the same figures.
 The RTL is frozen at commit 7948210, where the sizing rule set
 `ORIENTATIONS` to 2 (specification, sections 1.1 and 7.6).
 
-**Speed grade 2 (release 1.2) is not signed off either.** It is revision
+**Speed grade 2 (release 1.3) is not signed off either.** It is revision
 1 built again for a 141.0 MHz core and a 120 MHz link on release 1.0's die,
 pads and core, with constraints, settings, vectors and a sign-off
-configuration of its own (specification, section 11). Its whole sign-off
-run ends with the setup of one link input 0.012 ns short at the slow
-corner and the mutant score open; see the release 1.2 section.
+configuration of its own (specification, section 11). Release 1.3 closes
+its link inputs' setup with a delay of the functional link clock (+0.227 ns
+at sign-off, where release 1.2 had -0.012 ns), and its whole sign-off run
+ends SIGNOFF OPEN on the mutant score alone; see the release 1.3 section.
 
 **Revision 1 (release 1.1) is not signed off either.** It gives channel 1
 its own CFAR factor and minimum response under `CTRL.split` and reads
@@ -96,8 +97,8 @@ side by side in the run record `runs/eco_rev1.rst`, section 6.
 | Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), 16 of 20; no survivor in the changed code | `release_1_1`, 9bd3068 |
 
 The following table gives speed grade 2's figures against the grade's
-targets, from the release run of release 1.2 (`release_1_2`, commit
-dfd0c36), which gave the same figures as the grade's third whole run.
+targets, from the release run of release 1.3 (`release_1_3`, commit
+555773f).
 
 ![Routed speed grade 2](doc/layout_g2.png)
 
@@ -105,21 +106,27 @@ dfd0c36), which gave the same figures as the grade's third whole run.
 
 | Target | Limit | Speed grade 2 | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 141.0 MHz (7.092 ns), every mode and corner | -0.012 ns (open): one of 20,918 endpoints, `lnk_dark[11]` at 8.333 ns; +1.074 ns typical, +2.020 ns shift | `release_1_2`, dfd0c36 |
-| Hold | 50 ps uncertainty, every mode and corner | +0.034 ns worst | `release_1_2`, dfd0c36 |
-| Throughput | 1,024 core cycles a line at the grade's rates | `FIGURE line_cycles 1024` (link at 7.085 ns) | `release_1_2` bench, dfd0c36 |
-| Standard cells | ceiling 62,000 | 36,886 synthesized, 46,102 placed | `release_1_2`, dfd0c36 |
-| Die area | at most 8,080,148 um2 | 8,080,147 um2, release 1.0's die, pads and core (frozen table 4 of 4) | `release_1_2`, dfd0c36 |
-| Utilization | at most 53.0% routed (987,666 um2 of standard cells) | 52.66%, 972,624 um2 | `release_1_2`, dfd0c36 |
-| Core clock insertion | under 3.5 ns from the `clk` pad, slow corner | 2.739 ns (2.749 ns in shift) | `release_1_2`, dfd0c36 |
-| Crossings | every crossing and asynchronous input within 7.0 ns, `lnk_clk` to `ring_clk` included | bounded; exceptions 3 of 3, constrained 26 of 26 | `release_1_2`, dfd0c36 |
-| Static IR drop | 1.6% at peak power | 0.89% at 144.01 mW | `release_1_2`, dfd0c36 |
-| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.597 of the allowed half limit | `release_1_2`, dfd0c36 |
-| Signal layers, TM2.bR | Metal1 to Metal5; 5 um beside wide lines | 0 signal shapes above Metal5; 0 supply pairs closer | `release_1_2`, dfd0c36 |
-| DRC, LVS | clean with fill and seal ring | 0 markers; clean | `release_1_2`, dfd0c36 |
-| Scan | 8 chains, shift on the final netlist | 9,635 flops, 10,157 bits shifted, 0 wrong | `release_1_2`, dfd0c36 |
-| Memory BIST | passes in simulation on the final netlist | passes on RTL and both netlists (gate-level 24 of 24) | `release_1_2`, dfd0c36 |
-| Mutants | 26 of 30 | 24 of 30 (open), the draw and survivors of revision 1 | `release_1_2`, dfd0c36 |
+| Core clock, setup | 141.0 MHz (7.092 ns), every mode and corner | +0.227 ns worst, the link input `lnk_dark[9]` at 8.333 ns; +1.233 ns typical, +1.786 ns shift | `release_1_3`, 555773f |
+| Link inputs, setup | +0.15 ns aim, func and mbist, slow corner | +0.227 ns worst of 25 (release 1.2: -0.012 ns) | `release_1_3`, 555773f |
+| Link inputs, functional hold | at least +0.10 ns, fast corner | +0.322 ns (typical +0.506 ns); shift +0.117 ns | `release_1_3`, 555773f |
+| SRAM read paths | no worse than release 1.2 (+0.286 ns) | +0.290 ns worst, slow corner | `release_1_3`, 555773f |
+| Hold | 50 ps uncertainty, every mode and corner | +0.018 ns worst (release 1.2: +0.034 ns) | `release_1_3`, 555773f |
+| Final timing against sign-off | within 0.02 ns, link inputs and SRAM reads | 0.005 ns at most over 135 slacks (`make final_correlation`) | `release_1_3`, 555773f |
+| Throughput | 1,024 core cycles a line at the grade's rates | `FIGURE line_cycles 1024` (link at 7.085 ns) | `release_1_3` bench, 555773f |
+| Standard cells | ceiling 62,000 | 36,886 synthesized, 46,041 placed | `release_1_3`, 555773f |
+| Die area | at most 8,080,148 um2 | 8,080,147 um2, release 1.0's die, pads and core (frozen table 4 of 4) | `release_1_3`, 555773f |
+| Utilization | at most 53.0% routed (987,666 um2 of standard cells) | 52.66%, 972,557 um2 | `release_1_3`, 555773f |
+| Core clock insertion | under 3.5 ns from the `clk` pad, slow corner | 2.756 ns (2.761 ns in shift) | `release_1_3`, 555773f |
+| Clock trunks | double width from every clock pad to the last buffer level | 248 trunk nets (clk 210, lnk_clk 28, ring_clk 10), 0 without the rule (clock check 30 of 30) | `release_1_3`, 555773f |
+| Crossings | every crossing and asynchronous input within 7.0 ns, `lnk_clk` to `ring_clk` included | bounded; exceptions 3 of 3, constrained 26 of 26 | `release_1_3`, 555773f |
+| Static IR drop | 1.6% at peak power | 0.89% at 143.98 mW | `release_1_3`, 555773f |
+| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.593 of the allowed half limit | `release_1_3`, 555773f |
+| Signal layers, TM2.bR | Metal1 to Metal5; 5 um beside wide lines | 0 signal shapes above Metal5; 0 supply pairs closer | `release_1_3`, 555773f |
+| DRC, LVS | clean with fill and seal ring | 0 markers (3 of 3); clean (24 of 24) | `release_1_3`, 555773f |
+| Extra DRC rules | clean | 3 of 3 items passed on the release GDS (c5596c71d484), 130 minutes | `drc_extra_g2`, 555773f |
+| Scan | 8 chains, shift on the final netlist | 9,635 flops, 10,157 bits shifted, 0 wrong | `release_1_3`, 555773f |
+| Memory BIST | passes in simulation on the final netlist | passes on RTL and both netlists (gate-level 24 of 24) | `release_1_3`, 555773f |
+| Mutants | 26 of 30 | 24 of 30 (open), the draw and survivors of revision 1 | `release_1_3`, 555773f |
 
 ## Status
 
@@ -174,6 +181,14 @@ Closed:
   scan enable built as buffer trees, a re-derived SRAM lead, a utilization
   ceiling in the floorplan check, the whole sign-off run, views, review rows
   G1 to G5 and R1 to R12.
+- The grade's link window (release 1.3, specification, section 11.8): the
+  functional link clock delayed by two clock buffers ahead of its mux, the
+  trunk rule from every clock pad through the test clock muxes in the tree
+  stage and the clock check, repair margins of the link inputs and SRAM
+  reads of their own, a final timing that agrees with sign-off within
+  0.005 ns, a hold-demand session on sign-off's Liberty, views that time
+  the shift-mode reset as sign-off does, the early BIST bad runs with a
+  message each, and review rows L1 to L4 and V1 to V8.
 
 Open (with its figure and cause in `signoff/pending`):
 
@@ -185,23 +200,22 @@ Open (with its figure and cause in `signoff/pending`):
   release 1.0.
 - Mutants of speed grade 2: the same 24 of 30 as revision 1, mutant for
   mutant.
-- Setup of speed grade 2 in func and mbist at the slow corner: -0.012 ns on
-  the link input `lnk_dark[11]`, one endpoint of 20,918. The link inputs
-  carry the hold delay that scan shift demands, and four attempts left the
-  window between that hold and this setup at about 0.05 ns (run record
-  `runs/g2_structures.rst`, section 3).
 
 Known weaknesses are listed in the design review record (F8: RTL
 simulation of the divided report clock; C3: no bad run for split taking
 effect in mid-line; G5: no bound between `lnk_clk` and `ring_clk` in
 releases 1.0 and 1.1; R1, R3 and R12: the grade's link input hold delay,
 no crosstalk analysis of its reset trees, the layout's mode files found by
-fixed names, and two bad runs of releases 1.0 and 1.1 with one message)
-and in the integration notes (section 11). `make
-check_views` and `make check_views_rev1` fail on the release runs' views
-for the verdict alone, since they accept only SIGNOFF PASS, and `make
-check_views_g2` also on the shift-mode setup of the chip reset's bound
-(`runs/release_1_2.rst`, section 4). In revision 1,
+fixed names, and two bad runs of releases 1.0 and 1.1 with one message;
+L3: 48 trunk nets of releases 1.0 and 1.1, the link and ring clocks' and
+two of the core clock's, routed at the default width, found by `make
+check_clock_frozen`) and in the integration notes (section 11). `make
+check_views`, `make check_views_rev1` and `make check_views_g2` fail on the
+release runs' views for the verdict alone, since they accept only SIGNOFF PASS
+(release 1.3: 88 of 89 items pass on the grade's views). The flow's own final stage still times on
+the kit's Liberty and the layout tool's extraction, up to 0.087 ns away
+from sign-off on the link inputs; the grade's final timing (`make
+g2_final_timing`) is the figure to read. In revision 1,
 66 of the ECO's 448 cells found no free site within 12 rows of their
 spots and lie up to 276 um away (run record `runs/eco_rev1.rst`).
 
@@ -295,6 +309,28 @@ The hand-off of the grade is built by make and is not committed:
 | `make check_views_g2` | reads them back against the interface pins and the grade's sign-off run; accepts only SIGNOFF PASS |
 | `make drc_extra_g2` | the kit's extra DRC rules on the grade's GDS |
 
+## Release 1.3
+
+Release 1.3 is speed grade 2 at commit 555773f. **Release 1.3 is not
+signed off.** Its release run from a clean clone with an empty build folder
+and an empty HOME (run record `runs/release_1_3.rst`) ran `make signoff_g2`,
+then `make eco_rev1`, `make views_g2 check_views_g2` and the release bars
+on the grade. It rebuilt release 1.0 and revision 1 with databases byte for
+byte their releases', and the grade with the databases and GDS of its
+development run. `make signoff_g2` gave SIGNOFF OPEN with 30 checks passed,
+open the mutant score alone, and every check of the project's own passed,
+the clock check with every clock pad's trunk and the final timing within
+0.005 ns of sign-off among them. The release bars on the grade gave SIGNOFF FAIL with 31 checks passed, failed on the mutant score alone. `make check_views_g2` failed
+the verdict alone, 88 of 89 items passing. The kit's extra DRC rules passed on the grade's GDS of that digest, 3 of 3
+items (`runs/release_1_3.rst`, section 5).
+
+The link inputs' setup is closed at its cause. The functional branch of the
+link clock is delayed by two clock buffers ahead of its mux (0.26 ns at the
+slow corner), so every link register captures later in func and mbist
+while scan shift, which demands their hold delay, keeps its capture clock
+(specification, section 11.8; run record `runs/g2_link_window.rst`). The
+figures before and after are in the grade's targets table above.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
@@ -309,8 +345,9 @@ floorplan check and its bad cases, the early sign-off of the placed design
 and the equivalence of the placed netlist with the RTL, and for speed
 grade 2 its vectors and their check, its bench and bad runs, its layout to
 detailed placement with the floorplan check and the ceiling's bad case,
-the equivalence of its placed netlist with the patched RTL and its early
-sign-off.
+the bad cases of its final timing comparison, the equivalence of its
+placed netlist with the patched RTL and its early sign-off. On a clean
+clone of commit b79c0de with an empty HOME it passed in 17.4 minutes.
 
 Other targets: `make synth`, `make place` (floorplan to detailed placement),
 `make equivalence`, `make early`, `make check_floorplan`, `make scan_sim`,
@@ -339,7 +376,11 @@ unchanged, the grade's runs through the sign-off bench check, and its bad
 runs), `make g2_synth` and `make g2_STAGE` for every layout stage and own
 check (for example `g2_place`, `g2_final_odb`, `g2_check_clock`),
 `make signoff_g2`, `make views_g2 check_views_g2`, `make drc_extra_g2`,
-`make g2_picture` and `make demand_correlation`, which holds the hold
+`make g2_picture`, `make g2_final_timing` and `make g2_final_correlation`
+(the final database extracted as sign-off extracts it, timed on sign-off's
+Liberty and compared with the grade's last whole sign-off run within
+0.02 ns, which the grade's sign-off also runs), and `make
+demand_correlation`, which holds the hold
 demand sessions of the 25 link capture registers to the grade's sign-off
 tables within 0.02 ns (Run record: hold demand sessions against sign-off).
 Every grade target passes `GRADE=g2`, which adds the settings of
