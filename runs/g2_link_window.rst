@@ -189,8 +189,11 @@ by sign-off's constrained and exceptions checks.
 
 Sign-off's crossings check (10 of 10 items), its constrained and exceptions
 checks and its clock and electrical checks (slew on every clock net) pass
-in the release 1.3 run. The clock check's port-register spread counts
-every capture register alike, and its insertion from the ``clk`` pad is
+in the release 1.3 run. The clock check's port-register spread and clock
+slew items pass as in release 1.2, the spread at 0.133 ns in func and
+0.418 ns in shift at the slow corner (0.118 and 0.414 ns before, limits
+0.20 and 1.00 ns) and the worst clock slew at 1.330 ns, at the ``clk``
+pad's input (limit 2.50 ns). Its insertion from the ``clk`` pad is
 2.756 ns at the slow corner in func and 2.761 ns in shift (clock check 30 of 30, with 248 trunk nets and none without the rule).
 
 6 Not checked, or missed
