@@ -12,6 +12,9 @@ PYTHON       ?= python3
 # sign-off's
 TIMER_SETTINGS ?= tools/timer.tcl
 
+# Sourced by the metal revision's detailed route for its antenna cure
+ROUTE_BRIDGES  ?= tools/route_bridges.tcl
+
 TOP          := gmel_chip
 ORIENTATIONS ?= 2
 THREADS      ?= 4
