@@ -148,22 +148,8 @@ foreach {mode sdc} $modes {
 # Clock network
 # ----------------------------------------------------------------------------
 
-proc pad_output_net {port} {
-  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isPad]} {
-      set out [$inst findITerm p2c]
-      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-        return [$out getNet]
-      }
-    }
-  }
-  error "no input pad on $port"
-}
-
-proc is_tree_buffer {inst} {
-  return [expr {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] >= 0}]
-}
+# The walk of the trunks, shared with the metal revision's trunk stage
+source $root/signoff/trunk_walk.tcl
 
 # Nets of the core clock's tree from the pad through buffers, root first
 proc tree_nets {root} {
@@ -348,64 +334,8 @@ set taper_max   [limit CLOCK_TAPER_MAX 5.0]
 set taper_reach [microns_to_dbu 1.0]
 
 # Clock ports whose trunks are held to the rule as well, for a layout
-# that gives the rule to them. Their walk goes on through the clock inputs
-# of the test clock multiplexers, so the link and ring trees are reached
-# from their own pads through A0 and from clk through A1. Each net is
-# named by the port that reaches it through the fewest test inputs, the
-# first one listed where two tie.
+# that gives the rule to them (the walk is in the shared file)
 set trunk_ports      [limit CLOCK_TRUNK_PORTS ""]
-set test_clock_muxes {u_core/u_clk_rst/u_lnk_mux/u_cell u_core/u_clk_rst/u_ring_mux/u_cell u_core/u_clk_rst/u_rpt_mux/u_cell}
-set mux_clock_inputs {A0 A1}
-set mux_test_input   A1
-set trunk_muxes      {}
-
-proc is_mux_clock_input {iterm} {
-  return [expr {[lsearch -exact $::trunk_muxes [[$iterm getInst] getName]] >= 0
-                && [lsearch -exact $::mux_clock_inputs [[$iterm getMTerm] getName]] >= 0}]
-}
-
-proc is_trunk_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![is_tree_buffer [$iterm getInst]] && ![is_mux_clock_input $iterm]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Nets from a pad's core side through tree buffers and the multiplexers,
-# each with the count of test inputs on its way
-proc trunk_walk {root} {
-  set tests [dict create $root 0]
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_tree_buffer $inst]} {
-        set count [dict get $tests $net]
-      } elseif {[is_mux_clock_input $iterm]} {
-        set count [expr {[dict get $tests $net] + ([[$iterm getMTerm] getName] eq $::mux_test_input)}]
-      } else {
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
-          continue
-        }
-        set next [$out getNet]
-        if {![dict exists $tests $next] || $count < [dict get $tests $next]} {
-          dict set tests $next $count
-          lappend queue $next
-        }
-      }
-    }
-  }
-  return $tests
-}
 
 check "trunk width" {
   set owner {}
@@ -419,43 +349,7 @@ check "trunk width" {
       error "no trunk net from the clk pad"
     }
   } else {
-    foreach name $test_clock_muxes {
-      # A name read from DEF keeps the escape of its hierarchy dividers
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {/ \\/} $name]]
-      }
-      if {$inst eq "NULL" || ![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
-        error "no test clock multiplexer $name"
-      }
-      lappend trunk_muxes [$inst getName]
-    }
-    set reach {}
-    foreach port $trunk_ports {
-      if {[$block findBTerm $port] eq "NULL"} {
-        error "no port $port"
-      }
-      set found 0
-      dict for {net tests} [trunk_walk [pad_output_net $port]] {
-        if {![is_trunk_net $net]} {
-          continue
-        }
-        incr found
-        if {![dict exists $reach $net] || $tests < [lindex [dict get $reach $net] 1]} {
-          dict set reach $net [list $port $tests]
-        }
-      }
-      if {$found == 0} {
-        error "no trunk net from the $port pad"
-      }
-    }
-    foreach port $trunk_ports {
-      dict for {net way} $reach {
-        if {[lindex $way 0] eq $port} {
-          dict set owner $net $port
-        }
-      }
-    }
+    set owner [trunk_owner $trunk_ports]
   }
   set trunk_nets [dict keys $owner]
 

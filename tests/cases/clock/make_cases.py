@@ -40,7 +40,7 @@ def settings(grade):
             value = tcl_setting(text, name)
             if value:
                 found[name] = value
-    check = (root / "signoff/check_clock.tcl").read_text()
+    check = (root / "signoff/trunk_walk.tcl").read_text()
     for name in ("test_clock_muxes", "mux_clock_inputs", "mux_test_input"):
         found[name] = tcl_setting(check, name)
     missing = [name for name in ("clock_buffers", "trunk_rule", "test_clock_muxes", "mux_clock_inputs",
