@@ -20,6 +20,10 @@ OPENROAD     ?= openroad
 # is compared with sign-off's, if tools/tools.mk names a file
 TIMER_SETTINGS ?=
 
+# Router options of the metal revision's detailed route that cure antenna
+# violations by metal alone, if tools/tools.mk names a file
+ROUTE_BRIDGES  ?=
+
 LAYOUT_OUT   ?= $(SYNTH_OUT)
 NETLIST      ?= $(SYNTH_OUT)/synth.v
 SDC          ?= constraints/gmel_func.sdc
@@ -371,3 +375,4 @@ include eco/eco.mk
 include flow/eco.mk
 include grade2/grade2.mk
 include flow/g2.mk
+include flow/metal.mk

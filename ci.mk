@@ -8,8 +8,9 @@ CI_NETLIST   := $(LAYOUT_OUT)/7_place_detail.v
 
 .PHONY: ci ci_model ci_bench ci_rev1 ci_g2 ci_layout ci_floorplan ci_early ci_equivalence ci_reset
 
-# Model, bench and mutants first, and then revision 1's patched copy, as
-# they need only the sources; then the layout through global placement,
+# Model, bench and mutants first, and then revision 1's patched copy, with
+# the lock and design checks of its metal revision, as they need only the
+# sources; then the layout through global placement,
 # scan stitching and legalization, its own checks, the early sign-off of
 # the placed design and the equivalence of its netlist, and last the reset
 # sweep over the clock crossings, and speed grade 2 through placement. Cells
@@ -41,6 +42,14 @@ ci_rev1:
 	$(MAKE) --no-print-directory rev1_model rev1_vectors
 	$(SIGNOFF) run signoff/gmelinite_rev1.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/rev1_bench
 	$(MAKE) --no-print-directory rev1_bad REV1_BENCH_OUT=$(CI_OUT)/rev1_bench
+	$(SIGNOFF) run $(REV1M_CONFIG) --only lock,design -j $(THREADS) --out $(CI_OUT)/rev1_metal
+
+# The metal revision runs the lock and design checks above on its own
+# configuration, but no early check: it has no placed layout of its own,
+# since its cells and places are revision 1's, which exist only once
+# release 1.0 is routed (make final_odb) and revision 1's ECO has run on
+# it, and CI builds no routed layout. Its constraints are judged by the
+# whole sign-off run of make signoff_rev1_metal.
 
 # ----------------------------------------------------------------------------
 # Speed grade 2: vectors, bench and bad runs, placement, equivalence of the
