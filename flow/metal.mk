@@ -186,17 +186,22 @@ metal_compare: flow/metal_compare.py
 	  --before-clock $(FROZEN_CLOCK_OUT)/rev1.log --after-clock $(REV1M_OUT)/check_clock.log --out $(METAL_COMPARE)
 
 # ----------------------------------------------------------------------------
-# Global-route overflow of the trunk nets
+# Global-route overflow with and without the rule
 # ----------------------------------------------------------------------------
 
+# Every signal net routed globally again from revision 1's database and
+# from the trunk stage's, whose trunk nets carry the rule
 .PHONY: metal_overflow
-metal_overflow: $(REV1M_OUT)/metal_2_route_global.odb flow/metal_overflow.tcl
+metal_overflow: $(REV1M_OUT)/metal_1_trunks.odb $(METAL_START) flow/metal_overflow.tcl
 	@mkdir -p $(REV1M_OUT)/overflow
-	$(METAL_ENV) BUILD_DIR=$(REV1M_OUT)/overflow OVERFLOW_DB=$(REV1M_OUT)/metal_2_route_global.odb \
-	  OVERFLOW_REPORT=$(REV1M_OUT)/overflow/congestion.rpt \
-	  $(PNR) -no_init -exit flow/metal_overflow.tcl > $(REV1M_OUT)/overflow/metal_overflow.log 2>&1 \
-	  || { tail -5 $(REV1M_OUT)/overflow/metal_overflow.log; exit 1; }
-	@grep -h "^metal_overflow: " $(REV1M_OUT)/overflow/metal_overflow.log
+	@for layout in revision_1:$(METAL_START) metal_revision:$(REV1M_OUT)/metal_1_trunks.odb; do \
+	  name=$${layout%%:*}; database=$${layout#*:}; \
+	  $(METAL_ENV) BUILD_DIR=$(REV1M_OUT)/overflow OVERFLOW_DB=$$database \
+	    OVERFLOW_REPORT=$(REV1M_OUT)/overflow/$$name.rpt \
+	    $(PNR) -no_init -exit flow/metal_overflow.tcl > $(REV1M_OUT)/overflow/$$name.log 2>&1 \
+	    || { tail -5 $(REV1M_OUT)/overflow/$$name.log; exit 1; }; \
+	  echo "$$name: $$(grep -h '^metal_overflow: .*markers' $(REV1M_OUT)/overflow/$$name.log)"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Masks below Metal1 and of the grid

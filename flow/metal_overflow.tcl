@@ -2,11 +2,14 @@
 # metal_overflow.tcl    Global-route overflow of a whole routed database
 # ============================================================================
 
-# A report session, which saves nothing. On the global route stage's
-# database, whose trunk nets have lost their wires, it routes those nets
-# globally again under their rule, with the flow's layers and adjustments
-# and every other wire in place, and counts the congestion markers of that
-# route, in the clock channel between the macro columns and elsewhere.
+# A report session, which saves nothing. It removes the wires of every
+# signal net of the database and routes them all globally again, with the
+# flow's layers and adjustments and each net's own rule, and counts the
+# congestion markers of that route, in the clock channel between the
+# macro columns and elsewhere. On revision 1's database and on the trunk
+# stage's, it shows what the rule on the trunk nets costs the global
+# route of the whole design. The ECO's own incremental route counts only
+# its nets against the grid, so its overflow says little.
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -20,6 +23,20 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set report $::env(OVERFLOW_REPORT)
 file delete -force $report
+# Every signal wire goes, so that each net counts against the grid
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "metal_overflow: wires of $cleared signal nets removed"
+
 # Markers of an earlier route in the database go first, so that the
 # report holds this route's alone
 set category [$block findMarkerCategory "Global route"]
