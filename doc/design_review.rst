@@ -715,3 +715,172 @@ fix and cover.
      - low
      - Run in the release 1.3 run.
      - Run record of release 1.3.
+
+6 Metal revision of revision 1
+==============================
+
+Releases 1.0 and 1.1 route the trunk nets of the link and ring clocks, and
+the nets of ``clk`` that also feed a test clock multiplexer, at the default
+width. The metal revision gives them the trunk rule and routes them again
+on revision 1's routed database, with no cell changed, and bounds the
+link-ring crossing in func and mbist (design specification, section 12).
+The plan was reviewed before it was built (M1, M2 and three lesser
+points). The following table gives each finding with its fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - M1
+     - A bound from ``ring_clk`` to ``lnk_clk`` matches no path, and
+       sign-off refuses an exception that matches nothing.
+     - medium
+     - The metal revision's own constraint file bounds ``lnk_clk`` to
+       ``ring_clk`` alone (8.5 ns, clock latency ignored, no hold check) in
+       func and mbist, and states why the other direction has none. The
+       release's mode files stay as they are.
+     - Sign-off's exceptions, constrained and crossings checks of the
+       metal revision (run record of the metal revision, section 3).
+   * - M2
+     - In shift, paths from the link and ring trees into core registers
+       have no lockup latch and were padded to near their hold margin, so
+       a change of the trees' insertion moves their hold.
+     - medium
+     - The change is measured on a trial. Each tree's insertion in func
+       and in shift and sign-off's shift hold of every such end at the
+       fast and typical corners are given before and after. A miss would
+       be mended by routing alone, and one that routing cannot mend listed
+       with its figure.
+     - The tables of the trial and of the release run in the run record of
+       the metal revision, sections 2 and 4.
+   * - M3
+     - The level inherits revision 1's mutant score and needs a pending
+       row of its own name.
+     - low
+     - Row ``gmelinite_rev1_metal:mutants:all`` with revision 1's figure
+       and survivors.
+     - ``signoff/pending`` and the verdict of the release run.
+   * - M4
+     - Timing at the pins moves with the trees' insertion.
+     - low
+     - ``make pin_timing_rev1_metal`` writes pin timing and ring chain
+       tables of the metal revision's own.
+     - ``doc/pin_timing_table_rev1_metal.rst`` and
+       ``doc/ring_chain_table_rev1_metal.rst``.
+   * - M5
+     - The rule is set after signal routing has taken the tracks, and the
+       60.32 um clock channel is the one north-south route between the
+       macro columns.
+     - low
+     - The trial reports global-route overflow and the nets ripped up in
+       the channel and beside the macros (``make metal_reroutes``).
+     - Run record of the metal revision, section 1.
+   * - M6
+     - The plan and the clock trunk record count 48 nets without the
+       rule, but the walk has also reached the report clock's
+       multiplexer since release 1.3 (V3), so it finds 52 on revision 1.
+     - low
+     - The trunk stage requires the 52 by port (clk 6, lnk_clk 33,
+       ring_clk 13) and gives all of them the rule. The specification,
+       the clock trunk record and the README give the 52.
+     - ``make metal_cases``: the stage fails with the 48 of the record.
+   * - M7
+     - The plan expected the wider trunks to lower the link and ring
+       trees' insertion. Sign-off's extraction does not lower a wire's
+       resistance with its width, and the reroute added 246 vias, so the
+       trees' insertion rose by 0.03 to 0.06 ns and core-to-tree paths
+       lose hold in shift.
+     - medium
+     - Measured and stated; no end misses, so no net was mended. The
+       trunk rule is kept, as the requirements ask for it.
+     - Run record of the metal revision, section 4, and its generated
+       tables.
+
+The change was then reviewed once it stood, by a reviewer who had no part
+in it, from its scripts, configuration, constraints and the trial's
+layout, sign-off tables and logs (W1 to W9). The following table gives
+each finding with its fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - W1
+     - The global route's overflow was not reported honestly: the ECO's
+       incremental route counts only its own 52 nets against the grid,
+       and the congestion report held eight old markers of revision 1's
+       route.
+     - high
+     - ``make metal_overflow`` routes every signal net globally again,
+       from revision 1's database and from the trunk stage's, and counts
+       this route's markers alone, in the clock channel and elsewhere.
+     - Run record of the metal revision, section 1.
+   * - W2
+     - The ECO makes the trunks more resistive in sign-off's view (vias
+       850 to 1,096, resistance 25,431 to 30,720 ohm), and the
+       extraction ignores the double width.
+     - high
+     - Measured and stated (M7). The routing was not changed to fewer
+       layer changes or double-cut vias, since every figure holds; the
+       rise is listed as a weakness of the metal revision.
+     - Run record of the metal revision, sections 4 and 6.
+   * - W3
+     - The goal ``nets_rerouted`` was missing from the configuration.
+     - medium
+     - Added at 126, the trial's 115 plus 10%.
+     - The goals check of the release run.
+   * - W4
+     - The shift hold table followed only paths from the trees into the
+       core, which gain hold, and hid ends whose worst path starts
+       elsewhere.
+     - medium
+     - ``flow/metal_compare.py`` gives both directions, marks such ends,
+       and adds the chip's worst hold in every mode and corner.
+     - Run record of the metal revision, section 4.
+   * - W5
+     - A draft table took revision 1's clock check log for both layouts.
+     - medium
+     - The comparison refuses two logs that are the same file or the
+       same text, and the tables read the metal layout's own log.
+     - ``runs/rev1_metal_tables.rst``.
+   * - W6
+     - The metal-only claim at mask level had no check, and the
+       configuration claimed grid fill that the database never holds.
+     - medium
+     - ``make metal_masks`` compares every GDS layer other than Metal1 to
+       Metal5 and their vias with revision 1's, and a bad case with one
+       box on Activ must fail. The configuration's comment is corrected.
+     - ``make metal_masks`` and ``make metal_cases`` in the sign-off
+       checks of the metal revision.
+   * - W7
+     - The crossing constraint gave the grade's reason (no common
+       period); at 10 and 50 ns the clocks meet every ring cycle.
+     - low
+     - The file and the specification give the real reason: the clocks
+       come from separate pads with no phase relation.
+     - ``constraints/rev1_metal/gmel_link_ring.sdc``, specification
+       section 12.3.
+   * - W8
+     - The bad cases had not been seen to fail.
+     - low
+     - Run in the trial and the release run. The first mask case passed,
+       since its box fell on existing Activ; it now lies in the keep-out.
+     - ``make metal_cases`` in the release run.
+   * - W9
+     - Pin tables, run record, README section and the clock trunk
+       record were still to be written, and the antenna bridge's net is
+       not named.
+     - low
+     - Written from the release run. The router's log does not name the
+       bridged net, which is stated.
+     - The documents named.

@@ -30,6 +30,14 @@ layout of release 1.0. Its pin-out, pad ring, outline and bond pads are
 those of release 1.0, so a board or head laid out for release 1.0 takes
 either revision.
 
+Release 1.4 is the metal revision of revision 1. It routes the trunks of
+the link and ring clocks at twice the default width, as the core clock's,
+and changes only the metal layers above the cells. Its netlist, registers
+and ``ID`` are revision 1's, so software cannot tell the two apart, and
+the part is told apart by its marking alone (section 8.1). Its timing at
+the link and ring pins differs from revision 1's by a few tens of
+picoseconds (section 10.5).
+
 The tables of sections 2.2, 3.2 and 9.2 are generated from the hand-off views
 and the sign-off run by ``make doc_tables`` and name the layout that they
 were read from, that of the fifth whole sign-off run (run record "Fifth
@@ -355,6 +363,10 @@ Revision   Build                           ``ID``     Bits 7:3
 1          change to the routed release    0x6D0A     1
 ========== =============================== ========== =========
 
+The metal revision of revision 1 (release 1.4) reads 0x6D0A as well,
+since it has no revision bits that metal alone can set. It is told apart by
+its marking alone.
+
 Both read 0x6D in bits 15:8 and ``ORIENTATIONS`` = 2 in bits 2:0. A die
 that reads another value is of another build of the design. Software that
 compares the whole of ``ID`` with 0x6D02 rejects revision 1. Such software
@@ -580,6 +592,20 @@ of revision 1 beside release 1.0 are given in the run record of revision 1.
 The pin timing and supply current tables of this document were not
 regenerated for revision 1.
 
+10.5 Views of the metal revision
+--------------------------------
+
+The views of the metal revision are built by ``make views_rev1_metal`` and
+read back by ``make check_views_rev1_metal`` in the same way, from its own
+final database and sign-off run (``signoff/gmelinite_rev1_metal.toml``),
+and lie in ``build/rev1_metal/views/``. Their pins, pad list, abstract,
+netlists and scan chains are revision 1's, while the parasitics and timing
+models are those of the rerouted trunks. ``make pin_timing_rev1_metal``
+writes the metal revision's pin timing and ring chain tables
+(``doc/pin_timing_table_rev1_metal.rst`` and
+``doc/ring_chain_table_rev1_metal.rst``), whose link and ring figures move
+with the trees' insertion, 0.03 to 0.06 ns later than revision 1's.
+
 11 Known limits and open items
 ==============================
 
@@ -613,7 +639,14 @@ passing. The following limits and open items stand.
   check with a setup slack of 1.961 ns at the slow corner. The check
   assumes a phase relation that the board does not give, and at other
   periods of the two clocks it can fail or lose its meaning. Speed grade 2
-  bounds the pair instead (design review record, finding G5).
+  and the metal revision of revision 1 bound the pair instead (design
+  review record, findings G5 and M1).
+- Release 1.0 and revision 1 route 52 clock trunk nets at the default
+  width: every trunk net of ``lnk_clk`` and ``ring_clk`` and six of
+  ``clk`` that also feed a test clock multiplexer. The metal revision of
+  revision 1 routes them under the rule.
+- The design has no metal-programmable revision bits, so the metal
+  revision reads revision 1's ``ID``.
 - No package is defined, and no board-level signal integrity analysis has
   been made.
 - The tables and figures of this document are those of revision 0. The

@@ -1357,3 +1357,137 @@ corner and 0.88 at the fast one, and times it with sign-off's Liberty
 files, so that its link input and SRAM read slacks agree with sign-off's
 within 0.02 ns (``make final_correlation``).
 
+
+12 Metal revision of revision 1
+===============================
+
+12.1 Change
+-----------
+
+Section 9.4 gives the trunk of every clock tree twice the default width and
+spacing, from the clock pad to the inputs of the last buffer level, and
+section 11.8 holds that rule from every clock pad. Release 1.0 and
+revision 1 gave it only to nets reached from the ``clk`` pad through tree
+buffers alone. Their link and ring trees and the nets of ``clk`` that also
+feed a test clock multiplexer's input are routed at the default width. The
+trees' cells, places and sinks are right; only their wires lack the rule.
+
+The metal revision gives the rule to those nets and routes them again, as a
+metal-only ECO on revision 1's routed database. No cell is added, removed,
+resized or moved, so the part keeps revision 1's base-layer masks. Nothing
+that software sees changes: the netlist, the scan chains, ``ID`` (0x6D0A)
+and every register are revision 1's. It is released as 1.4.
+
+The design has no metal-programmable revision bits, so the metal revision
+cannot be told apart by ``ID``. It is told apart by its marking and its GDS
+alone. This is a limit of the base design: the next base-layer revision
+should give ``ID`` a field whose value is set by metal alone, such as tie
+cells whose outputs are chosen by a via or a Metal1 strap.
+
+The trunk nets are found by the walk of the project's clock check, from the
+core side of each clock pad through tree buffers and the clock inputs of
+the three test clock multiplexers (``u_lnk_mux``, ``u_ring_mux`` and
+``u_rpt_mux``). On revision 1's database the walk finds 52 trunk nets
+without the rule. The following table gives them by the port that names
+each.
+
+============ ===== =================================================================
+Port         Nets  Nets
+============ ===== =================================================================
+``clk``      6     the two feeds of the link and ring multiplexers' ``A1`` inputs,
+                   which also feed tree buffers, the feed of the report clock
+                   multiplexer's ``A1`` input, and the three trunk nets of the
+                   report clock's tree behind it
+``lnk_clk``  33    every trunk net of the link tree
+``ring_clk`` 13    every trunk net of the ring tree
+============ ===== =================================================================
+
+The record of the clock trunks counts 48 of them: the walk reached the
+report clock multiplexer only after that count was made, in speed grade 2.
+
+12.2 Change order
+-----------------
+
+The metal revision is one chain of scripted stages on revision 1's routed
+database as ``make eco_rev1`` rebuilds it. Each stage saves its database,
+and the final files come from the flow's own final stage.
+
+=================== =======================================================================
+Stage               Action
+=================== =======================================================================
+Trunk nets          the walk of the clock check on the database; the stage prints every
+                    trunk net without the rule, requires the counts by port of
+                    section 12.1, and gives each net ``clock_trunk``
+Global route        the wires of those nets removed, and the nets routed again by an
+                    incremental global route
+Detailed route      the detailed route of the changed nets, in which the router may rip
+                    up and reroute neighbouring signal nets; antenna violations cured
+                    by metal bridges alone; the stage fails if any cell was added,
+                    removed, resized or moved, fill cells included
+Final files         the flow's final stage; the GDS is merged again, and its metal
+                    fill on Metal1 to Metal5 is made again from the new wires, while
+                    the Activ and GatPoly fill, which follow the cell outlines, the
+                    seal ring and the power grid come out unchanged
+=================== =======================================================================
+
+A timing miss would be mended by routing alone, by lengthening or
+relayering the failing data net, since a delay cell is a cell; a net that
+routing cannot mend is listed with its figure. The run record of the metal
+revision gives the routing report and the timing before and after.
+
+12.3 Link-ring crossing
+-----------------------
+
+In func and mbist the one path between the link and ring trees runs from
+the lockup latch of scan chain 7 (``scan_lockup_7_2``, on ``lnk_clk``) to
+the scan input of a ring register. It carries nothing while the scan enable
+is held low. The two clocks come from separate pads with no phase relation,
+but the release's constraints time the pair as one clock of 10 ns against
+one of 50 ns. The metal revision bounds it like the chip's other crossings, in a
+constraint file of its own (``constraints/rev1_metal/gmel_link_ring.sdc``)
+that sign-off reads after the release's func and mbist mode files, which
+stay as they are: 8.5 ns from ``lnk_clk`` to ``ring_clk`` with clock
+latency ignored, and no hold check. No path runs from ``ring_clk`` to
+``lnk_clk``, so that direction has no bound, since an exception that
+matches no path is refused. In shift both trees carry ``clk``, and the pair
+stays timed as one clock.
+
+12.4 Sign-off
+-------------
+
+The metal revision is signed off with ``signoff/gmelinite_rev1_metal.toml``.
+It includes the locked limits of the chip, so its limits are release 1.0's,
+and names revision 1's patched design and synthesized netlist. Its
+``[frozen]`` table starts from revision 1's final database and keeps the
+ports, netlist, clock tree, placement, base layers, pins, pin order and
+outline with no exception, and the power grid's layers TopMetal1, TopMetal2
+and the vias to them. Its own goals hold the cells added, removed, resized
+and moved at 0 and the nets routed again at 126, within 10% of the
+trial's 115. It runs revision 1's RTL and bench, so it inherits revision
+1's mutant score.
+
+``make signoff_rev1_metal`` runs the project's own checks after the
+sign-off command, with ``clk``, ``lnk_clk`` and ``ring_clk`` in the clock
+check's trunk walk, and four of the metal revision's own. The following
+table gives them.
+
+==================== ==========================================================
+Target               Check
+==================== ==========================================================
+``metal_overflow``   every signal net routed globally again, from revision 1's
+                     database and from the trunk stage's; markers counted in
+                     the clock channel and elsewhere
+``metal_reroutes``   every net whose wires differ from revision 1's, in the
+                     clock channel, beside the macros or elsewhere; fails where
+                     a trunk net was not routed again
+``metal_masks``      every GDS layer other than Metal1 to Metal5 and Via1 to
+                     Via4 draws the same shapes as revision 1's GDS
+``metal_cases``      the trunk stage with the 48 of the record, the route with
+                     a moved cell, the report with a trunk net that was not
+                     routed again and the masks with a box on Activ must fail
+==================== ==========================================================
+
+The metal revision's timing at the pins moves with the link and ring
+trees' insertion, so it has pin timing and ring chain tables of its own
+(``doc/pin_timing_table_rev1_metal.rst`` and
+``doc/ring_chain_table_rev1_metal.rst``).

@@ -234,6 +234,27 @@ The lengths are the check's own measure, the sum of each wire shape's
 length less its width. The records of release 1.0 and revision 1 stand,
 since their own check walks the core clock alone.
 
+Since release 1.3 the walk also passes the report clock's multiplexer
+``u_rpt_mux`` (review row V3), and on both layouts it then finds four more
+nets of ``clk`` without the rule, 52 in all (``make check_clock_frozen``
+in the development build at commit de7cdac, with the same result from the
+check before its walk moved to a file of its own). The following table
+gives the four.
+
+======== ========================== =========== ======================
+Port     Net                        Length (um) Layers
+======== ========================== =========== ======================
+clk      ``clknet_leaf_4__00653_``          2.6 Metal2
+clk      ``clknet_0__00685_``             898.2 Metal3 to Metal5
+clk      ``clknet_2_0__f__00685_``        775.1 Metal3 to Metal5
+clk      ``clknet_2_1__f__00685_``        556.9 Metal3 to Metal5
+======== ========================== =========== ======================
+
+The first feeds the multiplexer's ``A1`` input and the other three are the
+trunk of the report clock's tree behind it. The 52 nets hold 19,098 um of
+wire at the default width. The metal revision of revision 1 gives all 52
+the rule (run record of the metal revision).
+
 5 Not checked
 =============
 
