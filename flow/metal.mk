@@ -190,9 +190,12 @@ metal_compare: flow/metal_compare.py
 # ----------------------------------------------------------------------------
 
 # Every signal net routed globally again from revision 1's database and
-# from the trunk stage's, whose trunk nets carry the rule
+# from the trunk stage's, whose trunk nets carry the rule. The start is
+# tested, not made: in the metal revision's own sign-off make, revision
+# 1's stage rules would take the metal revision's folder as their base.
 .PHONY: metal_overflow
-metal_overflow: $(REV1M_OUT)/metal_1_trunks.odb $(METAL_START) flow/metal_overflow.tcl
+metal_overflow: $(REV1M_OUT)/metal_1_trunks.odb flow/metal_overflow.tcl
+	@test -s $(METAL_START) || { echo "metal_overflow: no database at $(METAL_START); run make eco_rev1 first"; exit 1; }
 	@mkdir -p $(REV1M_OUT)/overflow
 	@for layout in revision_1:$(METAL_START) metal_revision:$(REV1M_OUT)/metal_1_trunks.odb; do \
 	  name=$${layout%%:*}; database=$${layout#*:}; \
