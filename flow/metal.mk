@@ -112,16 +112,22 @@ signoff_rev1_metal: eco_rev1_metal
 # ----------------------------------------------------------------------------
 
 # They carry the parasitics and figures of the last whole sign-off run of
-# the metal revision, so make signoff_rev1_metal comes first
+# the metal revision, so make signoff_rev1_metal comes first. The views and
+# the pin tables read the release's func and mbist files with the metal
+# revision's bound after them, as its sign-off does.
+REV1M_VIEW_VARS = VIEW_SDC=$(REV1M_SDC_DIR)/gmel_func.sdc VIEW_SDC_func=$(REV1M_SDC_DIR)/gmel_func.sdc \
+                  VIEW_SDC_mbist=$(REV1M_SDC_DIR)/gmel_mbist.sdc
+
 .PHONY: views_rev1_metal check_views_rev1_metal pin_timing_rev1_metal
 views_rev1_metal: eco_rev1_metal
-	@$(MAKE) --no-print-directory views $(REV1M_VARS) $(REV1M_HELD)
+	@$(MAKE) --no-print-directory views $(REV1M_VARS) $(REV1M_VIEW_VARS) $(REV1M_HELD)
 
 check_views_rev1_metal: views_rev1_metal
-	@$(MAKE) --no-print-directory check_views $(REV1M_VARS) $(REV1M_HELD)
+	@$(MAKE) --no-print-directory check_views $(REV1M_VARS) $(REV1M_VIEW_VARS) $(REV1M_HELD)
 
 pin_timing_rev1_metal: eco_rev1_metal
 	@$(MAKE) --no-print-directory pin_timing $(REV1M_VARS) $(REV1M_HELD) PINS_OUT=$(REV1M_OUT)/pins \
+	  PIN_SDC=$(REV1M_SDC_DIR)/gmel_func.sdc \
 	  PIN_TABLES="doc/pin_timing_table_rev1_metal.rst doc/ring_chain_table_rev1_metal.rst"
 
 # ----------------------------------------------------------------------------
