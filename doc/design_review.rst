@@ -800,6 +800,17 @@ points). The following table gives each finding with its fix and cover.
        trunk rule is kept, as the requirements ask for it.
      - Run record of the metal revision, section 4, and its generated
        tables.
+   * - M8
+     - The views' timing sessions read one file a mode, the release's, so
+       the metal revision's views were timed without the link-ring bound
+       and read fast setup 3.145 ns against sign-off's 3.207 ns (found by
+       ``make check_views_rev1_metal`` in the release run).
+     - low
+     - Mode files of the metal revision's own source the release's file
+       and then the bound; its views and pin tables read them, and the
+       views carry the bound for the integrator.
+     - ``make check_views_rev1_metal``: 88 of 89 items, failing on the
+       verdict alone (run record of release 1.4).
 
 The change was then reviewed once it stood, by a reviewer who had no part
 in it, from its scripts, configuration, constraints and the trial's

@@ -1450,7 +1450,9 @@ stay as they are: 8.5 ns from ``lnk_clk`` to ``ring_clk`` with clock
 latency ignored, and no hold check. No path runs from ``ring_clk`` to
 ``lnk_clk``, so that direction has no bound, since an exception that
 matches no path is refused. In shift both trees carry ``clk``, and the pair
-stays timed as one clock.
+stays timed as one clock. The metal revision's views and pin tables read
+its own func and mbist files (``constraints/rev1_metal/gmel_func.sdc`` and
+``gmel_mbist.sdc``), which source the release's file and then the bound.
 
 12.4 Sign-off
 -------------

@@ -78,3 +78,8 @@ g2_link_b,2026-12-26,555773f,final_timing,0.227,,0.033,,0,972557,46041,trial B: 
 release_1_3,2026-12-26,555773f,signoff,0.227,,0.018,,0,972557,36886,clean clone; make signoff_g2 rebuilt release 1.0 byte for byte and gave SIGNOFF OPEN (30 passed; open: mutants 24 of 30); link setup +0.227 ns; SRAM reads +0.290 ns; own checks pass (clock 30 of 30 with 248 trunk nets; final_correlation 0.005 ns); make eco_rev1 rebuilt revision 1 byte for byte; check_views_g2 1 of 89 failed (verdict)
 release_1_3,2026-12-26,555773f,release,0.227,,0.018,,0,972557,36886,signoff run --release on the grade: SIGNOFF FAIL (31 passed; failed: mutants); lock 3 of 3 and record 18 of 18 passed
 release_1_3_extra_drc,2026-12-26,555773f,drc,,,,,0,,,the kit's extra DRC rules alone on the grade's GDS c5596c71d484 (the release run's): 3 of 3 items passed in 7791 s
+rev1_metal_trial,2026-12-27,570bb45,signoff,1.457,,0.070,3,0,962497,46953,"trial of the metal revision in the development folder with the scripts of 570bb45: the 52 trunk nets without the rule found by the clock check's walk, given clock_trunk and routed again; 115 nets rerouted (2 in the clock channel), no cell changed; whole sign-off FAIL on the record row alone (no row yet), mutants open, 30 passed; clock check 30 of 30; own checks and bad cases pass; link and ring insertion +0.03 to +0.06 ns; taken as the release's layout"
+release_1_4_first,2026-12-27,b5070c2,signoff,1.457,,0.070,3,0,962497,46953,"first release run from a clean clone: the trial's databases and GDS byte for byte; sign-off OPEN (30 passed; open: mutants); make metal_overflow failed, as it named revision 1's database as a prerequisite and the sign-off make tried to rebuild revision 1 from the metal revision's folder; every other own check passed; stopped after the sign-off; its extra DRC run went on"
+release_1_4,2026-12-27,e628ac6,signoff,1.457,,0.070,3,0,962497,46953,"release run from a clean clone: release 1.0, revision 1 and speed grade 2 rebuilt byte for byte, the metal revision byte for byte the trial's; make signoff_rev1_metal gave SIGNOFF OPEN (30 passed; open: mutants 24 of 30), goals 7 of 7 (nets rerouted 115 of at most 126), frozen 12 of 12; every own check passed (clock 30 of 30, overflow, rerouted nets, masks, bad cases)"
+release_1_4,2026-12-27,e628ac6,release,1.457,,0.070,3,0,962497,46953,"signoff run --release on the metal revision: SIGNOFF FAIL (31 passed; failed: mutants); lock 2 of 2 and record 18 of 18 passed; check_views_rev1_metal at e628ac6 failed the verdict and the fast setup of func and mbist (views timed without the link-ring bound); at ed826f9 in the same clone 88 of 89 (verdict alone)"
+release_1_4_extra_drc,2026-12-27,b5070c2,drc,,,,,0,,,"the kit's extra DRC rules alone on the metal revision's GDS ec705db25ef5 (the release run's digest), in the first release run's clone: 3 of 3 items passed in 8178 s"

@@ -47,3 +47,19 @@ gmelinite_rev1,setup_slack_ns,1.39479
 gmelinite_rev1,synth_cells,36816
 gmelinite_rev1,timed_endpoints,86293
 gmelinite_rev1,wire_length_um,2.76491e+06
+gmelinite_rev1_metal,bench_line_cycles,1024
+gmelinite_rev1_metal,bench_power_from_ns,336521
+gmelinite_rev1_metal,bench_power_to_ns,582521
+gmelinite_rev1_metal,cell_area_um2,962497
+gmelinite_rev1_metal,core_area_um2,4.48084e+06
+gmelinite_rev1_metal,die_area_um2,8.08015e+06
+gmelinite_rev1_metal,excepted_endpoints,16502
+gmelinite_rev1_metal,exceptions,18
+gmelinite_rev1_metal,hold_slack_ns,0.069991
+gmelinite_rev1_metal,max_delays_ns,8.5
+gmelinite_rev1_metal,period_ns,8.511
+gmelinite_rev1_metal,power_mw,120.405
+gmelinite_rev1_metal,setup_slack_ns,1.45694
+gmelinite_rev1_metal,synth_cells,36816
+gmelinite_rev1_metal,timed_endpoints,86293
+gmelinite_rev1_metal,wire_length_um,2.76548e+06

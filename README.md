@@ -37,6 +37,14 @@ its link inputs' setup with a delay of the functional link clock (+0.227 ns
 at sign-off, where release 1.2 had -0.012 ns), and its whole sign-off run
 ends SIGNOFF OPEN on the mutant score alone; see the release 1.3 section.
 
+**The metal revision of revision 1 (release 1.4) is not signed off
+either.** It routes the 52 clock trunk nets that releases 1.0 and 1.1
+left at the default width under the double-width rule, by a metal-only
+ECO on revision 1's routed database that moves no cell, and bounds the
+link-ring crossing in its own constraints (specification, section 12).
+Its whole sign-off run ends SIGNOFF OPEN on the mutant score alone; see
+the release 1.4 section.
+
 **Revision 1 (release 1.1) is not signed off either.** It gives channel 1
 its own CFAR factor and minimum response under `CTRL.split` and reads
 0x6D0A in `ID` (interface specification, sections 6.1 and 6.4). It is
@@ -60,6 +68,7 @@ measured, with the run and commit that gave each figure.
 | Die area | at most 8,080,148 um2 | 8,080,147 um2 (core 2,116.80 um, die 2,842.56 um) | `release_1_0`, ca50158 |
 | Utilization | 53% square core | 52.4% routed | `release_1_0`, ca50158 |
 | Core clock insertion delay | under 3.5 ns from the pad, slow corner | 2.48 ns (2.66 ns in shift) | `release_1_0`, ca50158 |
+| Clock trunks | double width from every clock pad to the last buffer level | missed: 52 trunk nets at the default width (the 48 of the clock trunk record, 33 of `lnk_clk`, 13 of `ring_clk` and 2 of `clk`, and 4 of the report clock's branch), 19,098 um of wire; the metal revision of release 1.4 mends them in revision 1 | `make check_clock_frozen`, see the release 1.4 section |
 | Static IR drop | 1.6% at peak power | 0.74% at 120.22 mW | `release_1_0`, ca50158 |
 | Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.513 of the allowed half limit | `release_1_0`, ca50158 |
 | Signal layers | Metal1 to Metal5 | 0 signal shapes above Metal5; the 73 port shapes above it lie on their bond pads (floorplan check) | `release_1_0`, ca50158 |
@@ -91,6 +100,7 @@ side by side in the run record `runs/eco_rev1.rst`, section 6.
 | Static IR drop | 1.6% at peak power | 0.74% at 120.40 mW | `release_1_1`, 9bd3068 |
 | Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.513 of the allowed half limit | `release_1_1`, 9bd3068 |
 | Scan | 8 chains, shift on the final netlist | 9,635 flops, chain 7 of 1,221, 10,413 bits shifted, 0 wrong | `release_1_1`, 9bd3068 |
+| Clock trunks | double width from every clock pad to the last buffer level | missed: the same 52 trunk nets as release 1.0 at the default width, as the ECO left the trees alone | `make check_clock_frozen`, see the release 1.4 section |
 | ECO: cells moved | 0 | 0 | `release_1_1`, 9bd3068 |
 | ECO: cells added, removed, nets routed again | 602, 335, 1,443 (trial run + 10%) | 547, 304, 1,311 | `release_1_1`, 9bd3068 |
 | Equivalence | final netlist equal to the patched netlist | 6 of 6 items | `release_1_1`, 9bd3068 |
@@ -127,6 +137,38 @@ targets, from the release run of release 1.3 (`release_1_3`, commit
 | Scan | 8 chains, shift on the final netlist | 9,635 flops, 10,157 bits shifted, 0 wrong | `release_1_3`, 555773f |
 | Memory BIST | passes in simulation on the final netlist | passes on RTL and both netlists (gate-level 24 of 24) | `release_1_3`, 555773f |
 | Mutants | 26 of 30 | 24 of 30 (open), the draw and survivors of revision 1 | `release_1_3`, 555773f |
+
+The following table gives the metal revision's figures against revision
+1's standard, from the release run of release 1.4 (`release_1_4`, commit
+e628ac6). Revision 1's figure stands beside each where it moved.
+
+![Trunk nets of the metal revision](runs/rev1_metal_trunks.png)
+
+*The 52 trunk nets that the metal revision routed again under the rule:
+`lnk_clk`, `ring_clk` and `clk` each in a colour. Drawn by `make
+metal_picture`.*
+
+| Target | Limit | Metal revision (revision 1) | Run, commit |
+|---|---|---|---|
+| Clock trunks | double width from every clock pad to the last buffer level | 282 trunk nets (clk 236, lnk_clk 33, ring_clk 13), 0 without the rule, tapers up to 4.25 um (clock check 30 of 30); 52 nets routed again | `release_1_4`, e628ac6 |
+| Core clock, setup | 8.511 ns, every mode and corner | +1.457 ns worst, the link inputs (+1.395 ns) | `release_1_4`, e628ac6 |
+| Hold | 50 ps uncertainty, every mode and corner | +0.070 ns worst, `row_learned[2]` of channel 0's window (+0.083 ns) | `release_1_4`, e628ac6 |
+| Shift hold, link and ring trees to and from the core | met at the fast and typical corners | +0.136 ns worst into the core (+0.101 ns), +0.107 ns worst from the core (+0.159 ns) | `release_1_4`, e628ac6 |
+| Core clock insertion | under 3.5 ns from the `clk` pad, slow corner | 2.505 ns (2.655 ns in shift) | `release_1_4`, e628ac6 |
+| Link and ring tree insertion | reported before and after | +0.033 to +0.056 ns on the mean, func and shift (run record `runs/rev1_metal.rst`, section 4) | `release_1_4`, e628ac6 |
+| Crossings | every crossing bounded, `lnk_clk` to `ring_clk` included | 8.5 ns bound, +7.156 ns; exceptions 3 of 3, constrained 26 of 26, crossings 10 of 10 | `release_1_4`, e628ac6 |
+| Frozen layout | ports, netlist, clock tree, placement, base layers, pins, pin order, outline and the grid's layers kept | 12 of 12 items; GDS masks outside Metal1 to Metal5 and their vias unchanged, 30 layers (`make metal_masks`) | `release_1_4`, e628ac6 |
+| ECO goals | cells added, removed, resized, moved 0; nets routed again 126 (trial + 10%) | 0, 0, 0, 0; 115 | `release_1_4`, e628ac6 |
+| Global-route overflow | reported | 3 congestion markers, 2 in the clock channel, with every net routed again (revision 1: 3, 3) | `make metal_overflow`, e628ac6 |
+| Equivalence, rtl | final netlist equal to the patched netlist and RTL | 6 of 6, 7 of 7 | `release_1_4`, e628ac6 |
+| Static IR drop | 1.6% at peak power | 0.74% at 120.41 mW | `release_1_4`, e628ac6 |
+| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.513 of the allowed half limit | `release_1_4`, e628ac6 |
+| Signal layers, TM2.bR | Metal1 to Metal5; 5 um beside wide lines | 0 signal shapes above Metal5; 0 supply pairs closer | `release_1_4`, e628ac6 |
+| DRC, LVS, antennas | clean with fill and seal ring | 0 markers (3 of 3); clean; 0 antenna violations, one metal bridge | `release_1_4`, e628ac6 |
+| Extra DRC rules | clean | 3 of 3 items passed on the release GDS (ec705db25ef5), 136 minutes | `drc_extra_rev1_metal`, b5070c2 (the same GDS) |
+| Scan | 8 chains, shift on the final netlist | 9,635 flops, 10,413 bits shifted, 0 wrong | `release_1_4`, e628ac6 |
+| Memory BIST | passes in simulation on the final netlist | gate-level 24 of 24 | `release_1_4`, e628ac6 |
+| Mutants | 26 of 30 | 24 of 30 (open), the draw and survivors of revision 1 | `release_1_4`, e628ac6 |
 
 ## Status
 
@@ -189,6 +231,15 @@ Closed:
   0.005 ns, a hold-demand session on sign-off's Liberty, views that time
   the shift-mode reset as sign-off does, the early BIST bad runs with a
   message each, and review rows L1 to L4 and V1 to V8.
+- The metal revision of revision 1 (release 1.4, flow/metal_*,
+  specification, section 12): the 52 trunk nets without the rule found by
+  the clock check's own walk and routed again under it on revision 1's
+  routed database with no cell changed, the link-ring crossing bounded in
+  its own constraints, its sign-off configuration with the frozen table,
+  the grid's layers and the ECO's goals, reports of the global-route
+  overflow, the rerouted nets and the GDS masks, each own check seen to
+  fail on its bad case, its pin timing and ring chain tables, and review
+  rows M1 to M8 and W1 to W9.
 
 Open (with its figure and cause in `signoff/pending`):
 
@@ -200,6 +251,8 @@ Open (with its figure and cause in `signoff/pending`):
   release 1.0.
 - Mutants of speed grade 2: the same 24 of 30 as revision 1, mutant for
   mutant.
+- Mutants of the metal revision: the same 24 of 30 as revision 1, on its
+  RTL and bench.
 
 Known weaknesses are listed in the design review record (F8: RTL
 simulation of the divided report clock; C3: no bad run for split taking
@@ -207,12 +260,16 @@ effect in mid-line; G5: no bound between `lnk_clk` and `ring_clk` in
 releases 1.0 and 1.1; R1, R3 and R12: the grade's link input hold delay,
 no crosstalk analysis of its reset trees, the layout's mode files found by
 fixed names, and two bad runs of releases 1.0 and 1.1 with one message;
-L3: 48 trunk nets of releases 1.0 and 1.1, the link and ring clocks' and
-two of the core clock's, routed at the default width, found by `make
-check_clock_frozen`) and in the integration notes (section 11). `make
-check_views`, `make check_views_rev1` and `make check_views_g2` fail on the
-release runs' views for the verdict alone, since they accept only SIGNOFF PASS
-(release 1.3: 88 of 89 items pass on the grade's views). The flow's own final stage still times on
+L3 and M6: 52 trunk nets of releases 1.0 and 1.1, the link and ring
+clocks' and six of the core clock's, routed at the default width, found by
+`make check_clock_frozen` and mended in the metal revision; M7 and W2: in
+the metal revision sign-off's extraction gives the rerouted trunks more
+resistance, not less, so the link and ring trees' insertion rose by up to
+0.056 ns) and in the integration notes (section 11). `make
+check_views`, `make check_views_rev1`, `make check_views_g2` and `make
+check_views_rev1_metal` fail on the release runs' views for the verdict
+alone, since they accept only SIGNOFF PASS (release 1.3: 88 of 89 items
+pass on the grade's views; release 1.4: 88 of 89 on the metal revision's). The flow's own final stage still times on
 the kit's Liberty and the layout tool's extraction, up to 0.087 ns away
 from sign-off on the link inputs; the grade's final timing (`make
 g2_final_timing`) is the figure to read. In revision 1,
@@ -331,6 +388,48 @@ while scan shift, which demands their hold delay, keeps its capture clock
 (specification, section 11.8; run record `runs/g2_link_window.rst`). The
 figures before and after are in the grade's targets table above.
 
+## Release 1.4
+
+Release 1.4 is the metal revision of revision 1 at commit ed826f9.
+**Release 1.4 is not signed off.** Its release run from a clean clone with
+an empty build folder and an empty HOME (run record `runs/release_1_4.rst`)
+built release 1.0, revision 1 and speed grade 2 with databases byte for
+byte their releases', and the metal revision with the databases and GDS
+of its trial. At commit e628ac6 `make signoff_rev1_metal` gave SIGNOFF
+OPEN with 30 checks passed and the mutant score open, with every check of
+the project's own passing, and the release bars gave SIGNOFF FAIL with 31
+checks passed, failed on the mutant score alone. `make
+check_views_rev1_metal` then found the views timed without the link-ring
+bound. Commit ed826f9 gives the views and pin tables the metal
+revision's own mode files, and in the same clone the views were built
+again and read back: 88 of 89 items pass, and the verdict alone fails. A
+first release run at b5070c2 had failed
+one own check on a make rule (run record). The kit's extra DRC rules
+passed, 3 of 3 items, on the GDS of the same digest (ec705db25ef5), run in
+the first release run's clone (`runs/release_1_4.rst`, section 5).
+
+The metal revision changes only the wires of the 52 trunk nets and of 63
+neighbouring nets that the router moved for them, two of them in the
+clock channel between the macro columns (run record `runs/rev1_metal.rst`,
+with its tables before and after in `runs/rev1_metal_tables.rst`). No end
+missed, so no net needed mending by routing. The part reads revision 1's
+`ID` (0x6D0A), since the design has no metal-programmable revision bits,
+and is told apart by its marking alone.
+
+The hand-off of the metal revision is built by make and is not committed:
+
+| Target | Builds |
+|---|---|
+| `make eco_rev1_metal` | release 1.0's layout, revision 1's ECO, the metal revision's stages and its final files in `build/rev1_metal/` |
+| `make signoff_rev1_metal` | all of that, revision 1's final database, and the whole sign-off of the metal revision with the project's own checks |
+| `make views_rev1_metal` | the views of section 10 of the integration notes in `build/rev1_metal/views/` |
+| `make check_views_rev1_metal` | reads them back against the interface pins and the metal revision's sign-off run; accepts only SIGNOFF PASS |
+| `make pin_timing_rev1_metal` | the metal revision's pin timing and ring chain tables in doc/ |
+| `make drc_extra_rev1_metal` | the kit's extra DRC rules on the metal revision's GDS |
+| `make metal_picture` | the picture of the rerouted trunk nets |
+| `make metal_overflow metal_reroutes metal_masks metal_cases` | the global-route overflow, the rerouted nets, the GDS masks against revision 1's and the bad cases of these checks |
+| `make metal_compare` | the tables before and after, from revision 1's and the metal revision's whole sign-off runs |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
@@ -346,8 +445,12 @@ and the equivalence of the placed netlist with the RTL, and for speed
 grade 2 its vectors and their check, its bench and bad runs, its layout to
 detailed placement with the floorplan check and the ceiling's bad case,
 the bad cases of its final timing comparison, the equivalence of its
-placed netlist with the patched RTL and its early sign-off. On a clean
-clone of commit b79c0de with an empty HOME it passed in 17.4 minutes.
+placed netlist with the patched RTL and its early sign-off, and the lock
+and design checks of the metal revision's configuration. The metal
+revision has no early check in CI, since its cells and places are
+revision 1's, which exist only once release 1.0 is routed and revision 1's
+ECO has run on it, and CI builds no routed layout. On a clean clone of
+commit ed826f9 with an empty HOME it passed in 18.1 minutes.
 
 Other targets: `make synth`, `make place` (floorplan to detailed placement),
 `make equivalence`, `make early`, `make check_floorplan`, `make scan_sim`,
@@ -393,6 +496,10 @@ the default width. `make check_clock_frozen` runs the same check on the
 final layouts of release 1.0 and revision 1 and keeps its logs (run
 record "clock trunks from every clock pad").
 
+The metal revision's targets are in the release 1.4 section above. Its
+stages run at four threads, as revision 1's layout does, and start from
+revision 1's routed database as `make eco_rev1` rebuilds it.
+
 The project needs the installed design tools named in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), OpenROAD, KLayout,
 Verilator, Python 3, the IHP SG13G2 kit under `$PDK_ROOT`, the layout
@@ -410,8 +517,8 @@ tool is missing from `PATH`.
 | tb/ | top-level testbench, SRAM models |
 | model/ | reference model |
 | tests/ | model tests, unit benches, vectors, planted faults, check cases |
-| constraints/ | SDC by mode (the grade's in constraints/g2/) |
-| flow/ | layout stages, the ECO stages of revision 1, and their settings (the grade's in flow/settings/g2/) |
+| constraints/ | SDC by mode (the grade's in constraints/g2/, the metal revision's crossing bound in constraints/rev1_metal/) |
+| flow/ | layout stages, the ECO stages of revision 1 and of its metal revision, and their settings (the grade's in flow/settings/g2/) |
 | eco/ | revision 1's patches of the RTL, model and bench, and the make rules that apply them |
 | grade2/ | speed grade 2's bench patch, design description, vector checks and make rules |
 | tools/ | tool-specific scripts, versions and steps |
