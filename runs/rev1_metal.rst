@@ -89,7 +89,9 @@ check counts the same 115 nets routed again.
 The trial is the development build, with the scripts of commit 570bb45, on revision
 1's final database (96f0b201f7ba), judged by a whole sign-off run of the
 metal revision's configuration and the project's own checks (``make
-signoff_rev1_metal``). It ended SIGNOFF FAIL on the record check alone,
+signoff_rev1_metal``). Its timing is therefore sign-off's own, on sign-off's
+extraction of the trial's final database, and not a final timing of the
+project's that stands in for it; the run took 55 minutes. It ended SIGNOFF FAIL on the record check alone,
 since ``runs/signoff.csv`` had no row of the new level yet, with the mutant
 score open as in revision 1 and 30 checks passed: timing in every mode and
 corner (slack 60 of 60), frozen 12 of 12 (the eight kept items and the
