@@ -450,7 +450,7 @@ and design checks of the metal revision's configuration. The metal
 revision has no early check in CI, since its cells and places are
 revision 1's, which exist only once release 1.0 is routed and revision 1's
 ECO has run on it, and CI builds no routed layout. On a clean clone of
-commit ed826f9 with an empty HOME it passed in 18.1 minutes.
+commit ae1bdd4 with an empty HOME it passed in 17.4 minutes (ed826f9, whose code it holds, in 18.1).
 
 Other targets: `make synth`, `make place` (floorplan to detailed placement),
 `make equivalence`, `make early`, `make check_floorplan`, `make scan_sim`,
