@@ -38,6 +38,20 @@ the part is told apart by its marking alone (section 8.1). Its timing at
 the link and ring pins differs from revision 1's by a few tens of
 picoseconds (section 10.5).
 
+The following table gives the releases of the die. A head whose core runs
+at 117.5 MHz takes release 1.4, and one whose core runs at 141.0 MHz takes
+release 1.3 (section 12). No release is signed off (section 11).
+
+======= ============================================ ========== ==================
+Release Build                                        ``clk``    Part to take
+======= ============================================ ========== ==================
+1.0     revision 0                                   117.5 MHz
+1.1     revision 1, change to the routed release     117.5 MHz
+1.2     speed grade 2 of revision 1                  141.0 MHz  replaced by 1.3
+1.3     speed grade 2 of revision 1                  141.0 MHz  at 141.0 MHz
+1.4     metal revision of revision 1                 117.5 MHz  at 117.5 MHz
+======= ============================================ ========== ==================
+
 The tables of sections 2.2, 3.2 and 9.2 are generated from the hand-off views
 and the sign-off run by ``make doc_tables`` and name the layout that they
 were read from, that of the fifth whole sign-off run (run record "Fifth
@@ -673,7 +687,8 @@ passing. The following limits and open items stand.
 ================
 
 Speed grade 2 is a faster part of revision 1 for heads whose link runs at
-120 MHz. It is a drop-in part: its pins, pad order, bond pads and die are
+120 MHz. Release 1.3 is the grade to take, and release 1.2 is replaced by
+it. It is a drop-in part: its pins, pad order, bond pads and die are
 those of releases 1.0 and 1.1, and so are its registers, with ``ID`` reading
 0x6D0A. The board's transmitter and receiver are the same devices, so the
 port budgets of section 7 hold in nanoseconds. The following table gives
