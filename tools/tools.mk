@@ -86,6 +86,14 @@ $(SYNTH_OUT)/synth.v: $(SYNTH_OUT)/synth.stamp
 .PHONY: synth
 synth: $(SYNTH_OUT)/synth.v
 
+# The RTL elaborated flat, with library cells kept as instances, so that
+# the cells that the RTL places itself can be counted; $(1) is the sources
+define rtl_elaboration
+	@mkdir -p $(@D)
+	$(GATESYN) elab --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -o $@ $(1) > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+endef
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
