@@ -62,8 +62,43 @@ set channel_x1 $east
 set channel_y0 [tcl::mathfunc::min {*}[lmap box [concat {*}[dict values $columns]] {lindex $box 1}]]
 set channel_y1 [tcl::mathfunc::max {*}[lmap box [concat {*}[dict values $columns]] {lindex $box 3}]]
 
+# Blocks given apart, each the outline of the cells whose names begin
+# with its prefix, and the macro edges, within a reach of a macro outside
+# the channel; both only where the environment names them
+set blocks {}
+if {[info exists ::env(OVERFLOW_BLOCKS)]} {
+  foreach item $::env(OVERFLOW_BLOCKS) {
+    lassign [split $item :] name prefix
+    set box {}
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+        set cell [$inst getBBox]
+        if {$box eq {}} {
+          set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        } else {
+          lassign $box bx0 by0 bx1 by1
+          set box [list [expr {min($bx0, [$cell xMin])}] [expr {min($by0, [$cell yMin])}] \
+                        [expr {max($bx1, [$cell xMax])}] [expr {max($by1, [$cell yMax])}]]
+        }
+      }
+    }
+    if {$box eq {}} {
+      error "metal_overflow: no cell begins with $prefix"
+    }
+    dict set blocks $name [list $box 0]
+  }
+}
+set reach [expr {[info exists ::env(OVERFLOW_MACRO_REACH)] ? $::env(OVERFLOW_MACRO_REACH) * $unit : -1}]
+set macro_boxes [concat {*}[dict values $columns]]
+
+proc inside {x y box {margin 0}} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin}]
+}
+
 set markers 0
 set in_channel 0
+set at_macros 0
 if {[file exists $report]} {
   set file [open $report]
   foreach line [split [read $file] \n] {
@@ -71,8 +106,22 @@ if {[file exists $report]} {
       incr markers
       set x [expr {($x0 + $x1) / 2 * $unit}]
       set y [expr {($y0 + $y1) / 2 * $unit}]
-      if {$x >= $channel_x0 && $x <= $channel_x1 && $y >= $channel_y0 && $y <= $channel_y1} {
+      set channel [expr {$x >= $channel_x0 && $x <= $channel_x1 && $y >= $channel_y0 && $y <= $channel_y1}]
+      if {$channel} {
         incr in_channel
+      }
+      if {!$channel && $reach >= 0} {
+        foreach box $macro_boxes {
+          if {[inside $x $y $box $reach]} {
+            incr at_macros
+            break
+          }
+        }
+      }
+      dict for {name item} $blocks {
+        if {[inside $x $y [lindex $item 0]]} {
+          dict set blocks $name [list [lindex $item 0] [expr {[lindex $item 1] + 1}]]
+        }
       }
     }
   }
@@ -80,3 +129,12 @@ if {[file exists $report]} {
 }
 puts [format "metal_overflow: %d congestion markers, %d in the clock channel (x %.2f to %.2f um)" \
         $markers $in_channel [expr {$channel_x0 / $unit}] [expr {$channel_x1 / $unit}]]
+if {$reach >= 0} {
+  puts [format "metal_overflow: %d at the macro edges (within %.1f um of a macro, outside the channel)" \
+          $at_macros [expr {$reach / $unit}]]
+}
+dict for {name item} $blocks {
+  lassign [lindex $item 0] x0 y0 x1 y1
+  puts [format "metal_overflow: %d in the %s block (%.1f %.1f to %.1f %.1f um)" [lindex $item 1] $name \
+          [expr {$x0 / $unit}] [expr {$y0 / $unit}] [expr {$x1 / $unit}] [expr {$y1 / $unit}]]
+}

@@ -11,7 +11,11 @@
 
 source [file join [file dirname [info script]] eco_common.tcl]
 use_settings cts
-source $flow_dir/settings/rev1_metal.tcl
+if {[info exists ::env(METAL_SETTINGS)] && $::env(METAL_SETTINGS) ne ""} {
+  source $::env(METAL_SETTINGS)
+} else {
+  source $flow_dir/settings/rev1_metal.tcl
+}
 
 # A bad case sets other expected counts, and the stage must stop on them
 if {[info exists ::env(METAL_TRUNK_EXPECTED)]} {
@@ -33,8 +37,12 @@ if {$rule eq "NULL"} {
 # ----------------------------------------------------------------------------
 
 set owner [trunk_owner $metal_trunk_ports]
+set labels $metal_trunk_ports
+if {$trunk_through_gates} {
+  lappend labels {*}[dict keys $trunk_dividers]
+}
 set counts {}
-foreach port $metal_trunk_ports {
+foreach port $labels {
   dict set counts $port 0
 }
 set unruled {}

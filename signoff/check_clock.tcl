@@ -148,7 +148,11 @@ foreach {mode sdc} $modes {
 # Clock network
 # ----------------------------------------------------------------------------
 
-# The walk of the trunks, shared with the metal revision's trunk stage
+# The walk of the trunks, shared with the metal revision's trunk stage. A
+# level whose trunks go on below the clock gates names its walk settings.
+if {[info exists ::env(CLOCK_TRUNK_SETTINGS)] && $::env(CLOCK_TRUNK_SETTINGS) ne ""} {
+  source $::env(CLOCK_TRUNK_SETTINGS)
+}
 source $root/signoff/trunk_walk.tcl
 
 # Nets of the core clock's tree from the pad through buffers, root first
