@@ -249,11 +249,12 @@ $(LAYOUT_OUT)/final.gds: $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/final.geometry fl
 # check walks the core clock's trunk alone.
 CLOCK_SPEF_DIR    ?= build/signoff/gmelinite/parasitics
 CLOCK_TRUNK_PORTS ?=
+CLOCK_TRUNK_SETTINGS ?=
 
 .PHONY: check_clock
 check_clock: $(LAYOUT_OUT)/final.def
 	$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_OUT)/final.def CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
-	  CLOCK_TRUNK_PORTS="$(CLOCK_TRUNK_PORTS)" \
+	  CLOCK_TRUNK_PORTS="$(CLOCK_TRUNK_PORTS)" CLOCK_TRUNK_SETTINGS="$(CLOCK_TRUNK_SETTINGS)" \
 	  $(OPENROAD) -no_init -exit signoff/check_clock.tcl > $(LAYOUT_OUT)/check_clock.log 2>&1; \
 	  status=$$?; cat $(LAYOUT_OUT)/check_clock.log; exit $$status
 
@@ -268,12 +269,13 @@ CLOCK_CASES_OUT  := $(LAYOUT_OUT)/check_clock_cases
 check_clock_cases: $(LAYOUT_OUT)/final.def tests/cases/clock/make_cases.py
 	@rm -rf $(CLOCK_CASES_OUT)
 	$(PYTHON) tests/cases/clock/make_cases.py --def $(LAYOUT_OUT)/final.def --out $(CLOCK_CASES_OUT) \
-	  --ports "$(CLOCK_CASE_PORTS)" --grade "$(GRADE)"
+	  --ports "$(CLOCK_CASE_PORTS)" --grade "$(GRADE)" $(if $(CLOCK_TRUNK_SETTINGS),--gate-settings $(CLOCK_TRUNK_SETTINGS))
 	@status=0; \
 	for case in $(CLOCK_CASES_OUT)/*.def; do \
 	  name=$$(basename $$case .def); \
 	  log=$(CLOCK_CASES_OUT)/$$name.log; \
 	  if $(LAYOUT_ENV) CHECK_DEF=$$case CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_TRUNK_PORTS="$(CLOCK_CASE_PORTS)" \
+	       CLOCK_TRUNK_SETTINGS="$(CLOCK_TRUNK_SETTINGS)" \
 	       $(OPENROAD) -no_init -exit signoff/check_clock.tcl > $$log 2>&1; then \
 	    echo "check_clock_cases: $$name passed the check"; status=1; continue; \
 	  fi; \
@@ -376,3 +378,4 @@ include flow/eco.mk
 include grade2/grade2.mk
 include flow/g2.mk
 include flow/metal.mk
+include flow/metal2.mk

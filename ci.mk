@@ -43,13 +43,14 @@ ci_rev1:
 	$(SIGNOFF) run signoff/gmelinite_rev1.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/rev1_bench
 	$(MAKE) --no-print-directory rev1_bad REV1_BENCH_OUT=$(CI_OUT)/rev1_bench
 	$(SIGNOFF) run $(REV1M_CONFIG) --only lock,design -j $(THREADS) --out $(CI_OUT)/rev1_metal
+	$(SIGNOFF) run $(REV1M2_CONFIG) --only lock,design -j $(THREADS) --out $(CI_OUT)/rev1_metal2
 
-# The metal revision runs the lock and design checks above on its own
-# configuration, but no early check: it has no placed layout of its own,
-# since its cells and places are revision 1's, which exist only once
-# release 1.0 is routed (make final_odb) and revision 1's ECO has run on
-# it, and CI builds no routed layout. Its constraints are judged by the
-# whole sign-off run of make signoff_rev1_metal.
+# Both metal revisions run the lock and design checks above on their own
+# configurations, but no early check: neither has a placed layout of its
+# own, since their cells and places are revision 1's, which exist only
+# once release 1.0 is routed (make final_odb) and revision 1's ECO has run
+# on it, and CI builds no routed layout. Their constraints are judged by
+# the whole sign-off runs of make signoff_rev1_metal and signoff_rev1_metal2.
 
 # ----------------------------------------------------------------------------
 # Speed grade 2: vectors, bench and bad runs, placement, equivalence of the
