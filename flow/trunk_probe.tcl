@@ -114,7 +114,11 @@ dict for {net label} $owner {
     dict set loads $kind 0
   }
   foreach iterm [net_sinks $net] {
-    dict incr loads [cell_kind $iterm]
+    set kind [cell_kind $iterm]
+    if {$kind eq "divider"} {
+      set kind [expr {[lsearch -exact $register_clock_pins [[$iterm getMTerm] getName]] >= 0 ? "register" : "other"}]
+    }
+    dict incr loads $kind
   }
   set length [routed_length $net]
   puts $file [join [list $release $label [plain_name $net] [expr {$ruled ? $trunk_rule : "default"}] \

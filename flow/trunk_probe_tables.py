@@ -16,15 +16,20 @@ TITLES = {"release_1_0": "Release 1.0", "release_1_1": "Release 1.1", "release_1
 
 
 def read(path):
-    rows = list(csv.DictReader(Path(path).open(), delimiter="\t"))
+    reader = csv.DictReader(Path(path).open(), delimiter="\t")
+    rows = list(reader)
+    header = reader.fieldnames or []
     if not rows:
         sys.exit(f"trunk_probe_tables: no rows in {path}")
     for row in rows:
+        if None in row or len(row) != len(header):
+            sys.exit(f"trunk_probe_tables: a row of {path} has {len(row) + len(row.get(None) or []) - (None in row)} fields, not {len(header)}")
         missing = [key for key in ("release", "clock", "net", "rule", "driver", "length_um", *LOADS) if row.get(key) in (None, "")]
         if missing:
             sys.exit(f"trunk_probe_tables: unread row in {path}: {row}")
         row["length"] = float(row["length_um"])
-    return rows
+    # Sums in one order of the nets, so that rounding repeats
+    return sorted(rows, key=lambda row: (row["clock"], row["net"]))
 
 
 def table(header, rows):
