@@ -4,7 +4,8 @@
 
 # The whole die from the final DEF, with the trunk nets that the metal
 # revision routed again under the rule highlighted: those of lnk_clk in
-# one colour, of ring_clk in another and of clk in a third. The nets are
+# one colour, of ring_clk in another, of clk in a third and those named by
+# the report divider (second metal revision) in a fourth. The nets are
 # read from the trunk stage's list. An error in a script of the GUI leaves
 # its window open, so every step runs under catch and the session exits.
 if {[catch {
@@ -22,7 +23,7 @@ gui::set_display_controls "Nets/*"      visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
 
-set groups {lnk_clk 0 ring_clk 1 clk 2}
+set groups {lnk_clk 0 ring_clk 1 clk 2 rpt_div 3}
 set count 0
 set file [open $::env(PICTURE_NETS)]
 foreach line [split [read $file] \n] {
