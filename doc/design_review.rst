@@ -895,3 +895,149 @@ each finding with its fix and cover.
      - Written from the release run. The router's log does not name the
        bridged net, which is stated.
      - The documents named.
+
+7 Trunks below the clock gates
+==============================
+
+The trunk walk of releases 1.0 to 1.4 stopped at the 27 clock gates and
+counted a net as trunk only where every load was a tree buffer or a test
+clock multiplexer's clock input, so the nets at and below each gate and
+two nets of the report clock lie above the last buffer level at the
+default width. The walk through the gates, the probe of the released
+layouts and the second metal revision (release 1.5) are given in the
+design specification, section 13. The plan was reviewed before it was
+built (T1 to T5 and three lesser points, T6 to T8), and rows T9 to T13
+were found while it was built. The following table gives each finding
+with its fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - A changed shared walk would change the trunk stage's counts of the
+       metal revision, the tree stage of speed grade 2 and the clock
+       checks of releases 1.3 and 1.4.
+     - high
+     - One setting, off by default, turns the walk through the gates on,
+       and only the second metal revision's own settings turn it on. The
+       probe reads copies of the released databases and changes none of
+       their checks.
+     - The frozen levels' digests in the release 1.5 run, and the metal
+       revision's trunk stage still finding clk 6, lnk_clk 33, ring_clk 13
+       (run record "Release 1.5 run", section 2).
+   * - T2
+     - A gate's clock pin can share a net with other loads while buffers
+       sit below the gate, and the walk would treat that net as a leaf.
+     - medium
+     - With the setting on, every net from which a tree buffer is reached
+       through buffers, gates' or multiplexers' clock inputs is trunk,
+       whatever its other loads.
+     - The level's clock check (375 trunk nets, 0 without the rule) and the
+       probe's cross-check with the RTL's 27 gates.
+   * - T3
+     - The hold report of release 1.4 followed only the side that gains,
+       and the moved clocks now include about 1,200 gated registers and
+       the registers on leaf nets that the router reworks.
+     - high
+     - Measured, not predicted: ``make metal2_compare`` takes the changed
+       nets from the trunk list and the rerouted-net report and gives
+       sign-off's setup and hold of every end whose capture or worst
+       path's launch register sits below one, in every mode at the fast
+       and typical corners, with each gated group's insertion and the
+       chip's worst setup and hold.
+     - Run record of the second metal revision, section 3, and
+       ``runs/rev1_metal2_tables.rst``.
+   * - T4
+     - A walk that passes the gates but keeps "every load is a buffer"
+       drops the nets that carry gates' clock pins, in the probe, the
+       stage's counts and the check alike, and the clock check's case
+       would still fail.
+     - medium
+     - The probe cross-checks every gate's output net and clock input net
+       against the RTL's 27 gates and has a bad case with that walk. The
+       clock check has a second failing case with a net that carries
+       gates' clock pins set back to the default width.
+     - ``make trunk_probe`` (case_all_loads fails) and
+       ``make check_clock_cases`` of the level (gate_output_narrow and
+       gate_clock_narrow fail).
+   * - T5
+     - The report clock's trunk has two uncounted nets: the divider's
+       output and the multiplexer's output, which also drives the
+       ``rpt_clk`` pad, so its reroute moves ``rpt_clk`` against
+       ``rpt_data``.
+     - low
+     - The walk starts at the divider's output; the probe's driver column
+       allows a multiplexer and the divider; ``rpt_clk`` against
+       ``rpt_data`` and the report budgets are given before and after.
+     - The probe's record, the level's pin tables and the release 1.5 run.
+   * - T6
+     - The frozen table must keep the grid layers as release 1.4's does.
+     - low
+     - ``[frozen]`` keeps TopVia1, TopMetal1, TopVia2 and TopMetal2.
+     - Sign-off's frozen check of the level, 12 of 12.
+   * - T7
+     - Naming the gate master and the divider in the tree stage's settings
+       would change the inputs of every frozen level's tree, route and ECO
+       stages.
+     - low
+     - They stand in ``flow/settings/rev1_metal2.tcl`` alone.
+     - The frozen levels' digests in the release 1.5 run.
+   * - T8
+     - The FIFO gates' subtrees cover the whole report FIFO block and the
+       BIST gate's reaches all ten macros, so the overflow report must
+       give those areas apart.
+     - low
+     - ``make metal2_overflow`` routes every signal net globally again
+       from release 1.4's database and from the trunk stage's and counts
+       the markers in the clock channel, at the macro edges and in the
+       report FIFO block.
+     - Run record of the second metal revision, section 1.
+   * - T9
+     - Speed grade 2 (release 1.3) routes 119 trunk nets below its gates
+       and on its report clock at the default width (26,520 um).
+     - medium
+     - Listed as the grade's weakness; the grade is a build of its own and
+       is not mended here.
+     - Run record "Trunk nets below the clock gates", section 2.
+   * - T10
+     - The first detailed route left a 0.84 um default-width jog on
+       Metal2 in ``clknet_leaf_8__00653_``, 1.2 um from the gate clock pin
+       that it serves, and the level's clock check failed its trunk width
+       item.
+     - medium
+     - A stage after the detailed route routes the nets that the level's
+       settings list again alone; the net then tapers at its pin, and the
+       clock check passes 30 of 30.
+     - The level's clock check in the release 1.5 run.
+   * - T11
+     - No release has a net that carries a gate's clock pin together with
+       registers' clock pins, so the planned case "with registers" cannot
+       be taken from the layout.
+     - low
+     - The case takes the longest net that carries gates' clock pins
+       (``clknet_leaf_3__00653_``), whose gate loads are no buffers
+       either; the probe states that none carries a register.
+     - ``make check_clock_cases`` of the level.
+   * - T12
+     - The rule makes the gated subtrees later in sign-off's extraction
+       (the BIST gate's 406 sinks by 0.025 to 0.030 ns), so hold into the
+       gated groups falls; the chip's worst hold went from +0.070 to
+       +0.045 ns at the fast corner, on scan inputs of the BIST engines.
+     - medium
+     - Measured and stated; no end misses, so no data net was lengthened.
+       The figure is listed as a miss of release 1.4's figure.
+     - Run record of the second metal revision, section 3.
+   * - T13
+     - The database that the sign-off stage writes keeps no pin use and no
+       sequential flag, so a probe that asks for them counts no register
+       and no clock sink.
+     - low
+     - Register clock pins are recognised by the kit's pin names, named in
+       the level's settings.
+     - The probe's and the clock path report's counts (9,659 clock sinks).

@@ -38,8 +38,14 @@ the part is told apart by its marking alone (section 8.1). Its timing at
 the link and ring pins differs from revision 1's by a few tens of
 picoseconds (section 10.5).
 
+Release 1.5 is the second metal revision of revision 1. It also routes the
+clock trunks below the clock gates and on the report clock at twice the
+default width, again in the metal layers alone, and reads revision 1's
+``ID``. Its timing at the report and ring pins is within 0.01 ns of
+release 1.4's (section 10.6).
+
 The following table gives the releases of the die. A head whose core runs
-at 117.5 MHz takes release 1.4, and one whose core runs at 141.0 MHz takes
+at 117.5 MHz takes release 1.5, and one whose core runs at 141.0 MHz takes
 release 1.3 (section 12). No release is signed off (section 11).
 
 ======= ============================================ ========== ==================
@@ -49,7 +55,8 @@ Release Build                                        ``clk``    Part to take
 1.1     revision 1, change to the routed release     117.5 MHz
 1.2     speed grade 2 of revision 1                  141.0 MHz  replaced by 1.3
 1.3     speed grade 2 of revision 1                  141.0 MHz  at 141.0 MHz
-1.4     metal revision of revision 1                 117.5 MHz  at 117.5 MHz
+1.4     metal revision of revision 1                 117.5 MHz  replaced by 1.5
+1.5     second metal revision of revision 1          117.5 MHz  at 117.5 MHz
 ======= ============================================ ========== ==================
 
 The tables of sections 2.2, 3.2 and 9.2 are generated from the hand-off views
@@ -377,8 +384,8 @@ Revision   Build                           ``ID``     Bits 7:3
 1          change to the routed release    0x6D0A     1
 ========== =============================== ========== =========
 
-The metal revision of revision 1 (release 1.4) reads 0x6D0A as well,
-since it has no revision bits that metal alone can set. It is told apart by
+The metal revisions of revision 1 (releases 1.4 and 1.5) read 0x6D0A as
+well, since they have no revision bits that metal alone can set. It is told apart by
 its marking alone.
 
 Both read 0x6D in bits 15:8 and ``ORIENTATIONS`` = 2 in bits 2:0. A die
@@ -620,6 +627,21 @@ writes the metal revision's pin timing and ring chain tables
 ``doc/ring_chain_table_rev1_metal.rst``), whose link and ring figures move
 with the trees' insertion, 0.03 to 0.06 ns later than revision 1's.
 
+10.6 Views of the second metal revision
+---------------------------------------
+
+The views of the second metal revision (release 1.5) are built by ``make
+views_rev1_metal2`` and read back by ``make check_views_rev1_metal2`` from
+its own final database and sign-off run
+(``signoff/gmelinite_rev1_metal2.toml``), and lie in
+``build/rev1_metal2/views/``. Their pins, pad list, abstract, netlists and
+scan chains are revision 1's. ``make pin_timing_rev1_metal2`` writes its
+pin timing and ring chain tables (``doc/pin_timing_table_rev1_metal2.rst``
+and ``doc/ring_chain_table_rev1_metal2.rst``). At the fast corner the
+earliest change of ``rpt_data`` after ``rpt_clk`` at the pins is 0.24 ns
+(release 1.4: 0.25 ns), and every other figure at the report and ring pins
+is within 0.01 ns of release 1.4's.
+
 11 Known limits and open items
 ==============================
 
@@ -655,12 +677,15 @@ passing. The following limits and open items stand.
   periods of the two clocks it can fail or lose its meaning. Speed grade 2
   and the metal revision of revision 1 bound the pair instead (design
   review record, findings G5 and M1).
-- Release 1.0 and revision 1 route 52 clock trunk nets at the default
-  width: every trunk net of ``lnk_clk`` and ``ring_clk`` and six of
-  ``clk`` that also feed a test clock multiplexer. The metal revision of
-  revision 1 routes them under the rule.
+- Release 1.0 and revision 1 route 145 clock trunk nets at the default
+  width: every trunk net of ``lnk_clk`` and ``ring_clk``, six of ``clk``
+  that also feed a test clock multiplexer, and 93 below the clock gates and
+  on the report clock. Release 1.4 routes the first 52 under the rule, and
+  release 1.5 all of them (run record "Trunk nets below the clock gates").
+  Speed grade 2 routes 119 below its clock gates and on its report clock at
+  the default width.
 - The design has no metal-programmable revision bits, so the metal
-  revision reads revision 1's ``ID``.
+  revisions read revision 1's ``ID``.
 - No package is defined, and no board-level signal integrity analysis has
   been made.
 - The tables and figures of this document are those of revision 0. The

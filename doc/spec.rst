@@ -1493,3 +1493,95 @@ The metal revision's timing at the pins moves with the link and ring
 trees' insertion, so it has pin timing and ring chain tables of its own
 (``doc/pin_timing_table_rev1_metal.rst`` and
 ``doc/ring_chain_table_rev1_metal.rst``).
+
+13 Second metal revision of revision 1
+======================================
+
+13.1 Trunks below the clock gates
+---------------------------------
+
+The RTL places 27 clock gates (``gmel_icg``): three in the coincidence
+unit, seven in the record unit, sixteen in the report FIFO and one in the
+BIST control. Each clocks 16 to 406 sinks, so under the fanout limit of
+eight every gate drives a level of tree buffers. The net from a gate's
+output to its buffers, the nets of buffers inside its subtree and the net
+that carries its clock pin all lie above the last buffer level, and the
+trunk rule of section 9.4 holds for them. So do two nets of the report
+clock: in func the net from the divider register ``rpt_div_q`` to the
+report clock multiplexer, and the multiplexer's output, which drives the
+report tree's root buffer and the ``rpt_clk`` pad.
+
+The walk of section 12.1 passed tree buffers and the multiplexers' clock
+inputs only, and counted a net as trunk only when every load was one of
+them, so releases 1.0 to 1.4 route those nets at the default width. The
+shared walk (``signoff/trunk_walk.tcl``) has a setting, off by default,
+under which it also passes a gate's clock input as it passes a buffer and
+starts at the divider's output as at a clock pad. With it on, a trunk net
+is any net from which a tree buffer is reached downward through buffers,
+gates' clock inputs and multiplexer clock inputs, whatever its other
+loads. The gate master, its clock input and the divider are named in the
+second metal revision's own settings (``flow/settings/rev1_metal2.tcl``),
+which no frozen level's stage reads, so every frozen level keeps its
+counts and digests. The net into the divider's own clock pin is a leaf of
+the core tree.
+
+On release 1.4's database the walk with the setting on finds 375 trunk
+nets, 93 of them at the default width. The following table gives them by
+the port or divider that names each.
+
+============ ===== =================================================================
+Name         Nets  Nets
+============ ===== =================================================================
+``clk``      91    the 27 gate output nets, the 8 nets that carry the gates'
+                   clock pins, and 56 nets of buffers inside the gated subtrees
+``rpt_div``  2     the divider's output net and the report clock
+                   multiplexer's output
+============ ===== =================================================================
+
+The run record "Trunk nets below the clock gates" gives the same walk on
+releases 1.0, 1.1 and 1.3, with every net, its driver, loads and length.
+
+13.2 Change order
+-----------------
+
+The second metal revision runs the stage chain of section 12.2 on release
+1.4's routed database as ``make eco_rev1_metal`` rebuilds it, with the
+setting on and the counts of section 13.1 required. One stage follows the
+detailed route: each net that the level's settings list loses its wires
+and is routed again alone, with the same antenna cure and the same check
+that no cell changed. It serves a net whose first route leaves a
+default-width jog away from its pins, which the clock check fails; the
+first route of ``clknet_leaf_8__00653_`` left one of 0.84 um, 1.2 um from
+the gate clock pin that it serves. The level is released as 1.5 and keeps
+revision 1's netlist, scan chains, ``ID`` and base-layer masks.
+
+13.3 Sign-off
+-------------
+
+The second metal revision is signed off with
+``signoff/gmelinite_rev1_metal2.toml``. It includes the locked limits of
+the chip, names revision 1's patched design and synthesized netlist, and
+reads release 1.4's constraint files, the mode files with the link-ring
+bound of section 12.3 after them. Its ``[frozen]`` table starts from
+release 1.4's final database and keeps what release 1.4's keeps, the grid
+layers included. Its goals hold the cells added, removed, resized and
+moved at 0 and the nets routed again at 242, within 10% of the trial's
+220. It inherits revision 1's mutant score.
+
+``make signoff_rev1_metal2`` runs the project's own checks after the
+sign-off command. The clock check runs with the setting on, and its bad
+cases, made from the level's own layout, add a gate output net and a net
+that carries gates' clock pins, each set back to the default width. The
+level's own checks are those of section 12.4, made against release 1.4:
+``metal2_overflow`` gives the report FIFO block and the macro edges apart
+from the clock channel, and ``metal2_cases`` runs the trunk stage with
+release 1.4's counts. ``make metal2_compare`` gives each gated group's
+insertion and sign-off's setup and hold of every timing end whose capture
+or launch clock crosses a changed net, before and after. The level has pin
+timing and ring chain tables of its own
+(``doc/pin_timing_table_rev1_metal2.rst`` and
+``doc/ring_chain_table_rev1_metal2.rst``).
+
+A base-layer revision would instead have the tree stage hang each gate on
+a net of gates and buffers only, as the present tree already does, and
+give the rule to the gated subtrees when it builds them.

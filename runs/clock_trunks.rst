@@ -273,3 +273,10 @@ the rule (run record of the metal revision).
   within 1 um of a pin, so on a layout with unruled trunk nets it reports
   whole default-width wires (462.24 um on release 1.0) and means something
   only where every trunk net carries the rule.
+* The walk of this record stops at the clock gates and at the report
+  divider, and counts a net as trunk only where every load is a tree
+  buffer or a multiplexer clock input. With the walk through the gates,
+  releases 1.0 and 1.1 have 93 more trunk nets at the default width below
+  their 27 gates and on the report clock, and speed grade 2 has 119 (run
+  record "Trunk nets below the clock gates"). Release 1.5 mends them in
+  revision 1.

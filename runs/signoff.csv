@@ -63,3 +63,19 @@ gmelinite_rev1_metal,setup_slack_ns,1.45694
 gmelinite_rev1_metal,synth_cells,36816
 gmelinite_rev1_metal,timed_endpoints,86293
 gmelinite_rev1_metal,wire_length_um,2.76548e+06
+gmelinite_rev1_metal2,bench_line_cycles,1024
+gmelinite_rev1_metal2,bench_power_from_ns,336521
+gmelinite_rev1_metal2,bench_power_to_ns,582521
+gmelinite_rev1_metal2,cell_area_um2,962497
+gmelinite_rev1_metal2,core_area_um2,4.48084e+06
+gmelinite_rev1_metal2,die_area_um2,8.08015e+06
+gmelinite_rev1_metal2,excepted_endpoints,16502
+gmelinite_rev1_metal2,exceptions,18
+gmelinite_rev1_metal2,hold_slack_ns,0.045046
+gmelinite_rev1_metal2,max_delays_ns,8.5
+gmelinite_rev1_metal2,period_ns,8.511
+gmelinite_rev1_metal2,power_mw,120.408
+gmelinite_rev1_metal2,setup_slack_ns,1.45676
+gmelinite_rev1_metal2,synth_cells,36816
+gmelinite_rev1_metal2,timed_endpoints,86293
+gmelinite_rev1_metal2,wire_length_um,2.76637e+06
