@@ -10,10 +10,11 @@ gmelinite-dfp Release Notes
 ==========
 
 gmelinite-dfp is a two-channel dark-field defect detection processor on IHP
-SG13G2. It has been released at four levels of one die: revision 0
+SG13G2. It has been released at five levels of one die: revision 0
 (release 1.0), revision 1 as a change to the routed layout of release 1.0
-(release 1.1), speed grade 2 of revision 1 (releases 1.2 and 1.3), and the
-metal revision of revision 1 (release 1.4). Each release was built and
+(release 1.1), speed grade 2 of revision 1 (releases 1.2 and 1.3), the
+metal revision of revision 1 (release 1.4) and its second metal revision
+(release 1.5). Each release was built and
 judged from a clean clone in a release run of its own, whose run record
 gives every step. No release is signed off, since the sign-off command
 signs off only a SIGNOFF PASS.
@@ -96,11 +97,15 @@ measured, with the run and commit that gave each figure.
      - ``release_1_0``, ca50158
    * - Clock trunks
      - double width from every clock pad to the last buffer level
-     - missed: 52 trunk nets at the default width (the 48 of the clock
-       trunk record, 33 of ``lnk_clk``, 13 of ``ring_clk`` and 2 of
-       ``clk``, and 4 of the report clock's branch), 19,098 um of wire;
-       the metal revision of release 1.4 mends them in revision 1
-     - ``make check_clock_frozen``, see the release 1.4 section
+     - missed: 145 trunk nets at the default width, 45,018 um of wire.
+       The walk of the clock check finds 52 (the 48 of the clock trunk
+       record, 33 of ``lnk_clk``, 13 of ``ring_clk`` and 2 of ``clk``,
+       and 4 of the report clock's branch), 19,098 um, which release 1.4
+       mends in revision 1; the walk through the clock gates finds 93
+       more below the 27 gates and on the report clock, which release 1.5
+       mends
+     - ``make check_clock_frozen`` and ``make trunk_probe``, run record
+       "Trunk nets below the clock gates"
    * - Static IR drop
      - 1.6% at peak power
      - 0.74% at 120.22 mW
@@ -303,9 +308,11 @@ LVS and memory BIST. Both releases stand side by side in the run record
      - ``release_1_1``, 9bd3068
    * - Clock trunks
      - double width from every clock pad to the last buffer level
-     - missed: the same 52 trunk nets as release 1.0 at the default width,
-       as the ECO left the trees alone
-     - ``make check_clock_frozen``, see the release 1.4 section
+     - missed: the same 145 trunk nets as release 1.0 at the default
+       width (52 found by the clock check's walk and 93 below the clock
+       gates and on the report clock), as the ECO left the trees alone
+     - ``make check_clock_frozen`` and ``make trunk_probe``, run record
+       "Trunk nets below the clock gates"
    * - ECO: cells moved
      - 0
      - 0
@@ -564,9 +571,13 @@ targets, from the release run of release 1.3 (``release_1_3``, commit
      - ``release_1_3``, 555773f
    * - Clock trunks
      - double width from every clock pad to the last buffer level
-     - 248 trunk nets (clk 210, lnk_clk 28, ring_clk 10), 0 without the
-       rule (clock check 30 of 30)
-     - ``release_1_3``, 555773f
+     - missed: the clock check's walk finds 248 trunk nets (clk 210,
+       lnk_clk 28, ring_clk 10), 0 without the rule (clock check 30 of
+       30); the walk through the clock gates finds 119 more at the default
+       width (26,520 um) below the 27 gates and on the report clock, a
+       weakness of the grade that is not mended (review row T9)
+     - ``release_1_3``, 555773f; ``make trunk_probe``, run record "Trunk
+       nets below the clock gates"
    * - Crossings
      - every crossing and asynchronous input within 7.0 ns, ``lnk_clk`` to
        ``ring_clk`` included
@@ -678,10 +689,13 @@ e628ac6). Revision 1's figure stands beside each where it moved.
      - Run, commit
    * - Clock trunks
      - double width from every clock pad to the last buffer level
-     - 282 trunk nets (clk 236, lnk_clk 33, ring_clk 13), 0 without the
-       rule, tapers up to 4.25 um (clock check 30 of 30); 52 nets routed
-       again
-     - ``release_1_4``, e628ac6
+     - missed: the clock check's walk finds 282 trunk nets (clk 236,
+       lnk_clk 33, ring_clk 13), 0 without the rule, tapers up to 4.25 um
+       (clock check 30 of 30), 52 nets routed again; the walk through the
+       clock gates finds 93 more at the default width (25,920 um) below
+       the 27 gates and on the report clock, which release 1.5 mends
+     - ``release_1_4``, e628ac6; ``make trunk_probe``, run record "Trunk
+       nets below the clock gates"
    * - Core clock, setup
      - 8.511 ns, every mode and corner
      - +1.457 ns worst, the link inputs (+1.395 ns)
@@ -763,8 +777,12 @@ e628ac6). Revision 1's figure stands beside each where it moved.
      - 24 of 30 (open), the draw and survivors of revision 1
      - ``release_1_4``, e628ac6
 
-The picture of the metal revision's layout, with the 52 trunk nets that it
-routed again under the rule, stands in the README.
+.. figure:: ../runs/rev1_metal_trunks.png
+   :width: 480px
+
+   Release 1.4 with the 52 clock trunk nets that the metal revision routed
+   again under the double-width rule (``lnk_clk``, ``ring_clk`` and ``clk``
+   each in a colour). Drawn by ``make metal_picture``.
 
 6.3 Content
 -----------
@@ -819,3 +837,206 @@ The following table gives its targets.
 The metal revision's stages run at four threads, as revision 1's layout
 does, and start from revision 1's routed database as ``make eco_rev1``
 rebuilds it.
+
+7 Release 1.5
+=============
+
+7.1 Release run
+---------------
+
+Release 1.5 is the second metal revision of revision 1 at commit 803042f.
+It routes the 93 trunk nets that release 1.4 left at the default width,
+below the 27 clock gates and on the report clock, under the double-width
+rule, by a metal-only ECO on release 1.4's routed database that moves no
+cell (design specification, section 13). The walk through the clock gates
+that found them also probed releases 1.0, 1.1 and 1.3 (run record "Trunk
+nets below the clock gates"), and each release's Clock trunks row above
+gives what it found.
+
+**Release 1.5 is not signed off.** Its release run from a clean clone
+with an empty build folder and an empty HOME (run record "Release 1.5
+run") built release 1.0, revision 1, speed grade 2 and release 1.4 with
+databases byte for byte their releases'. ``make signoff_rev1_metal2`` gave
+SIGNOFF OPEN with 30 checks passed and the mutant score open, with every
+check of the project's own passing, and the release bars gave SIGNOFF FAIL
+with 31 checks passed, failed on the mutant score alone (lock 2 of 2,
+record 18 of 18).
+``make check_views_rev1_metal2`` passed 88 of 89 items, the verdict alone
+failing. The kit's extra DRC rules passed, 3 of 3 items, on the release
+GDS (d012e64a37b5) in the release run's clone.
+
+The second metal revision changes only the wires of the 93 trunk nets and
+of 127 neighbouring nets that the router moved for them, ten of them in
+the clock channel between the macro columns (run record "Second metal
+revision of revision 1", with its generated tables before and after). The
+gated groups capture up to 0.037 ns later, and the chip's worst hold fell
+from +0.070 to +0.045 ns; every end meets hold, so no net needed mending
+by routing. The part reads revision 1's ``ID`` (0x6D0A) and is told apart
+by its marking alone.
+
+7.2 Targets and results
+-----------------------
+
+The following table gives the second metal revision's figures against
+release 1.4's, from the release run of release 1.5 (``release_1_5``,
+commit 803042f). Release 1.4's figure stands beside each where it moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 40 18
+
+   * - Target
+     - Limit
+     - Second metal revision (release 1.4)
+     - Run, commit
+   * - Clock trunks
+     - double width from every clock pad to the last buffer level
+     - 375 trunk nets with the walk through the clock gates (clk 324,
+       lnk_clk 33, ring_clk 13, rpt_div 5), 0 without the rule, tapers up
+       to 4.25 um (clock check 30 of 30); 93 nets routed again
+     - ``release_1_5``, 803042f
+   * - Core clock, setup
+     - 8.511 ns, every mode and corner
+     - +1.457 ns worst, the link inputs
+     - ``release_1_5``, 803042f
+   * - Hold
+     - 50 ps uncertainty, every mode and corner
+     - +0.045 ns worst, a scan input of the BIST gate's group (+0.070 ns)
+     - ``release_1_5``, 803042f
+   * - Hold and setup of the ends on the changed clock nets
+     - met at the fast and typical corners, every mode
+     - hold +0.045 ns fast, +0.132 ns typical (+0.079, +0.171 ns); setup
+       +3.202 ns (+3.207 ns)
+     - ``release_1_5``, 803042f
+   * - Core clock insertion
+     - under 3.5 ns from the ``clk`` pad, slow corner
+     - 2.517 ns (2.505 ns), 2.653 ns in shift
+     - ``release_1_5``, 803042f
+   * - Gated groups' insertion
+     - reported before and after
+     - -0.003 to +0.030 ns on the mean at the slow corner (run record
+       "Second metal revision of revision 1", section 3)
+     - ``release_1_5``, 803042f
+   * - Report clock at the pins
+     - ``rpt_data`` changes after ``rpt_clk``, within the report budgets
+     - ``rpt_data`` earliest 0.24 ns after ``rpt_clk`` at the fast corner
+       (0.25 ns), latest 2.93 ns at the slow corner (2.93 ns); ``rpt_sop``
+       0.27 and 2.82 ns (0.27, 2.82 ns); port budgets met (sdc 34 of 34)
+     - ``make pin_timing_rev1_metal2``, 803042f
+   * - Crossings
+     - every crossing bounded, ``lnk_clk`` to ``ring_clk`` included
+     - 8.5 ns bound, +7.156 ns; exceptions 3 of 3, constrained 26 of 26,
+       crossings 10 of 10
+     - ``release_1_5``, 803042f
+   * - Frozen layout
+     - release 1.4's ports, netlist, clock tree, placement, base layers,
+       pins, pin order, outline and grid layers kept
+     - 12 of 12 items; GDS masks outside Metal1 to Metal5 and their vias
+       unchanged, 30 layers (``make metal2_masks``)
+     - ``release_1_5``, 803042f
+   * - ECO goals
+     - cells added, removed, resized, moved 0; nets routed again 242
+       (trial + 10%)
+     - 0, 0, 0, 0; 220
+     - ``release_1_5``, 803042f
+   * - Global-route overflow
+     - reported
+     - 5 congestion markers with every net routed again, 3 in the clock
+       channel, 1 at the macro edges, 0 in the report FIFO block (release
+       1.4: 3, 2, 1, 0)
+     - ``make metal2_overflow``, 803042f
+   * - Equivalence, rtl
+     - final netlist equal to the patched netlist and RTL
+     - 6 of 6, 7 of 7
+     - ``release_1_5``, 803042f
+   * - Static IR drop
+     - 1.6% at peak power
+     - 0.74% at 120.41 mW
+     - ``release_1_5``, 803042f
+   * - Electromigration
+     - half the LEF DC limit at 1.25 x peak
+     - worst 0.513 of the allowed half limit
+     - ``release_1_5``, 803042f
+   * - DRC, LVS, antennas
+     - clean with fill and seal ring
+     - 0 markers (3 of 3); clean (24 of 24); 0 antenna violations
+     - ``release_1_5``, 803042f
+   * - Extra DRC rules
+     - clean
+     - 3 of 3 items passed on the release GDS (d012e64a37b5), 147 minutes
+     - ``drc_extra_rev1_metal2``, 803042f
+   * - Scan
+     - 8 chains, shift on the final netlist
+     - 9,635 flops, 10,413 bits shifted, 0 wrong
+     - ``release_1_5``, 803042f
+   * - Memory BIST
+     - passes in simulation on the final netlist
+     - gate-level 24 of 24
+     - ``release_1_5``, 803042f
+   * - Mutants
+     - 26 of 30
+     - 24 of 30 (open), the draw and survivors of revision 1
+     - ``release_1_5``, 803042f
+
+The picture of the second metal revision's layout, with the 93 trunk nets
+that it routed again under the rule, stands in the README.
+
+7.3 Content
+-----------
+
+The second metal revision of revision 1 (flow/metal2.mk, design
+specification, section 13) holds the walk through the clock gates as a
+setting of the shared walk, turned on by the level's own settings, the
+probe of the released layouts with its cross-check against the RTL's 27
+gates, and the 93 trunk nets given the rule and routed again on release
+1.4's routed database, with one net routed again alone, and no cell
+changed. It holds its sign-off configuration with the frozen table, the
+grid's layers and the ECO's goals, and reports of the global-route
+overflow, the rerouted nets, the GDS masks and the timing before and
+after. Each own check and the probe are seen to fail on their bad cases.
+Its pin timing and ring chain tables, and review rows T1 to T13, are in
+place.
+
+7.4 Hand-off and targets
+------------------------
+
+The hand-off of the second metal revision is built by make and is not
+committed. The following table gives its targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Builds
+   * - ``make trunk_probe``
+     - every release's final database and the probe of its trunks, with
+       the tables in runs/
+   * - ``make eco_rev1_metal2``
+     - release 1.0's layout, revision 1's ECO, release 1.4's stages, the
+       second metal revision's stages and its final files in
+       ``build/rev1_metal2/``
+   * - ``make signoff_rev1_metal2``
+     - all of that and the whole sign-off of the level with the project's
+       own checks
+   * - ``make views_rev1_metal2``
+     - the views of section 10 of the integration notes in
+       ``build/rev1_metal2/views/``
+   * - ``make check_views_rev1_metal2``
+     - reads them back against the interface pins and the level's sign-off
+       run; accepts only SIGNOFF PASS
+   * - ``make pin_timing_rev1_metal2``
+     - the level's pin timing and ring chain tables in doc/
+   * - ``make drc_extra_rev1_metal2``
+     - the kit's extra DRC rules on the level's GDS
+   * - ``make metal2_picture``
+     - the picture of the rerouted trunk nets
+   * - ``make metal2_overflow metal2_reroutes metal2_masks metal2_cases``
+     - the global-route overflow, the rerouted nets, the GDS masks against
+       release 1.4's and the bad cases of these checks
+   * - ``make metal2_compare``
+     - the tables before and after, from release 1.4's timing and the
+       level's whole sign-off run
+
+The level's stages run at four threads, as release 1.4's do, and start
+from release 1.4's routed database as ``make eco_rev1_metal`` rebuilds it.

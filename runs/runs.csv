@@ -87,3 +87,4 @@ trunk_probe,2026-12-27,803042f,probe,,,,,,,,"walk through the clock gates on cop
 rev1_metal2_trial,2026-12-27,803042f,signoff,1.457,,0.045,5,,962497,46953,"second metal revision without the reroute stage (development build): signoff --only slack, clocks, electrical, frozen, goals; frozen 12 of 12, nets rerouted 220; the clock check failed its trunk width item on a 0.84 um jog in clknet_leaf_8__00653_, mended by routing that net again alone"
 release_1_5,2026-12-27,803042f,signoff,1.457,,0.045,5,0,962497,46953,"release run from a clean clone: release 1.0, revision 1, speed grade 2 and release 1.4 rebuilt byte for byte, the second metal revision byte for byte the development build's; make signoff_rev1_metal2 gave SIGNOFF OPEN (30 passed; open: mutants 24 of 30), goals 7 of 7 (nets rerouted 220 of at most 242), frozen 12 of 12; every own check passed (clock 30 of 30 with the walk through the gates, three clock cases, overflow, rerouted nets, masks, four bad cases); make metal2_picture failed on the report clock's colour"
 release_1_5,2026-12-27,803042f,release,1.457,,0.045,5,0,962497,46953,"signoff run --release on the second metal revision: SIGNOFF FAIL (31 passed; failed: mutants); lock 2 of 2 and record 18 of 18 passed; check_views_rev1_metal2 88 of 89 (verdict alone)"
+release_1_5_extra_drc,2026-12-27,803042f,drc,,,,,0,,,"the kit's extra DRC rules alone on the second metal revision's GDS d012e64a37b5 in the release run's clone: 3 of 3 items passed in 8838 s"
