@@ -28,8 +28,8 @@ core it is release 1.3.
 | 1.1 | `gmelinite_rev1` | revision 1, channel 1's own CFAR settings, an ECO on release 1.0's layout | 9bd3068 | OPEN: mutants |
 | 1.2 | `gmelinite_g2` | speed grade 2 of revision 1, replaced by release 1.3 | dfd0c36 | OPEN: mutants, setup of one link input |
 | 1.3 | `gmelinite_g2` | speed grade 2 of revision 1, 141.0 MHz core and 120 MHz link; **the part to take at 141 MHz** | 555773f | OPEN: mutants |
-| 1.4 | `gmelinite_rev1_metal` | metal revision of revision 1, the link and ring trunks at double width; replaced by release 1.5 | ed826f9 (sign-off at e628ac6) | OPEN: mutants |
-| 1.5 | `gmelinite_rev1_metal2` | second metal revision of revision 1, the trunks below the clock gates and on the report clock at double width; **the part to take at 117.5 MHz** | 803042f | OPEN: mutants |
+| 1.4 | `gmelinite_rev1_metal` | metal revision of revision 1, link and ring trunks at double width; replaced by 1.5 | ed826f9 (sign-off at e628ac6) | OPEN: mutants |
+| 1.5 | `gmelinite_rev1_metal2` | second metal revision, trunks below the clock gates and on the report clock at double width; **the part to take at 117.5 MHz** | 803042f | OPEN: mutants |
 
 No release is signed off, since in each release's own run (run records
 "Release 1.0 run" to "Release 1.5 run" in runs/) the level's whole
@@ -75,8 +75,7 @@ Closed:
   revision with the link and ring trunks at double width, and the second
   metal revision with the trunks below the clock gates and on the report
   clock at double width.
-- The probe of every release's trunks with the walk through the clock
-  gates (run record "Trunk nets below the clock gates").
+- The probe of every release's trunks through the clock gates.
 - In release 1.5's run: timing in every mode and corner, DRC, LVS,
   antennas, equivalence, the gate-level bench, the goals, IR drop, the
   grid and every own check, with the clock check's trunk walk through the
@@ -107,15 +106,15 @@ Weaknesses, by their rows in the design review record:
   trees.
 - R12 (speed grade 2): mode files found by fixed names; two bad runs
   share one message.
-- L3, M6 and T1: releases 1.0 and 1.1 route 145 clock trunk nets at the
-  default width (the clock check's walk finds 52 of them), and release 1.4
-  93, all mended in release 1.5.
+- L3 and M6: releases 1.0 and 1.1 route 145 trunk nets at the default
+  width (52 found by the clock check), release 1.4 93; release 1.5 mends
+  them all.
 - T9: speed grade 2 (release 1.3) routes 119 trunk nets below its clock
   gates and on its report clock at the default width, not mended.
 - M7 and W2: in release 1.4 the rerouted link and ring trees got up to
   0.056 ns later in sign-off's extraction.
-- T12: in release 1.5 the gated groups capture up to 0.037 ns later, and
-  the chip's worst hold fell from +0.070 to +0.045 ns (still met).
+- T12: release 1.5's gated groups capture up to 0.037 ns later; worst hold
+  +0.045 ns (release 1.4: +0.070 ns).
 
 Every views check fails on the verdict alone, since it accepts only
 SIGNOFF PASS (88 of 89 items pass on release 1.5's views). The integration
