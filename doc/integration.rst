@@ -234,12 +234,12 @@ restart line (learn count 0), and a line is learned once its learn count
 reaches max(``LEARN``, 1). A centre line can have hits only when all seven
 lines of its window are learned, so the first centre line that can have hits
 is line max(``LEARN``, 1) + 3 after the restart line, and its records leave
-once three more lines have entered. With the reset value ``LEARN`` = 16 that
-is line 19, reported after line 22 has entered. A coincident record needs
-the leading channel's hits of D lines earlier as well, so the first one can
-come for line max(``LEARN``, 1) + 3 + D. The reset values pair ``LEARN`` = 16
-with ``SHIFT`` = 4, whose running averages have a time constant of 2^4 = 16
-lines.
+once three more lines have entered and the next one begins. With the reset
+value ``LEARN`` = 16 that is line 19, reported after line 23 begins. A
+coincident record needs the leading channel's hits of D lines earlier as
+well, so the first one can come for line max(``LEARN``, 1) + 3 + D. The reset
+values pair ``LEARN`` = 16 with ``SHIFT`` = 4, whose running averages have a
+time constant of 2^4 = 16 lines.
 
 Lines that arrive before ``run`` is set are dropped and counted in
 ``DROP_LINE``, which only ``rst_n`` clears, so its value at the start of a

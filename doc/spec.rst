@@ -386,7 +386,10 @@ reference model and the RTL both keep them.
   give markers when traffic resumes, and cannot give hits because the
   restart line that follows BIST is never learned.
 * The last three accepted lines before traffic stops are output only when
-  more lines arrive, because a window needs three newer lines.
+  more lines arrive, because a window needs three newer lines. So are the
+  marker of the line before them and its records of runs closed at column
+  1,002 or later, because a column is decided only once the column 22 places
+  later has entered.
 
 5 Memories
 ==========
