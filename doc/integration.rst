@@ -175,13 +175,17 @@ ring_clk   20 MHz     50.0 ns     asynchronous to clk            head, to every 
 rpt_clk    58.75 MHz  17.022 ns   clk / 2, output                die, forwarded with the records
 ========== ========== =========== ============================== ===============================
 
+``lnk_clk`` and ``ring_clk`` may run at any lower frequency; ``clk`` runs at
+its rated frequency.
+
 The constraints take each input clock at a duty cycle of 50%. No jitter
 figure is set apart. The timing allows a setup uncertainty of 0.25 ns on
 ``clk`` and ``ring_clk`` and 0.3 ns on ``lnk_clk``, and a clock source's
 jitter has to fit within it.
 
 ``rst_n`` is active low, asserted asynchronously, and must be held low for at
-least 200 ns. The clocks need not run while it is low. Each domain (core,
+least 200 ns. The clocks need not run while it is low. While ``rst_n`` is
+high, ``lnk_clk`` and ``ring_clk`` run without stopping. Each domain (core,
 link, ring) leaves reset on the second rising edge of its own clock after
 ``rst_n`` rises. The four dies of a head are to share one ``rst_n``, released
 before the first line, because each die numbers lines from its release and

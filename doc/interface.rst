@@ -54,6 +54,9 @@ ring_sout       out   south  Forwarded frame start
 ring_dout       out   south  Forwarded ring data
 =============== ===== ====== ======================================================
 
+``lnk_clk`` and ``ring_clk`` may run at any lower frequency; ``clk`` runs at
+its rated frequency.
+
 2.2 Supply pins
 ---------------
 
@@ -176,16 +179,18 @@ The record unit holds one waiting record of each type and moves one a cycle
 into a 16-record FIFO, in the priority coincident, leading, trailing, marker.
 The port drains one record every six core cycles. A record that finds the
 waiting place of its type still full is dropped and counted in ``DROP_REC``.
-Nothing else drops a record.
+Nothing else drops a record, apart from a core reset, which clears the
+waiting records without counting them.
 
 4.4 Port after reset
 --------------------
 
-``rpt_clk`` is low while ``rst_n`` is low. It rises first on the third rising
-edge of ``clk`` after ``rst_n`` rises, which is the first edge on which a
-record can start, and then on every second ``clk`` edge. A core reset
-(``CMD`` bit 0) leaves ``rpt_clk`` running and cuts no record (section 6.2).
-A link reset does not reach the report path.
+In operation (``test_mode`` = 0), ``rpt_clk`` is low while ``rst_n`` is
+low. It rises first on the third rising edge of ``clk`` after ``rst_n``
+rises, which is the first edge on which a record can start, and then on every
+second ``clk`` edge. A core reset (``CMD`` bit 0) leaves ``rpt_clk`` running
+and cuts no record (section 6.2). A link reset does not reach the report
+path.
 
 5 Register ring
 ===============
@@ -292,14 +297,17 @@ Command             Action
 core reset          Waits for a record boundary on the report port (at most six core cycles),
                     then resets the core domain for 8 cycles: pipeline, link FIFO (both sides),
                     coincidence history, record unit, report FIFO and transmitter. Registers
-                    and counters keep their values. The next accepted line restarts the
-                    statistics. Held off until a running BIST ends.
+                    and counters keep their values. A line that the receiver has taken when
+                    the reset begins is lost; neither it nor the rest of its pixels is
+                    counted. The next accepted line restarts the statistics. Held off until a
+                    running BIST ends.
 link reset          Resets the link domain for 8 ``lnk_clk`` cycles and the link FIFO on both
-                    sides. A line in progress in the core is padded to column 1,023. The line
-                    number and the drop counters are kept; a line that starts during the
-                    reset is numbered and counted as dropped.
+                    sides. A line in progress in the core is padded to column 1,023. The rest
+                    of the cut line's pixels are not counted. The line number and the drop
+                    counters are kept; a line that starts during the reset is numbered and
+                    counted as dropped.
 BIST start          Runs the memory BIST entry sequence, the test and the exit sequence
-                    (section 8). Clears ``CTRL.run``.
+                    (section 8). Clears ``CTRL.run``. Ignored while BIST runs.
 statistics restart  The next line that the core accepts is a restart line (design specification
                     section 4.4).
 =================== ===========================================================================
@@ -513,7 +521,8 @@ link reset       8 ``lnk_clk``        link receiver, link FIFO (both   line numb
 ``rst_n`` is asserted asynchronously and released in each domain (core,
 link, ring) by its own synchronizer, on the second rising edge of that
 domain's clock after ``rst_n`` rises. The clocks need not run while ``rst_n``
-is low. After ``rst_n`` BIST runs by itself; registers take their reset
+is low. While ``rst_n`` is high, ``lnk_clk`` and ``ring_clk`` run without
+stopping. After ``rst_n`` BIST runs by itself; registers take their reset
 values.
 
 9.2 Ports in reset
