@@ -296,16 +296,15 @@ check_clock_cases: $(LAYOUT_OUT)/final.def tests/cases/clock/make_cases.py
 	done; \
 	exit $$status
 
-# Release 1.0 and revision 1 hold only the core clock's trunk to the rule.
-# The probe runs the check on their final layouts as they stand, with the
-# trunks of every clock pad, and keeps the logs. Their trunk items fail,
-# which is the finding; the target fails only where the check could not
-# run or no longer finds a trunk net without the rule.
+# Release 1.0 holds only the core clock's trunk to the rule. The probe runs
+# the check on its final layout as it stands, with the trunks of every clock
+# pad, and keeps the log. Its trunk item fails, which is the finding; the
+# target fails only where the check could not run or no longer finds a trunk
+# net without the rule.
 FROZEN_CLOCK_PORTS   := clk lnk_clk ring_clk
 FROZEN_CLOCK_SDC     := constraints/gmel_func.sdc
 FROZEN_CLOCK_OUT     ?= build/check_clock_frozen
-FROZEN_CLOCK_LAYOUTS ?= release_1_0:build/gmelinite/final.def:build/signoff/gmelinite/parasitics \
-                        rev1:$(REV1_OUT)/final.def:$(REV1_SIGNOFF)/parasitics
+FROZEN_CLOCK_LAYOUTS ?= release_1_0:build/gmelinite/final.def:build/signoff/gmelinite/parasitics
 
 .PHONY: check_clock_frozen
 check_clock_frozen:
@@ -374,8 +373,12 @@ include ci.mk
 include flow/views.mk
 include flow/pins.mk
 include eco/eco.mk
-include flow/eco.mk
+include eco/rev2.mk
 include grade2/grade2.mk
 include flow/g2.mk
-include flow/metal.mk
-include flow/metal2.mk
+include flow/rev2.mk
+
+# Revision 1's ECO on release 1.0 (flow/eco.mk) and the two metal
+# revisions on it (flow/metal.mk and flow/metal2.mk), releases 1.1, 1.4 and
+# 1.5, stay in the tree for their records but are no longer built: revision
+# 2 is laid out anew and needs none of their stages.

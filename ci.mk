@@ -6,17 +6,16 @@ CI_OUT       ?= build/ci
 CI_DEF       := $(LAYOUT_OUT)/7_place_detail.def
 CI_NETLIST   := $(LAYOUT_OUT)/7_place_detail.v
 
-.PHONY: ci ci_model ci_bench ci_rev1 ci_g2 ci_layout ci_floorplan ci_early ci_equivalence ci_reset
+.PHONY: ci ci_model ci_bench ci_rev1 ci_rev2 ci_g2 ci_layout ci_floorplan ci_early ci_equivalence ci_reset
 
-# Model, bench and mutants first, and then revision 1's patched copy, with
-# the lock and design checks of its metal revision, as they need only the
-# sources; then the layout through global placement,
-# scan stitching and legalization, its own checks, the early sign-off of
-# the placed design and the equivalence of its netlist, and last the reset
-# sweep over the clock crossings, and speed grade 2 through placement. Cells
-# of a global placement may still lie over the keep-out, so the checks read
-# the legalized stage.
-ci: ci_model ci_bench ci_rev1 ci_layout ci_floorplan ci_early ci_equivalence ci_reset ci_g2
+# Model, bench and mutants first, and then the patched copies of revisions
+# 1 and 2, as they need only the sources; then the layout through global
+# placement, scan stitching and legalization, its own checks, the early
+# sign-off of the placed design and the equivalence of its netlist, the
+# reset sweep over the clock crossings, and speed grade 2 and revision 2
+# through placement. Cells of a global placement may still lie over the
+# keep-out, so the checks read the legalized stage.
+ci: ci_model ci_bench ci_rev1 ci_layout ci_floorplan ci_early ci_equivalence ci_reset ci_g2 ci_rev2
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -35,22 +34,13 @@ ci_bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) -j $(THREADS) --out $(CI_OUT)/bench
 
 # ----------------------------------------------------------------------------
-# Revision 1: model tests, release runs, bench and bad runs of the copy
+# Revision 1: model tests and release runs of the copy
 # ----------------------------------------------------------------------------
 
+# Revision 1's RTL is laid out by speed grade 2, whose bench and bad runs
+# below run it at the grade's periods
 ci_rev1:
 	$(MAKE) --no-print-directory rev1_model rev1_vectors
-	$(SIGNOFF) run signoff/gmelinite_rev1.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/rev1_bench
-	$(MAKE) --no-print-directory rev1_bad REV1_BENCH_OUT=$(CI_OUT)/rev1_bench
-	$(SIGNOFF) run $(REV1M_CONFIG) --only lock,design -j $(THREADS) --out $(CI_OUT)/rev1_metal
-	$(SIGNOFF) run $(REV1M2_CONFIG) --only lock,design -j $(THREADS) --out $(CI_OUT)/rev1_metal2
-
-# Both metal revisions run the lock and design checks above on their own
-# configurations, but no early check: neither has a placed layout of its
-# own, since their cells and places are revision 1's, which exist only
-# once release 1.0 is routed (make final_odb) and revision 1's ECO has run
-# on it, and CI builds no routed layout. Their constraints are judged by
-# the whole sign-off runs of make signoff_rev1_metal and signoff_rev1_metal2.
 
 # ----------------------------------------------------------------------------
 # Speed grade 2: vectors, bench and bad runs, placement, equivalence of the
@@ -102,3 +92,16 @@ ci_equivalence: ci_layout
 
 ci_reset:
 	$(MAKE) --no-print-directory -C tests/unit/reset all
+
+# ----------------------------------------------------------------------------
+# Revision 2: model tests, bench and bad runs of the copy, placement, its
+# checks, equivalence of the placed netlist and early sign-off
+# ----------------------------------------------------------------------------
+
+ci_rev2: ci_rev1
+	$(MAKE) --no-print-directory rev2_model
+	$(MAKE) --no-print-directory rev2_bench REV2_BENCH_OUT=$(CI_OUT)/rev2_bench
+	$(MAKE) --no-print-directory rev2_bad REV2_BENCH_OUT=$(CI_OUT)/rev2_bench
+	$(MAKE) --no-print-directory ci_layout ci_equivalence $(REV2_VARS)
+	$(MAKE) --no-print-directory check_floorplan $(REV2_VARS) CHECK_DEF=$(REV2_OUT)/7_place_detail.def
+	$(SIGNOFF) run $(REV2_CONFIG) --early $(REV2_OUT)/7_place_detail.def -j $(THREADS) --out $(CI_OUT)/rev2_early

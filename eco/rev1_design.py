@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
-# rev1_design.py    Generates the design description of revision 1
+# rev1_design.py    Design description of a patched copy
 # ============================================================================
 
-"""Generates build/rev1/design.json from the design.json of the patched
-copy. Every path of the design, of its bench and of its model is moved into
-the copy; the specification and the constraints stay the project's own."""
+"""Generates the design description of a patched copy (build/rev1 and
+build/rev2) from the copy's design.json. Every path of the design, of its
+bench and of its model is moved into the copy; the specification and the
+constraints stay the project's own, and a copy may name its own functional
+constraints."""
 
 import argparse
 import json
@@ -17,6 +19,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="design description of a patched copy")
     parser.add_argument("copy", help="root of the patched copy, relative to the project's root")
     parser.add_argument("out", help="design description to write")
+    parser.add_argument("--sdc", action="append", default=[], help="the copy's own functional constraints")
     args = parser.parse_args(argv)
     copy = Path(args.copy)
     design = json.loads((copy / "design.json").read_text())
@@ -32,6 +35,8 @@ def main(argv=None):
     for key in ("files", "inc", "data"):
         design["bench"][key] = [move(path) for path in design["bench"].get(key) or []]
     design["model"] = move(design["model"])
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
 
     missing = [str(path) for path in moved if not path.exists()]
     if missing:
