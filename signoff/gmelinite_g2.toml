@@ -51,7 +51,7 @@ model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 [[timing.macro_pin]]
 name   = ["u_pad_rpt_clk/u_cell/pad", "u_pad_rpt_sop/u_cell/pad", "u_pad_rpt_data_*/u_cell/pad",
           "u_pad_ring_sout/u_cell/pad", "u_pad_ring_dout/u_cell/pad"]
-reason = "the 5 pF board load of the interface specification lies above the output pad's 2.1 pF Liberty limit but inside its delay tables, which reach 30 pF"
+reason = "the 5 pF board load of the interface specification lies above the output pad's 2.1 pF Liberty limit but inside its delay tables, which reach 15 pF"
 
 # Scan added in layout
 [[inserted]]

@@ -6,31 +6,31 @@
 # Sizing
 # ----------------------------------------------------------------------------
 
-# The grid carries 1.25 x 90 mW = 112.5 mW at 1.2 V, 94 mA on each of VDD
-# and VSS, fed by six pads each. Electromigration allows half the
-# technology LEF's DC limit:
+# The grid carries 1.25 x 120.41 mW = 150.5 mW at 1.2 V (the peak power of
+# the release run), 125 mA on each of VDD and VSS, fed by six pads each.
+# Electromigration allows half the technology LEF's DC limit:
 #
 #   layer      LEF limit     allowed      use                     worst load
 #   Metal1     1 mA/um       0.5 mA/um    rails, 0.44 um          < 0.01 mA
-#   Metal5     2 mA/um       1 mA/um      straps, 3 um (macros)   1.5 of 3 mA
-#   TopMetal1  15 mA/um      7.5 mA/um    straps 5 um, ring 12    10 of 37 mA
-#   TopMetal2  16 mA/um      8 mA/um      straps 4.8 um, ring 12  10 of 38 mA
-#   Via1-4     0.4 mA/cut    0.2 mA/cut   stacks, macro pins      < 0.05 mA/cut
-#   TopVia1    1.4 mA/cut    0.7 mA/cut   Metal5 to TopMetal1     < 0.2 mA/cut
-#   TopVia2    10 mA/cut     5 mA/cut     TopMetal1 to TopMetal2  < 1 mA/cut
+#   Metal5     2 mA/um       1 mA/um      straps, 3 um (macros)   2.0 of 3 mA
+#   TopMetal1  15 mA/um      7.5 mA/um    straps 5 um, ring 12    13 of 37 mA
+#   TopMetal2  16 mA/um      8 mA/um      straps 4.8 um, ring 12  13 of 38 mA
+#   Via1-4     0.4 mA/cut    0.2 mA/cut   stacks, macro pins      < 0.07 mA/cut
+#   TopVia1    1.4 mA/cut    0.7 mA/cut   Metal5 to TopMetal1     < 0.3 mA/cut
+#   TopVia2    10 mA/cut     5 mA/cut     TopMetal1 to TopMetal2  < 1.4 mA/cut
 #
-# The worst pad takes up to twice its share, 31 mA, and needs 4.2 um of
+# The worst pad takes up to twice its share, 42 mA, and needs 5.6 um of
 # TopMetal1: its joint to the ring is 16 um wide and the ring 12 um. A 512 x 64
 # macro draws up to 9 mA (one read and one write each pair slot, 69 and
 # 80 pJ, at 58.75 MHz, times 1.25), over six Metal5 straps of each supply
-# and some 400 Via4 arrays on its Metal4 pins. Logic draws about 57 mA/mm2
+# and some 400 Via4 arrays on its Metal4 pins. Logic draws about 76 mA/mm2
 # at peak, so a rail between two TopMetal1 straps takes microamperes.
 #
 # For the static drop (1.6% or 19 mV at peak power), the TopMetal straps act
 # as sheets of 0.021 x 100 / 5 = 0.42 and 0.0145 x 100 / 4.8 = 0.30 ohm per
 # square. A square sheet fed on its edge drops 0.074 x I x R at its centre,
-# about 2.5 mV. The ring between two pads of one supply (500 um of 12 um
-# TopMetal1, 0.9 ohm) adds up to 4 mV, stacks and rails about 1 mV.
+# about 3.3 mV at 100 mA. The ring between two pads of one supply (500 um of
+# 12 um TopMetal1, 0.9 ohm) adds up to 5.4 mV, stacks and rails about 1 mV.
 
 # ----------------------------------------------------------------------------
 # Core ring
