@@ -80,9 +80,9 @@ to_ns    = "power_to_ns"
 scheme = "synchroniser"
 from   = ["u_core.u_clk_rst.link_req_toggle", "u_core.u_link_fifo.rd_gray", "u_core.u_link_fifo.wr_gray",
           "u_core.u_link_rx.drop_line_gray", "u_core.u_link_rx.drop_pix_gray", "u_core.u_pair.core_ready",
-          "u_core.u_pair.idle", "u_core.u_regs.ack_toggle", "u_core.u_ring.req_toggle",
+          "u_core.u_pair.link_idle", "u_core.u_regs.ack_toggle", "u_core.u_ring.req_toggle",
           "u_core.u_clk_rst.u_fifo_wr_rst_sync.sync_q2"]
-reason = "Gray-coded FIFO pointers and drop counters, request and acknowledge toggles, and slow levels (the core's ready and idle flags, the link receiver's reset), each into a two-register synchronizer of the receiving domain"
+reason = "Gray-coded FIFO pointers and drop counters, request and acknowledge toggles, and slow levels (the core's ready flag, its idle flag to the link receiver, the link receiver's reset), each into a two-register synchronizer of the receiving domain"
 
 [[crossing]]
 scheme = "reset"

@@ -258,7 +258,7 @@
    );
  
    // ==========================================================================
-@@ -74,16 +72,22 @@
+@@ -74,16 +72,19 @@
  
    logic        core_ready;
    logic        core_idle;
@@ -275,13 +275,10 @@
    logic [24:0] fifo_rd_data;
    logic [4:0]  fifo_rd_count;
 +  logic        fifo_flush;
-+
-+  // The receiver takes no new line while the FIFO is flushed
-+  assign link_idle = core_idle && !fifo_flush;
  
    gmel_link_rx u_link_rx (
      .lnk_clk        (lnk_clk_domain),
-@@ -94,28 +98,32 @@
+@@ -94,28 +95,32 @@
      .lnk_dark       (lnk_dark),
      .lnk_scat       (lnk_scat),
      .core_ready     (core_ready),
@@ -326,7 +323,7 @@
    );
  
    // ==========================================================================
-@@ -232,6 +240,7 @@
+@@ -232,6 +237,7 @@
    logic [11:0] raw_dark;
    logic [11:0] raw_scat;
    logic [13:0] pair_line;
@@ -334,7 +331,7 @@
    logic        pair_restart;
    logic        pair_learned;
    logic [2:0]  pair_shift;
-@@ -243,8 +252,9 @@
+@@ -243,8 +249,9 @@
      .fifo_count    (fifo_rd_count),
      .fifo_data     (fifo_rd_data),
      .fifo_pop      (fifo_pop),
@@ -345,7 +342,15 @@
      .ctrl_run      (ctrl_run),
      .bist_busy     (bist_busy),
      .restart_req   (restart_req),
-@@ -261,6 +271,7 @@
+@@ -252,6 +259,7 @@
+     .reg_learn     (reg_learn),
+     .core_ready    (core_ready),
+     .idle          (core_idle),
++    .link_idle     (link_idle),
+     .line_current  (line_current),
+     .line_strobe   (line_strobe),
+     .pair_valid    (pair_valid),
+@@ -261,6 +269,7 @@
      .raw_dark      (raw_dark),
      .raw_scat      (raw_scat),
      .pair_line     (pair_line),
@@ -353,7 +358,7 @@
      .pair_restart  (pair_restart),
      .pair_learned  (pair_learned),
      .pair_shift    (pair_shift),
-@@ -273,7 +284,7 @@
+@@ -273,7 +282,7 @@
  
    logic [1:0]                chan_valid;
    logic [1:0][9:0]           chan_col;
@@ -362,7 +367,7 @@
    logic [1:0]                chan_present;
    logic [1:0]                chan_hit;
    logic [1:0][10:0]          chan_resp;
-@@ -320,7 +331,7 @@
+@@ -320,7 +329,7 @@
      .in_col          (pair_col),
      .in_pad          (pair_pad),
      .in_raw          ({raw_scat, raw_dark}),
@@ -526,7 +531,15 @@
  
    // Registers
    input  logic        ctrl_run,
-@@ -34,6 +35,7 @@
+@@ -23,6 +24,7 @@
+   // State
+   output logic        core_ready,
+   output logic        idle,
++  output logic        link_idle,
+   output logic [13:0] line_current,
+   output logic        line_strobe,
+ 
+@@ -34,6 +36,7 @@
    output logic [11:0] raw_dark,
    output logic [11:0] raw_scat,
    output logic [13:0] pair_line,
@@ -534,7 +547,7 @@
    output logic        pair_restart,
    output logic        pair_learned,
    output logic [2:0]  pair_shift,
-@@ -44,31 +46,21 @@
+@@ -44,31 +47,21 @@
    localparam logic [9:0] LEARN_MAX = 10'd1023;
  
    // --------------------------------------------------------------------------
@@ -571,7 +584,7 @@
  
    // --------------------------------------------------------------------------
    // Slot state
-@@ -139,7 +131,7 @@
+@@ -139,7 +132,7 @@
            padding_next = 1'b1;
          end
        end else if (second != SECOND_NONE) begin
@@ -580,7 +593,7 @@
          issue     = 1'b1;
          issue_pad = 1'b1;
          col_next  = col + 10'd1;
-@@ -151,7 +143,7 @@
+@@ -151,7 +144,7 @@
          end
        end
      end else if (active && cut_pending_next) begin
@@ -589,7 +602,25 @@
        issue        = 1'b1;
        issue_pad    = 1'b1;
        padding_next = 1'b1;
-@@ -251,6 +243,7 @@
+@@ -181,6 +174,7 @@
+       col         <= '0;
+       second      <= SECOND_NONE;
+       idle        <= 1'b1;
++      link_idle   <= 1'b0;
+     end else begin
+       phase       <= ~phase;
+       active      <= active_next;
+@@ -189,6 +183,9 @@
+       col         <= col_next;
+       second      <= second_next;
+       idle        <= !active_next;
++
++      // The receiver takes no new line while the FIFO flushes
++      link_idle   <= !active_next && !fifo_flush;
+     end
+   end
+ 
+@@ -251,6 +248,7 @@
        learn_count  <= '0;
        line_count   <= '0;
        pair_line    <= '0;
@@ -597,7 +628,7 @@
        pair_restart <= 1'b0;
        pair_learned <= 1'b0;
        pair_shift   <= 3'd1;
-@@ -265,6 +258,7 @@
+@@ -265,6 +263,7 @@
          learn_count  <= learn_next;
          line_count   <= line_count + 6'd1;
          pair_line    <= lnk_line_num;
