@@ -176,9 +176,13 @@ The findings are listed in the order in which they were raised.
      - A link reset in mid-line leaves the core with an unfinished line and
        no agreed rule for it.
      - medium
-     - Pair issue pads a cut line to column 1,023; the receiver accepts no
-       line until the padding is done (interface spec 6.2).
-     - ``+test=resets``: link reset in mid-line.
+     - Pair issue pads a cut line to column 1,023 from the column after
+       the last one issued; the receiver accepts no line until the padding
+       is done (interface spec 6.2). From revision 2 the FIFO is flushed
+       rather than reset, so no reset reaches pair issue (design spec 3.3,
+       row N1).
+     - ``+test=resets``: link reset in mid-line; from revision 2 also
+       ``+test=flush_slow``.
    * - P1
      - A CFAR running sum is a recurrence, so an unknown response before the
        window is qualified stays in the sum for ever in four-state
@@ -1041,3 +1045,101 @@ with its fix and cover.
      - Register clock pins are recognised by the kit's pin names, named in
        the level's settings.
      - The probe's and the clock path report's counts (9,659 clock sinks).
+
+8 Revision 2
+============
+
+Revisions 0 and 1 carry two faults that their checks did not show, and
+revision 2 mends both in the RTL and is laid out anew (design
+specification, section 14). N1 to N4 are the faults and the constraints
+that hid the first; N5 to N8 were found by working cases through the
+mended plan before its layout ran. The following table gives each finding
+with its fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - N1
+     - A link reset asserts the reset of the link FIFO's read side at a
+       time unrelated to ``clk``. Pair issue decodes the FIFO's count and
+       data every cycle and is not reset by it, so its registers can
+       capture a mix of two outcomes: column c is lost and the line is
+       padded from c + 1 off its pair phase, or the learning and dither
+       counts take half old and half new bits at a line start.
+     - high
+     - Soft resets no longer touch the pointers. The read side, reset by
+       ``rst_n`` alone, flushes on a ``clk`` edge once it sees the
+       receiver in reset through a synchronizer, and pair issue pads the
+       cut line from its next column (design specification, section 3.3).
+     - ``make rev2_crossing_case``: release 1.0 fails revision 2's reset
+       entries on the crossings into its two FIFO reset synchronizers;
+       revision 2's crossing check passes with them. Bench runs
+       ``resets`` and ``flush_slow``.
+   * - N2
+     - The mirror case. The core reset clears the receiver's pad wait,
+       line state and held pixel at a time unrelated to ``lnk_clk``, while
+       ``drop_line`` and ``line_num`` take their next value from the
+       accept decision: ``DROP_LINE`` can read 0 or 15 between 7 and 8.
+     - high
+     - The core reset clears one capture register on ``lnk_clk``, whose
+       output passes a synchronizer and then resets the receiver with the
+       link reset.
+     - As N1 (the crossings into ``u_fifo_wr_rst_sync``); bench runs
+       ``soft_reset`` and ``flush_slow``.
+   * - N3
+     - The 8.5 ns bound between ``lnk_clk`` and ``clk`` and the reset
+       crossing entry pass the reset assertion of N1 as clean, with
+       reasons that hold for the release of a reset alone.
+     - medium
+     - Revision 2's mission file gives the bound a reason that covers each
+       path it bounds after the change, and its configuration's reset
+       entries name the chip reset and the capture register alone.
+     - Revision 2's crossing and exception checks; ``make
+       rev2_crossing_case``.
+   * - N4
+     - After 16,384 + k dropped line starts the coincidence unit sees a
+       gap of k, so a trailing hit matches a line 16,384 + k lines back
+       (D = 13: a coincident record for line 18, column 865).
+     - high
+     - The receiver counts dropped starts up to 64, and a line accepted
+       after 64 or more carries a flag in its line tag that invalidates
+       every slot (design specification, section 4.10).
+     - Bench run ``coinc_wrap``, which fails on revision 1.
+   * - N5
+     - With pointers left alone, a flush that ends before the receiver
+       stops writing lets the rest of a cut line enter as a line of its
+       own: at a slow ``lnk_clk`` the receiver sees a core reset some link
+       cycles after the core's eight-cycle pulse has ended.
+     - high
+     - The flush lasts until the receiver has been seen in reset and
+       released and the FIFO is empty, and the core does not read as idle
+       to the receiver while it flushes.
+     - Bench run ``flush_slow``; the FIFO's assertion against a write
+       after the flush has seen the receiver's reset.
+   * - N6
+     - A two-register synchronizer alone can miss a core reset of eight
+       core cycles when ``lnk_clk`` runs slower than 68 ns.
+     - medium
+     - The capture register holds the reset until the first ``lnk_clk``
+       edge after its release.
+     - Bench run ``flush_slow``.
+   * - N7
+     - Resetting one side's pointers on its own clock would show the other
+       side's synchronizer a jump of several Gray bits.
+     - medium
+     - Only ``rst_n``, which resets both sides and every reader, resets
+       the pointers.
+     - Design specification, section 3.3; the reset sweep of the unit
+       benches.
+   * - N8
+     - Releases 1.0 to 1.5, speed grade 2 among them, carry N1, N2 and N4.
+     - medium
+     - Not mended in those layouts; revision 2 (release 1.6) is the part
+       to take at 117.5 MHz, and speed grade 2 has no mended layout.
+     - Integration notes, section 11.

@@ -147,11 +147,28 @@ mbist   0            0         as func, with the BIST ports of every macro selec
 ``rst_n`` is asserted asynchronously and released in the core, link and ring
 domains by one synchronizer each. The report registers take the core's reset.
 The core soft reset and the link soft reset are pulses of eight cycles in
-their own domains, generated in ``u_clk_rst``. The link FIFO's pointers on
-both sides are reset together by the core reset or the link reset, and each
-side releases through a synchronizer of its own, so both sides restart empty
-whatever the order of release. In test mode every synchronizer is bypassed to
-``rst_n``.
+their own domains, generated in ``u_clk_rst``. In test mode every
+synchronizer is bypassed to ``rst_n``.
+
+A soft reset reaches only registers of its own domain, with one exception.
+The core reset clears a capture register on ``lnk_clk``, whose output passes a
+synchronizer and then resets the link receiver with the link reset. The
+receiver is therefore reset and released on ``lnk_clk`` edges, and a core reset
+of eight core cycles is seen at any link clock rate.
+
+The soft resets leave the link FIFO's pointers alone, so both pointer
+crossings stay Gray codes, and empty the FIFO instead. Only ``rst_n`` resets
+the pointers. The read side flushes from a core reset, or from the first
+cycle in which it sees the receiver in reset through a synchronizer, until it
+sees the receiver released and no entry left. It discards one entry a cycle
+and shows pair issue an empty FIFO while it flushes, and pair issue pads a
+line that the flush cuts from its next column. The receiver writes nothing
+from its reset until it sees the core idle, and the core does not read as
+idle while the FIFO flushes, so no entry of a cut line can follow the flush.
+
+Revisions 0 and 1 reset the FIFO pointers of both sides instead, asserted by
+either soft reset at once in both domains, so that reset reached the far
+domain's registers at a time unrelated to its clock (section 14).
 
 4 Pipeline
 ==========
@@ -373,8 +390,11 @@ reference model and the RTL both keep them.
 * At D = 64 the whole delayed line is read before any word of the current
   line is written, including the neighbour column x - 1 in the previous
   word.
-* Line numbers wrap at 14 bits. A gap of more than 64 numbers between two
-  written lines invalidates every slot; gaps are taken modulo 16,384.
+* Line numbers wrap at 14 bits, and gaps between two written lines are
+  taken modulo 16,384. A gap of more than 64 numbers invalidates every slot,
+  and so does a line that the receiver accepts after 64 or more dropped line
+  starts, which its line tag marks. Revisions 0 and 1 have no such mark, so
+  after 16,384 + k dropped starts they see a gap of k (section 14).
 * A change of D or of the leading channel is detected against the centre
   line processed just before. A register written before line L enters the
   core applies to line L in the noise floor and to centre line L - 3 in the
@@ -1588,3 +1608,89 @@ timing and ring chain tables of its own
 A base-layer revision would instead have the tree stage hang each gate on
 a net of gates and buffers only, as the present tree already does, and
 give the rule to the gated subtrees when it builds them.
+
+14 Revision 2
+=============
+
+14.1 Change
+-----------
+
+Revision 2 is revision 1 with two faults of revisions 0 and 1 mended.
+
+In revisions 0 and 1, either soft reset cleared the link FIFO's pointers on
+both sides, asserted at once in both domains, so its assertion reached the
+far domain at a time unrelated to that domain's clock. After a link reset,
+pair issue, which decodes the FIFO's count every cycle and is not reset by
+it, could capture a mix of two outcomes: a column lost and the rest of the
+line padded off its pair phase, or a learning or dither count half old and
+half new. After a core reset, the link receiver's drop count and line number
+could likewise capture a mix. The second fault lay in the coincidence unit,
+which compared line numbers modulo 16,384 alone, so that after 16,384 + k
+dropped line starts a trailing hit could match a line 16,384 + k lines back.
+
+Revision 2 resets and empties the FIFO as section 3.3 gives, and marks a
+line accepted after 64 or more dropped line starts with a flag that the
+coincidence unit reads (section 4.10). The RTL of revisions 0 and 1 stays as
+it is, and revision 2's changes are patches under ``eco/rev2/``, applied to a
+copy of revision 1's patched sources. The following table gives what the RTL
+patch changes.
+
+============================== ===============================================================
+Module                         Change
+============================== ===============================================================
+gmel_clk_rst                   the core reset reaches the link domain through the capture
+                               register ``fifo_core_seen`` and the synchronizer
+                               ``u_fifo_wr_rst_sync``; the read side's reset synchronizer is
+                               removed
+gmel_link_fifo                 pointers reset by ``rst_n`` alone; the flush of section 3.3,
+                               with the receiver's reset seen through ``u_wr_side_sync``; the
+                               count reads zero while the FIFO flushes
+gmel_pair                      a line cut where the flush begins; the line's distance flag
+                               taken with its number; an idle flag to the receiver that the
+                               flush clears
+gmel_link_rx                   dropped line starts since the last accepted one, counted up to
+                               64; the flag ``line_far`` held with ``line_num``
+gmel_core                      the FIFO's resets and flush; line tags of 15 bits, flag above
+                               number
+gmel_chan, gmel_window,        line tags of 15 bits
+gmel_cfar
+gmel_coinc                     a flagged line invalidates every slot
+gmel_regs                      revision 2 in bits 7:3 of ``ID``
+============================== ===============================================================
+
+Synthesis maps revision 2 into 37,064 cells with 9,662 registers, against
+36,846 cells and 9,635 registers for revision 1 in the same report.
+
+14.2 Layout
+-----------
+
+Revision 2 is laid out anew by the release's flow (sections 7 to 9) at
+eight threads, from revision 2's synthesized netlist, so the outline, pad
+ring, macro places and power grid are those of release 1.0. Its settings
+folder (``flow/settings/rev2``) sets only the clock trunks: the tree stage
+gives the trunk rule to every net that the clock check's walk through the
+clock gates finds (section 13.1), from the three clock pads and the report
+divider, before the first route. No net is routed again afterwards, so the
+ECO and metal stages of sections 10, 12 and 13 have no part in it. The
+folder also holds the macros' clock lead to 0.65 ns within 0.12 ns, where
+the release holds 0.70 ns: its branch gives the release's macros 0.63 to
+0.67 ns, and revision 2's 0.56 to 0.59 ns. By the arithmetic of
+section 9.7 the read path then keeps lead + 0.79 ns, at least 1.32 ns, and
+the macro inputs need up to 0.59 ns of hold delay.
+
+Revision 2 has constraint files of its own (``constraints/rev2``). The
+mission file is the release's, with a reason for the bound between the core
+and link clocks that covers every path it bounds after the change. The shift
+mode reads the release's file.
+
+14.3 Sign-off
+-------------
+
+Revision 2 is signed off with ``signoff/gmelinite_rev2.toml``. It includes
+the locked limits of the chip, names revision 2's patched design and
+synthesized netlist, and reads its own layout and constraints. Its reset
+crossing entries name the chip reset alone, and the core reset into the
+capture register alone. With these entries, release 1.0's layout fails the
+crossing check on the crossings into its two FIFO reset synchronizers
+(``make rev2_crossing_case``), and ``make signoff_rev2`` runs that case
+after the level's whole sign-off and its own checks.
