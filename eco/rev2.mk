@@ -64,3 +64,29 @@ rev2_bad: rev2_sources
 	@test -x $(REV2_BENCH) || { echo "rev2: no bench at $(REV2_BENCH); run make rev2_bench first"; exit 1; }
 	$(MAKE) --no-print-directory -C $(REV2_SRC)/tests/cases bad ROOT=$(CURDIR) \
 	  BENCH=$(abspath $(REV2_BENCH)) LOGS=$(abspath $(REV2_OUT)/bad_cases)
+
+# ----------------------------------------------------------------------------
+# Revision 2's coincidence run on revision 1
+# ----------------------------------------------------------------------------
+
+.PHONY: rev2_before_cases
+
+# Revision 1's bench, which the sign-off bench check of revision 1 builds,
+# must fail coinc_wrap on the coincident record that revision 1 sends for
+# line 18. Revision 1 reads its own ID first, so the run keeps going past
+# that failure, and the bench reaches revision 2's vectors from its own
+# vector folder.
+REV2_BEFORE_RECORD := unexpected coincident record c004b6110081 coincident seg 0 line 18 col 865 len 4
+REV2_BEFORE_CASES   = $(shell $(PYTHON) -c 'import os, sys; print(os.path.relpath(sys.argv[1], sys.argv[2]))' \
+                        $(REV2_SRC)/tests/cases $(REV1_SRC)/tests/cases)
+
+rev2_before_cases: rev2_sources
+	@test -x $(REV1_BENCH) || { echo "rev2: no revision 1 bench at $(REV1_BENCH); run its sign-off bench check first"; exit 1; }
+	@$(REV1_BENCH) +verilator+seed+1 +keep_going +test=$(REV2_BEFORE_CASES)/coinc_wrap +period_ns=8.511 \
+	  > $(REV2_OUT)/before_coinc_wrap.log 2>&1 || true
+	@if grep -q "BENCH PASS" $(REV2_OUT)/before_coinc_wrap.log; then \
+	  echo "rev2: coinc_wrap passed on revision 1"; exit 1; \
+	fi
+	@grep -q "BENCH FAIL.*$(REV2_BEFORE_RECORD)" $(REV2_OUT)/before_coinc_wrap.log \
+	  || { echo "rev2: coinc_wrap failed otherwise on revision 1"; grep "BENCH FAIL" $(REV2_OUT)/before_coinc_wrap.log | head -3; exit 1; }
+	@echo "rev2: coinc_wrap fails on revision 1 as it must: $$(grep -o "$(REV2_BEFORE_RECORD).*" $(REV2_OUT)/before_coinc_wrap.log)"
