@@ -90,3 +90,18 @@ rev2_before_cases: rev2_sources
 	@grep -q "BENCH FAIL.*$(REV2_BEFORE_RECORD)" $(REV2_OUT)/before_coinc_wrap.log \
 	  || { echo "rev2: coinc_wrap failed otherwise on revision 1"; grep "BENCH FAIL" $(REV2_OUT)/before_coinc_wrap.log | head -3; exit 1; }
 	@echo "rev2: coinc_wrap fails on revision 1 as it must: $$(grep -o "$(REV2_BEFORE_RECORD).*" $(REV2_OUT)/before_coinc_wrap.log)"
+
+# ----------------------------------------------------------------------------
+# Unit benches of the patched copy
+# ----------------------------------------------------------------------------
+
+.PHONY: rev2_units
+
+# The reset sweep over the ring and the link FIFO with its bad inputs, the
+# control benches and the output benches, built from the copy's RTL. The
+# channel benches are left out: their lint step stops on the macro models'
+# warnings in revision 1's copy as well.
+rev2_units: rev2_sources
+	$(MAKE) --no-print-directory -C $(REV2_SRC)/tests/unit/reset all
+	$(MAKE) --no-print-directory -C $(REV2_SRC)/tests/unit/ctrl all
+	$(MAKE) --no-print-directory -C $(REV2_SRC)/tests/unit/out all
