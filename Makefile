@@ -105,6 +105,17 @@ STAGE_BEFORE_10_fill         := 9_route_global
 STAGE_BEFORE_11_route_detail := 10_fill
 STAGE_BEFORE_12_final        := 11_route_detail
 
+# A level may route listed nets again, alone, on the routed database
+ROUTE_NETS ?=
+ifneq ($(ROUTE_NETS),)
+LAYOUT_STAGES += 11_route_nets
+STAGE_SCRIPT_11_route_nets := flow/route_nets.tcl
+STAGE_INPUTS_11_route_nets := flow/settings/route.tcl $(LAYOUT_OUT)/11_route_detail.stamp
+STAGE_BEFORE_11_route_nets := 11_route_detail
+STAGE_BEFORE_12_final      := 11_route_nets
+STAGE_INPUTS_12_final      := $(TIMING_INPUTS) $(LAYOUT_OUT)/11_route_nets.stamp
+endif
+
 # A grade may size cells up on the routed database before the final stage
 ROUTE_ECO ?=
 ifneq ($(ROUTE_ECO),)

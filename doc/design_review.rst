@@ -1053,7 +1053,7 @@ Revisions 0 and 1 carry two faults that their checks did not show, and
 revision 2 mends both in the RTL and is laid out anew (design
 specification, section 14). N1 to N4 are the faults and the constraints
 that hid the first; N5 to N8 were found by working cases through the
-mended plan before its layout ran. The following table gives each finding
+mended plan before its layout ran, and N9 while its bench was written. The following table gives each finding
 with its fix and cover.
 
 .. list-table::
@@ -1143,3 +1143,17 @@ with its fix and cover.
      - Not mended in those layouts; revision 2 (release 1.6) is the part
        to take at 117.5 MHz, and speed grade 2 has no mended layout.
      - Integration notes, section 11.
+   * - N9
+     - A line that the receiver accepts just before a link reset lands,
+       and whose first pixels have not yet reached the core, is emptied by
+       the flush and counted nowhere (seen while the bench's link resets
+       for ``coinc_wrap`` were timed). The accept also clears the
+       receiver's count of dropped starts, so after 16,320 or more dropped
+       starts ahead of such a line, a line accepted within 64 starts after
+       it is not flagged, and its gap to the last line that the core took
+       is again read modulo 16,384.
+     - low
+     - Not mended: the lost line is stated in the interface
+       specification, section 6.2, and the flag would need the core to
+       report back which accepted lines it began.
+     - None; listed as a weakness.

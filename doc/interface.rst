@@ -309,7 +309,9 @@ core reset          Waits for a record boundary on the report port (at most six 
                     running BIST ends.
 link reset          Resets the link domain for 8 ``lnk_clk`` cycles and empties the link FIFO.
                     A line in progress in the core is padded to column 1,023. The rest
-                    of the cut line's pixels are not counted. The line number and the drop
+                    of the cut line's pixels are not counted. A line that the receiver
+                    has taken when the reset lands, and whose first pixels have not
+                    reached the core, is lost and not counted. The line number and the drop
                     counters are kept; a line that starts during the reset is numbered and
                     counted as dropped.
 BIST start          Runs the memory BIST entry sequence, the test and the exit sequence

@@ -18,7 +18,7 @@ REV2_VARS     = THREADS=$(REV2_THREADS) SIGNOFF_JOBS=$(REV2_JOBS) SYNTH_OUT=$(RE
                 SDC_FILES="$(wildcard $(REV2_SDC_DIR)/*.sdc constraints/gmel_common.sdc constraints/gmel_shift.sdc)" \
                 GRADE=rev2 SIGNOFF_CONFIG=$(REV2_CONFIG) SIGNOFF_OUT=$(REV2_SIGNOFF) EM_OUT=$(REV2_SIGNOFF) \
                 CLOCK_SPEF_DIR=$(REV2_SIGNOFF)/parasitics CLOCK_TRUNK_PORTS="clk lnk_clk ring_clk" \
-                CLOCK_TRUNK_SETTINGS=flow/settings/rev2/cts.tcl
+                CLOCK_TRUNK_SETTINGS=flow/settings/rev2/cts.tcl ROUTE_NETS=1
 
 # ----------------------------------------------------------------------------
 # Synthesis, layout stages and checks
@@ -80,12 +80,17 @@ rev2_crossing_case:
 REV2_VIEW_VARS = VIEW_SDC=$(REV2_SDC) VIEW_SDC_func=$(REV2_SDC_DIR)/gmel_func.sdc \
                  VIEW_SDC_shift=$(REV2_SDC_DIR)/gmel_shift.sdc VIEW_SDC_mbist=$(REV2_SDC_DIR)/gmel_mbist.sdc
 
-.PHONY: views_rev2 check_views_rev2
+.PHONY: views_rev2 check_views_rev2 pin_timing_rev2
 views_rev2: $(REV2_OUT)/design.json
 	@$(MAKE) --no-print-directory views $(REV2_VARS) $(REV2_VIEW_VARS)
 
 check_views_rev2: views_rev2
 	@$(MAKE) --no-print-directory check_views $(REV2_VARS) $(REV2_VIEW_VARS)
+
+# Timing at the pins and the ring chain, from the same sign-off run
+pin_timing_rev2: $(REV2_OUT)/design.json
+	@$(MAKE) --no-print-directory pin_timing $(REV2_VARS) PINS_OUT=$(REV2_OUT)/pins PIN_SDC=$(REV2_SDC) \
+	  PIN_TABLES="doc/pin_timing_table_rev2.rst doc/ring_chain_table_rev2.rst"
 
 # ----------------------------------------------------------------------------
 # The kit's extra DRC rules on the level's GDS
