@@ -98,10 +98,15 @@ ci_reset:
 # checks, equivalence of the placed netlist and early sign-off
 # ----------------------------------------------------------------------------
 
+# Revision 1's bench runs revision 2's coincidence run, which must fail on
+# it, and the unit benches run on revision 2's copy
 ci_rev2: ci_rev1
 	$(MAKE) --no-print-directory rev2_model
 	$(MAKE) --no-print-directory rev2_bench REV2_BENCH_OUT=$(CI_OUT)/rev2_bench
 	$(MAKE) --no-print-directory rev2_bad REV2_BENCH_OUT=$(CI_OUT)/rev2_bench
+	$(SIGNOFF) run signoff/gmelinite_rev1.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/rev1_bench
+	$(MAKE) --no-print-directory rev2_before_cases REV1_BENCH_OUT=$(CI_OUT)/rev1_bench
+	$(MAKE) --no-print-directory rev2_units
 	$(MAKE) --no-print-directory ci_layout ci_equivalence $(REV2_VARS)
 	$(MAKE) --no-print-directory check_floorplan $(REV2_VARS) CHECK_DEF=$(REV2_OUT)/7_place_detail.def
 	$(SIGNOFF) run $(REV2_CONFIG) --early $(REV2_OUT)/7_place_detail.def -j $(THREADS) --out $(CI_OUT)/rev2_early
