@@ -16,7 +16,8 @@ segment's pixels on its own forwarded-clock link and sends defect records on
 its own forwarded-clock report port. The four dies share one register ring.
 
 The die carries two matched-filter orientations (``ORIENTATIONS`` = 2), so
-its ``ID`` register reads 0x6D02 in revision 0 and 0x6D0A in revision 1.
+its ``ID`` register reads 0x6D02 in revision 0, 0x6D0A in revision 1 and
+0x6D12 in revision 2.
 Its floorplan has a core of 2,116.80 um and a die of 2,842.56 um square
 (8.080 mm2) with a ring of 73 pads, each with a 70 x 70 um bond pad outside
 it (design specification, section 7). This document gives what a board or head designer needs. The interface
@@ -44,9 +45,20 @@ default width, again in the metal layers alone, and reads revision 1's
 ``ID``. Its timing at the report and ring pins is within 0.01 ns of
 release 1.4's (section 10.6).
 
+Release 1.6 is revision 2: revision 1 with two faults mended, laid out anew
+by the release's flow. A soft reset no longer reaches the core or the link
+receiver across the clock domains at an unrelated time, and a trailing hit
+after 16,384 or more dropped line starts no longer matches a line of the
+wrong turn of the line numbers (section 11). Every clock trunk, below the
+clock gates and on the report clock included, is routed at twice the
+default width from the first route. Its pin-out, pad ring, outline and bond
+pads are those of release 1.0, its ``ID`` reads 0x6D12, and its timing at
+the pins is given in section 10.7.
+
 The following table gives the releases of the die. A head whose core runs
-at 117.5 MHz takes release 1.5, and one whose core runs at 141.0 MHz takes
-release 1.3 (section 12). No release is signed off (section 11).
+at 117.5 MHz takes release 1.6, and one whose core runs at 141.0 MHz takes
+release 1.3 (section 12), which carries both faults. No release is signed
+off (section 11).
 
 ======= ============================================ ========== ==================
 Release Build                                        ``clk``    Part to take
@@ -56,7 +68,8 @@ Release Build                                        ``clk``    Part to take
 1.2     speed grade 2 of revision 1                  141.0 MHz  replaced by 1.3
 1.3     speed grade 2 of revision 1                  141.0 MHz  at 141.0 MHz
 1.4     metal revision of revision 1                 117.5 MHz  replaced by 1.5
-1.5     second metal revision of revision 1          117.5 MHz  at 117.5 MHz
+1.5     second metal revision of revision 1          117.5 MHz  replaced by 1.6
+1.6     revision 2, new layout                       117.5 MHz  at 117.5 MHz
 ======= ============================================ ========== ==================
 
 The tables of sections 2.2, 3.2 and 9.2 are generated from the hand-off views
@@ -386,15 +399,16 @@ Revision   Build                           ``ID``     Bits 7:3
 ========== =============================== ========== =========
 0          release 1.0                     0x6D02     0
 1          change to the routed release    0x6D0A     1
+2          release 1.6, new layout         0x6D12     2
 ========== =============================== ========== =========
 
 The metal revisions of revision 1 (releases 1.4 and 1.5) read 0x6D0A as
 well, since they have no revision bits that metal alone can set. It is told apart by
 its marking alone.
 
-Both read 0x6D in bits 15:8 and ``ORIENTATIONS`` = 2 in bits 2:0. A die
+Every revision reads 0x6D in bits 15:8 and ``ORIENTATIONS`` = 2 in bits 2:0. A die
 that reads another value is of another build of the design. Software that
-compares the whole of ``ID`` with 0x6D02 rejects revision 1. Such software
+compares the whole of ``ID`` with 0x6D02 rejects revisions 1 and 2. Such software
 must compare bits 15:8 and 2:0 only and take the revision from bits 7:3.
 
 8.2 Channel settings of revision 1
@@ -646,6 +660,16 @@ earliest change of ``rpt_data`` after ``rpt_clk`` at the pins is 0.24 ns
 (release 1.4: 0.25 ns), and every other figure at the report and ring pins
 is within 0.01 ns of release 1.4's.
 
+10.7 Views of revision 2
+------------------------
+
+The views of revision 2 (release 1.6) are built by ``make views_rev2`` and
+read back by ``make check_views_rev2`` from its own final database and
+sign-off run (``signoff/gmelinite_rev2.toml``), and lie in
+``build/rev2/views/``. ``make pin_timing_rev2`` writes its pin timing and
+ring chain tables (``doc/pin_timing_table_rev2.rst`` and
+``doc/ring_chain_table_rev2.rst``).
+
 11 Known limits and open items
 ==============================
 
@@ -711,6 +735,22 @@ passing. The following limits and open items stand.
   the rule to every clock pad's trunk (run record of the clock trunks).
 - In speed grade 2 the reset and scan enable trees run long nets that
   switch together, and no analysis of crosstalk onto them has been made.
+- Releases 1.0 to 1.5, speed grade 2 among them, carry two faults that
+  revision 2 mends (design review record, rows N1 to N4 and N8). A core or
+  link soft reset clears the link FIFO's far side at a time unrelated to
+  that side's clock, so it can lose a column and pad the rest of the cut
+  line off its pair phase, mix the learning or dither count, or mix
+  ``DROP_LINE`` and the line number. After 16,384 + k dropped line starts
+  the coincidence unit reads a gap of k, and can report a coincident record
+  against a leading hit 16,384 + k lines back. Software can avoid the second
+  fault by clearing ``CTRL.run`` and setting it again, which clears the
+  coincidence history, after a long run of dropped lines.
+- In every release, a line that the receiver takes just before a link
+  reset lands, and whose first pixels have not reached the core, is lost
+  and not counted. In revision 2 such a line also clears the receiver's
+  count of dropped starts, so the distance flag of the next line can be
+  missed after 16,320 or more dropped starts (design review record, row
+  N9).
 
 12 Speed grade 2
 ================

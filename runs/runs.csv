@@ -88,3 +88,8 @@ rev1_metal2_trial,2026-12-27,803042f,signoff,1.457,,0.045,5,,962497,46953,"secon
 release_1_5,2026-12-27,803042f,signoff,1.457,,0.045,5,0,962497,46953,"release run from a clean clone: release 1.0, revision 1, speed grade 2 and release 1.4 rebuilt byte for byte, the second metal revision byte for byte the development build's; make signoff_rev1_metal2 gave SIGNOFF OPEN (30 passed; open: mutants 24 of 30), goals 7 of 7 (nets rerouted 220 of at most 242), frozen 12 of 12; every own check passed (clock 30 of 30 with the walk through the gates, three clock cases, overflow, rerouted nets, masks, four bad cases); make metal2_picture failed on the report clock's colour"
 release_1_5,2026-12-27,803042f,release,1.457,,0.045,5,0,962497,46953,"signoff run --release on the second metal revision: SIGNOFF FAIL (31 passed; failed: mutants); lock 2 of 2 and record 18 of 18 passed; check_views_rev1_metal2 88 of 89 (verdict alone)"
 release_1_5_extra_drc,2026-12-27,803042f,drc,,,,,0,,,"the kit's extra DRC rules alone on the second metal revision's GDS d012e64a37b5 in the release run's clone: 3 of 3 items passed in 8838 s"
+rev2_layout_1,2026-12-27,4938421,final,0.781,0.000,0.069,2,,963648,46684,"revision 2 from synthesis at eight threads, layout tool's final figures; 438 trunk nets under the rule; diagnostic sign-off stopped by hand after the crossing check failed on the combined idle flag ahead of the receiver's synchronizer"
+rev2_layout_2,2026-12-27,b0580c7,cts,,,,,,,,"tree stage stopped: u_chan[0]/u_gain macro lead 0.559 ns against 0.70 ns within 0.12 ns; every macro 0.56 to 0.59 ns"
+rev2_layout_3,2026-12-27,c0d7bf6,signoff,1.357,,0.073,14,0,966444,46874,"lead held to 0.65 ns within 0.12 ns; whole sign-off without the bench patch: 22 passed, bench and its dependants failed on ID; crossings 11 of 11, DRC 3 of 3, LVS 24 of 24; clock check 29 of 30 (0.96 um default-width stretch on _00711_)"
+rev2_layout_4,2026-12-27,c0d7bf6,route_detail,,,,,0,,,"trial: _00711_ and net3778 routed again alone on the routed database; same path, trunk width item still failed"
+rev2_layout_5,2026-12-27,052094b,final,1.311,0.000,0.078,14,0,966444,46874,"route ECO stage moved the coincidence write gate and rebuffer3778 three sites east and routed their six nets again; clock check 30 of 30 (393 trunk nets, 0 without the rule), with the parasitics of rev2_layout_3"
