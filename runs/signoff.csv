@@ -79,3 +79,19 @@ gmelinite_rev1_metal2,setup_slack_ns,1.45676
 gmelinite_rev1_metal2,synth_cells,36816
 gmelinite_rev1_metal2,timed_endpoints,86293
 gmelinite_rev1_metal2,wire_length_um,2.76637e+06
+gmelinite_rev2,bench_line_cycles,1024
+gmelinite_rev2,bench_power_from_ns,336521
+gmelinite_rev2,bench_power_to_ns,582521
+gmelinite_rev2,cell_area_um2,966444
+gmelinite_rev2,core_area_um2,4.48084e+06
+gmelinite_rev2,die_area_um2,8.08015e+06
+gmelinite_rev2,excepted_endpoints,16548
+gmelinite_rev2,exceptions,16
+gmelinite_rev2,hold_slack_ns,0.072732
+gmelinite_rev2,max_delays_ns,8.5
+gmelinite_rev2,period_ns,8.511
+gmelinite_rev2,power_mw,120.481
+gmelinite_rev2,setup_slack_ns,1.35673
+gmelinite_rev2,synth_cells,37034
+gmelinite_rev2,timed_endpoints,86537
+gmelinite_rev2,wire_length_um,2.67836e+06
