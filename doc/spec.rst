@@ -1681,7 +1681,11 @@ the macro inputs need up to 0.59 ns of hold delay.
 Revision 2 has constraint files of its own (``constraints/rev2``). The
 mission file is the release's, with a reason for the bound between the core
 and link clocks that covers every path it bounds after the change. The shift
-mode reads the release's file.
+mode reads the release's file. Sign-off, the views and the pin tables read
+the mode files of ``constraints/rev2/modes``, which add the metal
+revisions' bound on the link-ring crossing (section 12.3) after the
+layout's own in func and mbist. The layout times that pair, a scan path
+from the lockup latch of chain 7 into a ring register, as one clock.
 
 14.3 Sign-off
 -------------

@@ -77,8 +77,9 @@ rev2_crossing_case:
 
 # They carry the parasitics and figures of the level's last whole sign-off
 # run, so make signoff_rev2 comes first
-REV2_VIEW_VARS = VIEW_SDC=$(REV2_SDC) VIEW_SDC_func=$(REV2_SDC_DIR)/gmel_func.sdc \
-                 VIEW_SDC_shift=$(REV2_SDC_DIR)/gmel_shift.sdc VIEW_SDC_mbist=$(REV2_SDC_DIR)/gmel_mbist.sdc
+REV2_MODES     := $(REV2_SDC_DIR)/modes
+REV2_VIEW_VARS = VIEW_SDC=$(REV2_MODES)/gmel_func.sdc VIEW_SDC_func=$(REV2_MODES)/gmel_func.sdc \
+                 VIEW_SDC_shift=$(REV2_MODES)/gmel_shift.sdc VIEW_SDC_mbist=$(REV2_MODES)/gmel_mbist.sdc
 
 .PHONY: views_rev2 check_views_rev2 pin_timing_rev2
 views_rev2: $(REV2_OUT)/design.json
@@ -89,7 +90,7 @@ check_views_rev2: views_rev2
 
 # Timing at the pins and the ring chain, from the same sign-off run
 pin_timing_rev2: $(REV2_OUT)/design.json
-	@$(MAKE) --no-print-directory pin_timing $(REV2_VARS) PINS_OUT=$(REV2_OUT)/pins PIN_SDC=$(REV2_SDC) \
+	@$(MAKE) --no-print-directory pin_timing $(REV2_VARS) PINS_OUT=$(REV2_OUT)/pins PIN_SDC=$(REV2_MODES)/gmel_func.sdc \
 	  PIN_TABLES="doc/pin_timing_table_rev2.rst doc/ring_chain_table_rev2.rst"
 
 # ----------------------------------------------------------------------------

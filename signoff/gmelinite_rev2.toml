@@ -29,18 +29,19 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Modes
+# Modes: the layout's mode files, with the bound on the link-ring crossing
+# after them in func and mbist
 [[mode]]
 name = "func"
-sdc  = ["constraints/rev2/gmel_func.sdc"]
+sdc  = ["constraints/rev2/modes/gmel_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/rev2/gmel_shift.sdc"]
+sdc  = ["constraints/rev2/modes/gmel_shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["constraints/rev2/gmel_mbist.sdc"]
+sdc  = ["constraints/rev2/modes/gmel_mbist.sdc"]
 
 # SRAM macros, simulated by the project's own models
 [[macro]]

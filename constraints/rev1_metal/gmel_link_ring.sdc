@@ -1,10 +1,10 @@
 # ============================================================================
-# gmel_link_ring.sdc    Link-ring crossing of the metal revision
+# gmel_link_ring.sdc    Link-ring crossing bound
 # ============================================================================
 
-# Read after the release's func and mbist mode files, which stay as they
-# are; the metal revision's sign-off configuration names it in both modes.
-# Not read in shift: there both the link tree and the ring tree carry clk
+# Read after the func and mbist mode files of the metal revisions and of
+# revision 2, which stay as they are; their sign-off configurations name
+# it in both modes. Not read in shift: there both the link tree and the ring tree carry clk
 # through the test clock multiplexers, and the pair stays timed as one
 # clock.
 
