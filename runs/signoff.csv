@@ -85,8 +85,8 @@ gmelinite_rev2,bench_power_to_ns,582521
 gmelinite_rev2,cell_area_um2,966444
 gmelinite_rev2,core_area_um2,4.48084e+06
 gmelinite_rev2,die_area_um2,8.08015e+06
-gmelinite_rev2,excepted_endpoints,16548
-gmelinite_rev2,exceptions,16
+gmelinite_rev2,excepted_endpoints,16552
+gmelinite_rev2,exceptions,18
 gmelinite_rev2,hold_slack_ns,0.072732
 gmelinite_rev2,max_delays_ns,8.5
 gmelinite_rev2,period_ns,8.511
