@@ -169,10 +169,15 @@ def check_signoff():
     verdict = report.get("verdict")
     check(verdict in args.verdicts.split(),
           f"sign-off run: verdict {verdict}, accepted {args.verdicts}")
-    signoff_files.update(tomllib.loads(Path(args.config).read_text())["files"])
+    config = tomllib.loads(Path(args.config).read_text())
+    signoff_files.update(config["files"])
     judged = report.get("inputs", {})
+
+    # A configuration's paths may name entries of its [vars], which the
+    # report gives expanded
+    names = config.get("vars", {})
     for key, path in (("odb", layout_dir / "final.odb"), ("gds", views / f"{top}.gds")):
-        name = signoff_files[key]
+        name = re.sub(r"\$(\w+)", lambda match: str(names.get(match.group(1), match.group(0))), signoff_files[key])
         same = name in judged and judged[name] == sha256(path)
         check(same, f"sign-off run: judged {name}, the same file as {path}")
 
