@@ -668,7 +668,12 @@ read back by ``make check_views_rev2`` from its own final database and
 sign-off run (``signoff/gmelinite_rev2.toml``), and lie in
 ``build/rev2/views/``. ``make pin_timing_rev2`` writes its pin timing and
 ring chain tables (``doc/pin_timing_table_rev2.rst`` and
-``doc/ring_chain_table_rev2.rst``).
+``doc/ring_chain_table_rev2.rst``). The new layout moves the figures at the
+pins within the interface's budgets, which sign-off holds it to (34 of 34
+port items). At the fast corner the earliest change of ``rpt_data`` after
+``rpt_clk`` is 0.22 ns (release 1.5: 0.24 ns), at the slow corner the latest
+3.24 ns (2.93 ns), and the link data inputs need up to 4.15 ns of setup at
+the slow corner (3.96 ns).
 
 11 Known limits and open items
 ==============================

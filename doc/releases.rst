@@ -10,14 +10,19 @@ gmelinite-dfp Release Notes
 ==========
 
 gmelinite-dfp is a two-channel dark-field defect detection processor on IHP
-SG13G2. It has been released at five levels of one die: revision 0
+SG13G2. It has been released at six levels of one die: revision 0
 (release 1.0), revision 1 as a change to the routed layout of release 1.0
 (release 1.1), speed grade 2 of revision 1 (releases 1.2 and 1.3), the
-metal revision of revision 1 (release 1.4) and its second metal revision
-(release 1.5). Each release was built and
-judged from a clean clone in a release run of its own, whose run record
-gives every step. No release is signed off, since the sign-off command
-signs off only a SIGNOFF PASS.
+metal revision of revision 1 (release 1.4), its second metal revision
+(release 1.5) and revision 2, laid out anew (release 1.6). Each release
+was built and judged from a clean clone in a release run of its own, whose
+run record gives every step. No release is signed off, since the sign-off
+command signs off only a SIGNOFF PASS.
+
+From release 1.6 on, the make files of revision 1's ECO and of both metal
+revisions (releases 1.1, 1.4 and 1.5) are no longer included in the build,
+so their targets in sections 3.4, 6.4 and 7.4 run at commit 424c5bd.
+Releases 1.0 to 1.5 carry two faults that revision 2 mends (section 8).
 
 The RTL is frozen at commit 7948210, where the sizing rule set
 ``ORIENTATIONS`` to 2 (design specification, sections 1.1 and 7.6).
@@ -1040,3 +1045,170 @@ committed. The following table gives its targets.
 
 The level's stages run at four threads, as release 1.4's do, and start
 from release 1.4's routed database as ``make eco_rev1_metal`` rebuilds it.
+
+8 Release 1.6
+=============
+
+8.1 Release run
+---------------
+
+Release 1.6 is revision 2 (design specification, section 14): revision 1
+with the link FIFO flushed by soft resets, so that no reset reaches the
+other clock domain's registers at an unrelated time, and with a flag on
+each line accepted after 64 or more dropped line starts, so that the
+coincidence unit no longer reads a gap of 16,384 + k as k. It is laid out
+anew by the release's flow, whose tree stage gives the trunk rule to every
+net of the clock check's walk through the clock gates before the first
+route, with one route ECO stage that moves two cells and routes six nets
+again.
+
+**Release 1.6 is not signed off.** Its release run from a clean clone with
+an empty build folder and an empty HOME (run record "Release 1.6 run")
+built release 1.0 with databases byte for byte its release's and revision
+2's databases and GDS byte for byte the development build's. Its whole sign-off at dd93b60 gave SIGNOFF OPEN with 30 checks passed and
+the mutant score open, every check of the project's own passed in the runs
+before it on the same layout, and the release bars gave SIGNOFF FAIL with
+30 checks passed, failed on the mutant score alone (lock 2 of 2, record 18
+of 18). The release commit's own run failed on the mutant score, which had
+no pending row yet, and the next on the record of two exception figures
+that the link-ring bound added; the run record gives both.
+``make check_views_rev2`` passed 88 of 89 items, the verdict alone
+failing. The kit's extra DRC rules passed, 3 of 3 items, on the release GDS
+(a3acb0638840) in the release run's clone.
+
+8.2 Targets and results
+-----------------------
+
+The following table gives revision 2's figures, from the release run of
+release 1.6 (``release_1_6``: the whole sign-off at commit dd93b60 and the
+project's own checks at 38ee091, on the same layout). Release 1.5's figure
+stands beside each where it moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 40 18
+
+   * - Target
+     - Limit
+     - Revision 2 (release 1.5)
+     - Run, commit
+   * - Core clock, setup
+     - 8.511 ns, every mode and corner
+     - +1.357 ns worst, the link input ``lnk_dark[2]`` (+1.457 ns)
+     - ``release_1_6``, dd93b60
+   * - Hold
+     - 50 ps uncertainty, every mode and corner
+     - +0.073 ns worst, the link input ``lnk_dark[11]`` in shift at the
+       fast corner (+0.045 ns); +0.090 ns in func
+     - ``release_1_6``, dd93b60
+   * - Core clock insertion
+     - under 3.5 ns from the ``clk`` pad, slow corner
+     - 1.885 to 2.347 ns (2.517 ns), 2.503 ns in shift
+     - ``release_1_6``, 38ee091
+   * - Clock trunks
+     - double width from every clock pad to the last buffer level
+     - 393 trunk nets with the walk through the clock gates (clk 349,
+       lnk_clk 30, ring_clk 11, rpt_div 3), 0 without the rule, tapers up
+       to 4.25 um (clock check 30 of 30, its three bad cases failing)
+     - ``release_1_6``, 38ee091
+   * - Crossings
+     - every crossing bounded, with a true reason
+     - crossings 11 of 11 with the reset entries narrowed to the chip
+       reset and the capture register; release 1.0 fails them on its 4
+       soft-reset crossings (``make rev2_crossing_case``); exceptions 3 of
+       3, constrained 26 of 26; lnk_clk to ring_clk +7.384 ns under its bound
+     - ``release_1_6``, dd93b60
+   * - Coincidence after dropped lines
+     - no match across 16,384 or more dropped starts
+     - bench run ``coinc_wrap`` passes; on revision 1 it gets the
+       coincident record of line 18 (``make rev2_before_cases``)
+     - ``release_1_6`` bench, dd93b60
+   * - Throughput
+     - 1,024 core cycles a line
+     - 1,024
+     - ``release_1_6`` bench, dd93b60
+   * - Equivalence, rtl
+     - final netlist equal to the patched netlist and RTL
+     - 6 of 6, 7 of 7
+     - ``release_1_6``, dd93b60
+   * - Static IR drop
+     - 1.6% at peak power
+     - 0.74% at 120.48 mW (0.74% at 120.41 mW)
+     - ``release_1_6``, dd93b60
+   * - Electromigration
+     - half the LEF DC limit at 1.25 x peak
+     - worst 0.475 of the allowed half limit (0.513)
+     - ``release_1_6``, 38ee091
+   * - DRC, LVS, antennas
+     - clean with fill and seal ring
+     - 0 markers (3 of 3); clean (24 of 24); 0 antenna violations
+     - ``release_1_6``, dd93b60
+   * - Extra DRC rules
+     - clean
+     - 3 of 3 items passed on the release GDS (a3acb0638840), 97 minutes
+     - ``drc_extra_rev2``, b6050d4
+   * - Scan
+     - 8 chains, shift on the final netlist
+     - 9,662 flops, 10,178 bits shifted, 0 wrong
+     - ``release_1_6``, 38ee091
+   * - Memory BIST
+     - passes in simulation on the final netlist
+     - gate-level 24 of 24
+     - ``release_1_6``, dd93b60
+   * - Mutants
+     - 26 of 30
+     - 24 of 30 (open), the six survivors of release 1.0
+     - ``release_1_6``, dd93b60
+
+The picture of revision 2's layout stands in the README.
+
+8.3 Content
+-----------
+
+Revision 2 (eco/rev2.mk and flow/rev2.mk, design specification, section
+14) holds the RTL patch, the model, bench and unit bench patches with the
+runs ``coinc_wrap`` and ``flush_slow`` and four new bad runs, its own
+constraints and mode files, the settings folder with the trunk walk
+through the gates, the macros' clock lead and the route ECO stage, and its
+sign-off configuration with the narrowed reset crossing entries. Each own
+check, the crossing case and the coincidence run on revision 1 are seen to
+fail on their bad inputs. Its pin timing and ring chain tables, and review
+rows N1 to N9, are in place.
+
+8.4 Hand-off and targets
+------------------------
+
+The hand-off of revision 2 is built by make and is not committed. The
+following table gives its targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Builds
+   * - ``make rev2_sources``
+     - revision 2's patched copy of revision 1's sources, its vectors and
+       design description in ``build/rev2/``
+   * - ``make rev2_gds rev2_final_odb``
+     - synthesis, layout and final files in ``build/rev2/``
+   * - ``make signoff_rev2``
+     - release 1.0's final database, the whole sign-off of the level with
+       the project's own checks, and the crossing case on release 1.0
+   * - ``make views_rev2``
+     - the views of section 10 of the integration notes in
+       ``build/rev2/views/``
+   * - ``make check_views_rev2``
+     - reads them back against the interface pins and the level's sign-off
+       run; accepts only SIGNOFF PASS
+   * - ``make pin_timing_rev2``
+     - the level's pin timing and ring chain tables in doc/
+   * - ``make drc_extra_rev2``
+     - the kit's extra DRC rules on the level's GDS
+   * - ``make rev2_picture``
+     - the picture of the routed layout in doc/
+   * - ``make rev2_model rev2_bench rev2_bad rev2_units rev2_before_cases``
+     - the model tests, the bench check, the bad runs, the unit benches and
+       the coincidence run on revision 1's bench
+
+The level's stages run at eight threads.

@@ -93,3 +93,8 @@ rev2_layout_2,2026-12-27,b0580c7,cts,,,,,,,,"tree stage stopped: u_chan[0]/u_gai
 rev2_layout_3,2026-12-27,c0d7bf6,signoff,1.357,,0.073,14,0,966444,46874,"lead held to 0.65 ns within 0.12 ns; whole sign-off without the bench patch: 22 passed, bench and its dependants failed on ID; crossings 11 of 11, DRC 3 of 3, LVS 24 of 24; clock check 29 of 30 (0.96 um default-width stretch on _00711_)"
 rev2_layout_4,2026-12-27,c0d7bf6,route_detail,,,,,0,,,"trial: _00711_ and net3778 routed again alone on the routed database; same path, trunk width item still failed"
 rev2_layout_5,2026-12-27,052094b,final,1.311,0.000,0.078,14,0,966444,46874,"route ECO stage moved the coincidence write gate and rebuffer3778 three sites east and routed their six nets again; clock check 30 of 30 (393 trunk nets, 0 without the rule), with the parasitics of rev2_layout_3"
+release_1_6,2026-12-27,b6050d4,signoff,1.357,,0.073,14,0,966444,46874,"release run from a clean clone: release 1.0 byte for byte its release's, revision 2 byte for byte the development build's; make signoff_rev2 gave SIGNOFF FAIL (29 passed; failed: mutants, which had no pending row at this commit); every own check passed (clock 30 of 30, three clock cases, floorplan 19 of 19, scan shift, four-state run, electromigration, the crossing case on release 1.0)"
+release_1_6,2026-12-27,38ee091,signoff,1.357,,0.073,14,0,966444,46874,"make signoff_rev2 again in the release clone with the pending row and the link-ring bound in func and mbist: SIGNOFF FAIL (29 passed; failed: record of the two exception figures; open: mutants 24 of 30); every own check passed; the rows were recorded again by an exceptions-only run"
+release_1_6,2026-12-27,9235dd1,release,1.357,,0.073,14,0,966444,46874,"signoff run --release on revision 2: SIGNOFF FAIL (30 passed; failed: mutants); lock 2 of 2 and record 18 of 18 passed"
+release_1_6,2026-12-27,dd93b60,signoff,1.357,,0.073,14,0,966444,46874,"whole sign-off once more with the renewed rows: SIGNOFF OPEN (30 passed; open: mutants 24 of 30); check_views_rev2 88 of 89 (verdict alone)"
+release_1_6_extra_drc,2026-12-27,b6050d4,drc,,,,,0,,,"the kit's extra DRC rules alone on revision 2's GDS a3acb0638840 in the release run's clone: 3 of 3 items passed in 5809 s"
