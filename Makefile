@@ -385,11 +385,13 @@ include flow/views.mk
 include flow/pins.mk
 include eco/eco.mk
 include eco/rev2.mk
+include eco/rev3.mk
 include grade2/grade2.mk
 include flow/g2.mk
-include flow/rev2.mk
+include flow/rev3.mk
 
-# Revision 1's ECO on release 1.0 (flow/eco.mk) and the two metal
-# revisions on it (flow/metal.mk and flow/metal2.mk), releases 1.1, 1.4 and
-# 1.5, stay in the tree for their records but are no longer built: revision
-# 2 is laid out anew and needs none of their stages.
+# Revision 1's ECO on release 1.0 (flow/eco.mk), the two metal revisions on
+# it (flow/metal.mk and flow/metal2.mk) and revision 2's layout
+# (flow/rev2.mk), releases 1.1, 1.4, 1.5 and 1.6, stay in the tree for their
+# records but are no longer built: revision 3 is laid out anew from revision
+# 2's sources and needs none of their stages.

@@ -6,16 +6,16 @@ CI_OUT       ?= build/ci
 CI_DEF       := $(LAYOUT_OUT)/7_place_detail.def
 CI_NETLIST   := $(LAYOUT_OUT)/7_place_detail.v
 
-.PHONY: ci ci_model ci_bench ci_rev1 ci_rev2 ci_g2 ci_layout ci_floorplan ci_early ci_equivalence ci_reset
+.PHONY: ci ci_model ci_bench ci_rev1 ci_rev2 ci_rev3 ci_g2 ci_layout ci_floorplan ci_early ci_equivalence ci_reset
 
 # Model, bench and mutants first, and then the patched copies of revisions
 # 1 and 2, as they need only the sources; then the layout through global
 # placement, scan stitching and legalization, its own checks, the early
 # sign-off of the placed design and the equivalence of its netlist, the
-# reset sweep over the clock crossings, and speed grade 2 and revision 2
+# reset sweep over the clock crossings, and speed grade 2 and revision 3
 # through placement. Cells of a global placement may still lie over the
 # keep-out, so the checks read the legalized stage.
-ci: ci_model ci_bench ci_rev1 ci_layout ci_floorplan ci_early ci_equivalence ci_reset ci_g2 ci_rev2
+ci: ci_model ci_bench ci_rev1 ci_layout ci_floorplan ci_early ci_equivalence ci_reset ci_g2 ci_rev2 ci_rev3
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -94,19 +94,28 @@ ci_reset:
 	$(MAKE) --no-print-directory -C tests/unit/reset all
 
 # ----------------------------------------------------------------------------
-# Revision 2: model tests, bench and bad runs of the copy, placement, its
-# checks, equivalence of the placed netlist and early sign-off
+# Revision 2: model tests, bench and bad runs of the copy
 # ----------------------------------------------------------------------------
 
 # Revision 1's bench runs revision 2's coincidence run, which must fail on
-# it, and the unit benches run on revision 2's copy
+# it. Revision 3 is laid out from revision 2's sources, so revision 2 is
+# not placed.
 ci_rev2: ci_rev1
 	$(MAKE) --no-print-directory rev2_model
 	$(MAKE) --no-print-directory rev2_bench REV2_BENCH_OUT=$(CI_OUT)/rev2_bench
 	$(MAKE) --no-print-directory rev2_bad REV2_BENCH_OUT=$(CI_OUT)/rev2_bench
 	$(SIGNOFF) run signoff/gmelinite_rev1.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/rev1_bench
 	$(MAKE) --no-print-directory rev2_before_cases REV1_BENCH_OUT=$(CI_OUT)/rev1_bench
-	$(MAKE) --no-print-directory rev2_units
-	$(MAKE) --no-print-directory ci_layout ci_equivalence $(REV2_VARS)
-	$(MAKE) --no-print-directory check_floorplan $(REV2_VARS) CHECK_DEF=$(REV2_OUT)/7_place_detail.def
-	$(SIGNOFF) run $(REV2_CONFIG) --early $(REV2_OUT)/7_place_detail.def -j $(THREADS) --out $(CI_OUT)/rev2_early
+
+# ----------------------------------------------------------------------------
+# Revision 3: model tests, bench and bad runs of the copy, placement, its
+# checks, equivalence of the placed netlist and early sign-off
+# ----------------------------------------------------------------------------
+
+ci_rev3: ci_rev2
+	$(MAKE) --no-print-directory rev3_model
+	$(MAKE) --no-print-directory rev3_bench REV3_BENCH_OUT=$(CI_OUT)/rev3_bench
+	$(MAKE) --no-print-directory rev3_bad REV3_BENCH_OUT=$(CI_OUT)/rev3_bench
+	$(MAKE) --no-print-directory ci_layout ci_equivalence $(REV3_VARS)
+	$(MAKE) --no-print-directory check_floorplan $(REV3_VARS) CHECK_DEF=$(REV3_OUT)/7_place_detail.def
+	$(SIGNOFF) run $(REV3_CONFIG) --early $(REV3_OUT)/7_place_detail.def -j $(THREADS) --out $(CI_OUT)/rev3_early

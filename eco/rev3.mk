@@ -1,0 +1,65 @@
+# ============================================================================
+# rev3.mk    Revision 3 sources patched from revision 2
+# ============================================================================
+
+REV3_OUT     ?= build/rev3
+REV3_SRC     := $(REV3_OUT)/src
+REV3_PATCHES := $(sort $(wildcard eco/rev3/*.patch))
+REV3_SDC_DIR := constraints/rev3
+
+# The patched RTL, package first
+REV3_RTL_FILES = $(if $(wildcard $(REV3_OUT)/design.json), \
+                   $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                     $(REV3_OUT)/design.json), \
+                   $(addprefix $(REV3_SRC)/,$(RTL_FILES)))
+
+# The bench that the sign-off bench check of revision 3 builds
+REV3_BENCH_OUT ?= build/so_rev3_bench
+REV3_BENCH     ?= $(REV3_BENCH_OUT)/bench/obj/bench
+
+.PHONY: rev3_sources rev3_model rev3_bench rev3_bad
+
+rev3_sources: $(REV3_OUT)/design.json
+
+# ----------------------------------------------------------------------------
+# Patched copy, its vectors and its design description
+# ----------------------------------------------------------------------------
+
+$(REV3_OUT)/sources.stamp: content_check $(REV2_OUT)/design.json
+	$(call content_stamp,$(REV2_OUT)/design.json $(REV2_OUT)/sources.stamp $(REV3_PATCHES) eco/rev1_design.py \
+	  $(REV3_SDC_DIR)/gmel_func.sdc,rev3)
+
+# Revision 3 takes revision 2's patched copy and its own patches after
+# revision 2's, which stay as they are. A hunk that does not apply exactly
+# stops the copy.
+$(REV3_OUT)/design.json: $(REV3_OUT)/sources.stamp
+	@echo "rev3: copy of revision 2 and patches"
+	@rm -rf $(REV3_SRC) $@
+	@mkdir -p $(REV3_OUT)
+	@cp -r $(REV2_SRC) $(REV3_SRC)
+	@find $(REV3_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@set -e; for file in $(REV3_PATCHES); do \
+	  echo "rev3: $$file"; \
+	  patch -p1 -d $(REV3_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$file; \
+	done
+	@echo "rev3: vectors"
+	@$(PYTHON) $(REV3_SRC)/tests/cases/gen_cases.py > $(REV3_OUT)/vectors.log 2>&1 \
+	  || { tail -20 $(REV3_OUT)/vectors.log; exit 1; }
+	@cat $(REV3_OUT)/vectors.log
+	$(PYTHON) eco/rev1_design.py $(REV3_SRC) $@ --sdc $(REV3_SDC_DIR)/gmel_func.sdc
+
+# ----------------------------------------------------------------------------
+# Checks of the patched copy
+# ----------------------------------------------------------------------------
+
+rev3_model: rev3_sources
+	$(PYTHON) -m unittest discover -s $(REV3_SRC)/tests/model
+
+rev3_bench: rev3_sources
+	$(SIGNOFF) run signoff/gmelinite_rev3.toml -D out=$(REV3_OUT) --only lock,design,bench -j $(THREADS) --out $(REV3_BENCH_OUT)
+
+# Every bad run of the patched vectors must fail on the patched bench
+rev3_bad: rev3_sources
+	@test -x $(REV3_BENCH) || { echo "rev3: no bench at $(REV3_BENCH); run make rev3_bench first"; exit 1; }
+	$(MAKE) --no-print-directory -C $(REV3_SRC)/tests/cases bad ROOT=$(CURDIR) \
+	  BENCH=$(abspath $(REV3_BENCH)) LOGS=$(abspath $(REV3_OUT)/bad_cases)
