@@ -18,7 +18,7 @@ REV3_VARS     = THREADS=$(REV3_THREADS) SIGNOFF_JOBS=$(REV3_JOBS) SYNTH_OUT=$(RE
                 SDC_FILES="$(wildcard $(REV3_SDC_DIR)/*.sdc constraints/gmel_common.sdc constraints/gmel_shift.sdc)" \
                 GRADE=rev3 SIGNOFF_CONFIG=$(REV3_CONFIG) SIGNOFF_OUT=$(REV3_SIGNOFF) EM_OUT=$(REV3_SIGNOFF) \
                 CLOCK_SPEF_DIR=$(REV3_SIGNOFF)/parasitics CLOCK_TRUNK_PORTS="clk lnk_clk ring_clk" \
-                CLOCK_TRUNK_SETTINGS=flow/settings/rev3/cts.tcl
+                CLOCK_TRUNK_SETTINGS=flow/settings/rev3/cts.tcl ROUTE_NETS=1
 
 # ----------------------------------------------------------------------------
 # Synthesis, layout stages and checks

@@ -7,8 +7,9 @@
 # ----------------------------------------------------------------------------
 
 # The branch brings the macros 0.63 to 0.67 ns ahead of their registers on
-# the release's tree, and 0.56 to 0.59 ns on revision 2's. The lead
-# is held to 0.65 ns within 0.12 ns: at 8.511 ns the read path keeps
+# the release's tree, 0.56 to 0.59 ns on revision 2's and 0.68 to 0.73 ns on
+# revision 3's. The lead is held to 0.65 ns within 0.12 ns: at 8.511 ns the
+# read path keeps
 # 8.511 + lead - 6.73 - 0.40 - 0.25 - 0.05 x 6.73 = lead + 0.79 ns, at least
 # 1.32 ns, and the inputs need up to 1.12 - 0.53 = 0.59 ns of hold delay.
 set sram_lead           0.65
