@@ -63,3 +63,30 @@ rev3_bad: rev3_sources
 	@test -x $(REV3_BENCH) || { echo "rev3: no bench at $(REV3_BENCH); run make rev3_bench first"; exit 1; }
 	$(MAKE) --no-print-directory -C $(REV3_SRC)/tests/cases bad ROOT=$(CURDIR) \
 	  BENCH=$(abspath $(REV3_BENCH)) LOGS=$(abspath $(REV3_OUT)/bad_cases)
+
+# ----------------------------------------------------------------------------
+# Revision 3's lost-line run on revision 2
+# ----------------------------------------------------------------------------
+
+.PHONY: rev3_before_cases
+
+# Revision 2's bench, which the sign-off bench check of revision 2 builds,
+# must fail coinc_lost on the coincident record that revision 2 sends for
+# line 15 after the line lost to a link reset. Revision 2 reads its own ID
+# first, so the run keeps going past that failure, and the bench reaches
+# revision 3's vectors from its own vector folder.
+REV3_BEFORE_RECORD := unexpected coincident record c003ce5103bf coincident seg 0 line 15 col 229 len 4
+REV3_BEFORE_CASES   = $(shell $(PYTHON) -c 'import os, sys; print(os.path.relpath(sys.argv[1], sys.argv[2]))' \
+                        $(REV3_SRC)/tests/cases $(REV2_SRC)/tests/cases)
+
+rev3_before_cases: rev3_sources
+	@test -x $(REV2_BENCH) || { echo "rev3: no revision 2 bench at $(REV2_BENCH); run its sign-off bench check first"; exit 1; }
+	@$(REV2_BENCH) +verilator+seed+1 +keep_going +test=$(REV3_BEFORE_CASES)/coinc_lost +period_ns=8.511 \
+	  > $(REV3_OUT)/before_coinc_lost.log 2>&1 || true
+	@if grep -q "BENCH PASS" $(REV3_OUT)/before_coinc_lost.log; then \
+	  echo "rev3: coinc_lost passed on $(REV2_BENCH)"; exit 1; \
+	fi
+	@grep -q "BENCH FAIL.*$(REV3_BEFORE_RECORD)" $(REV3_OUT)/before_coinc_lost.log \
+	  || { echo "rev3: coinc_lost failed otherwise on $(REV2_BENCH)"; grep "BENCH FAIL" $(REV3_OUT)/before_coinc_lost.log | head -3; exit 1; }
+	@echo "rev3: coinc_lost fails on revision 2 as it must: $$(grep -o "$(REV3_BEFORE_RECORD).*" $(REV3_OUT)/before_coinc_lost.log)"
+
