@@ -90,3 +90,16 @@ rev3_before_cases: rev3_sources
 	  || { echo "rev3: coinc_lost failed otherwise on $(REV2_BENCH)"; grep "BENCH FAIL" $(REV3_OUT)/before_coinc_lost.log | head -3; exit 1; }
 	@echo "rev3: coinc_lost fails on revision 2 as it must: $$(grep -o "$(REV3_BEFORE_RECORD).*" $(REV3_OUT)/before_coinc_lost.log)"
 
+# ----------------------------------------------------------------------------
+# Unit benches of the patched copy
+# ----------------------------------------------------------------------------
+
+.PHONY: rev3_units
+
+# The reset sweep, the control benches with pair issue's lost lines, and the
+# output benches, built from the copy's RTL. The channel benches are left
+# out, as in revision 2's copy.
+rev3_units: rev3_sources
+	$(MAKE) --no-print-directory -C $(REV3_SRC)/tests/unit/reset all
+	$(MAKE) --no-print-directory -C $(REV3_SRC)/tests/unit/ctrl all
+	$(MAKE) --no-print-directory -C $(REV3_SRC)/tests/unit/out all
