@@ -112,10 +112,15 @@ ci_rev2: ci_rev1
 # checks, equivalence of the placed netlist and early sign-off
 # ----------------------------------------------------------------------------
 
+# Revision 2's bench runs revision 3's lost-line run, which must fail on it,
+# and the unit benches run on revision 3's copy
+
 ci_rev3: ci_rev2
 	$(MAKE) --no-print-directory rev3_model
 	$(MAKE) --no-print-directory rev3_bench REV3_BENCH_OUT=$(CI_OUT)/rev3_bench
 	$(MAKE) --no-print-directory rev3_bad REV3_BENCH_OUT=$(CI_OUT)/rev3_bench
+	$(MAKE) --no-print-directory rev3_before_cases REV2_BENCH_OUT=$(CI_OUT)/rev2_bench
+	$(MAKE) --no-print-directory rev3_units
 	$(MAKE) --no-print-directory ci_layout ci_equivalence $(REV3_VARS)
 	$(MAKE) --no-print-directory check_floorplan $(REV3_VARS) CHECK_DEF=$(REV3_OUT)/7_place_detail.def
 	$(SIGNOFF) run $(REV3_CONFIG) --early $(REV3_OUT)/7_place_detail.def -j $(THREADS) --out $(CI_OUT)/rev3_early
