@@ -1109,7 +1109,9 @@ with its fix and cover.
      - high
      - The receiver counts dropped starts up to 64, and a line accepted
        after 64 or more carries a flag in its line tag that invalidates
-       every slot (design specification, section 4.10).
+       every slot. Revision 3 counts from the last line that entered the
+       core, with lines lost to a flush among the dropped (N9; design
+       specification, section 4.10).
      - Bench run ``coinc_wrap``, which fails on revision 1.
    * - N5
      - With pointers left alone, a flush that ends before the receiver
@@ -1138,9 +1140,10 @@ with its fix and cover.
      - Design specification, section 3.3; the reset sweep of the unit
        benches.
    * - N8
-     - Releases 1.0 to 1.5, speed grade 2 among them, carry N1, N2 and N4.
+     - Releases 1.0 to 1.5, speed grade 2 among them, carry N1, N2 and N4,
+       and release 1.6 carries N9.
      - medium
-     - Not mended in those layouts; revision 2 (release 1.6) is the part
+     - Not mended in those layouts; revision 3 (release 1.7) is the part
        to take at 117.5 MHz, and speed grade 2 has no mended layout.
      - Integration notes, section 11.
    * - N9
@@ -1151,9 +1154,80 @@ with its fix and cover.
        receiver's count of dropped starts, so after 16,320 or more dropped
        starts ahead of such a line, a line accepted within 64 starts after
        it is not flagged, and its gap to the last line that the core took
-       is again read modulo 16,384.
+       is again read modulo 16,384 (D = 10: a coincident record for line
+       15, column 227, 16,394 starts after the leading hit).
+     - high
+     - Mended in revision 3 (design specification, section 14.4). The
+       receiver's line tag carries a toggle, and pair issue finds a lost
+       line at the end of each flush and counts it as dropped for the
+       flag. The loss itself stays, as the interface specification,
+       section 6.2, allows.
+     - Bench run ``coinc_lost``, which fails on revision 2 (``make
+       rev3_before_cases``); rows P1 to P5.
+
+9 Revision 3
+============
+
+Revision 3 mends N9 in the RTL and is laid out anew (design specification,
+section 14.4). P1 to P5 were found while the mend and its bench runs were
+worked out. The following table gives each finding with its fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - Pair issue can tell a lost line only from the receiver's line tag,
+       which crosses from the link domain. Sampled while the receiver can
+       still accept a line, it can be caught mid-change.
+     - high
+     - The tag is sampled only at the end of a flush. The receiver has been
+       reset and takes no line until it sees the core idle, which pair
+       issue shows from that cycle on, so the tag changes at the fourth
+       ``lnk_clk`` edge after it at the earliest. The toggle is listed with
+       the line's number and flag as held data whose enable follows the
+       synchronized receiver reset.
+     - Sign-off's crossing check (structure only); bench runs
+       ``coinc_lost`` and ``coinc_lost_many``, whose lost lines are taken
+       on the edge after which the reset reaches the receiver or written
+       on it and flushed.
+   * - P2
+     - Lines lost one after another, each after fewer than 64 dropped
+       starts, carry no flag of their own, and their starts can add up to
+       16,384 + k between two lines that enter the core.
+     - high
+     - At each lost line pair issue also tests whether the line lay 64 or
+       more starts after the last line begun. Each step adds at most 64
+       starts, so the sum cannot wrap unseen.
+     - Bench run ``coinc_lost_many`` (2,732 lost lines, each after five
+       drops or fewer), which fails on revision 2 as well.
+   * - P3
+     - A mend that flagged every line after a lost one would clear history
+       that is still valid.
+     - medium
+     - The flag counts starts. A lost line within 64 starts of the last
+       line begun leaves the history as it is.
+     - Bench run ``coinc_lost_near``: D = 64 across 63 lost or dropped
+       starts, the coincident record is still sent.
+   * - P4
+     - In ``coinc_lost`` the lost line is both flagged by the receiver and
+       16,369 starts after the last line begun, so the run cannot tell
+       which of the two tests flags the next line.
      - low
-     - Not mended: the lost line is stated in the interface
-       specification, section 6.2, and the flag would need the core to
-       report back which accepted lines it began.
-     - None; listed as a weakness.
+     - None needed in the RTL.
+     - The link unit bench loses lines after 62 to 64 drops and after
+       16,386 drops, where only the lost line's own flag carries the
+       distance; it catches pair issue without that flag.
+   * - P5
+     - At a lost line the test "64 or more starts after the last line
+       begun" and the test "more than 64" give the same flag on every
+       input: at exactly 64 the next line begun lies 65 or more starts on
+       and is flagged by its own gap, and no sum can wrap in between.
+     - low
+     - None; the two forms are equivalent, so no run can tell them apart.
+     - Listed as a weakness of the runs, not of the design.

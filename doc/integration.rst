@@ -16,8 +16,8 @@ segment's pixels on its own forwarded-clock link and sends defect records on
 its own forwarded-clock report port. The four dies share one register ring.
 
 The die carries two matched-filter orientations (``ORIENTATIONS`` = 2), so
-its ``ID`` register reads 0x6D02 in revision 0, 0x6D0A in revision 1 and
-0x6D12 in revision 2.
+its ``ID`` register reads 0x6D02 in revision 0, 0x6D0A in revision 1,
+0x6D12 in revision 2 and 0x6D1A in revision 3.
 Its floorplan has a core of 2,116.80 um and a die of 2,842.56 um square
 (8.080 mm2) with a ring of 73 pads, each with a 70 x 70 um bond pad outside
 it (design specification, section 7). This document gives what a board or head designer needs. The interface
@@ -55,10 +55,17 @@ default width from the first route. Its pin-out, pad ring, outline and bond
 pads are those of release 1.0, its ``ID`` reads 0x6D12, and its timing at
 the pins is given in section 10.7.
 
+Release 1.7 is revision 3: revision 2 with a line that the receiver takes
+and loses to a link reset counted as a dropped line for coincidence, so
+that such a loss no longer changes which earlier line a trailing hit is
+matched with (section 11). It is laid out anew by release 1.6's flow. Its
+pin-out, pad ring, outline and bond pads are those of release 1.0, its
+``ID`` reads 0x6D1A, and its timing at the pins is given in section 10.8.
+
 The following table gives the releases of the die. A head whose core runs
-at 117.5 MHz takes release 1.6, and one whose core runs at 141.0 MHz takes
-release 1.3 (section 12), which carries both faults. No release is signed
-off (section 11).
+at 117.5 MHz takes release 1.7, and one whose core runs at 141.0 MHz takes
+release 1.3 (section 12), which carries the faults that revisions 2 and 3
+mend. No release is signed off (section 11).
 
 ======= ============================================ ========== ==================
 Release Build                                        ``clk``    Part to take
@@ -69,7 +76,8 @@ Release Build                                        ``clk``    Part to take
 1.3     speed grade 2 of revision 1                  141.0 MHz  at 141.0 MHz
 1.4     metal revision of revision 1                 117.5 MHz  replaced by 1.5
 1.5     second metal revision of revision 1          117.5 MHz  replaced by 1.6
-1.6     revision 2, new layout                       117.5 MHz  at 117.5 MHz
+1.6     revision 2, new layout                       117.5 MHz  replaced by 1.7
+1.7     revision 3, new layout                       117.5 MHz  at 117.5 MHz
 ======= ============================================ ========== ==================
 
 The tables of sections 2.2, 3.2 and 9.2 are generated from the hand-off views
@@ -400,6 +408,7 @@ Revision   Build                           ``ID``     Bits 7:3
 0          release 1.0                     0x6D02     0
 1          change to the routed release    0x6D0A     1
 2          release 1.6, new layout         0x6D12     2
+3          release 1.7, new layout         0x6D1A     3
 ========== =============================== ========== =========
 
 The metal revisions of revision 1 (releases 1.4 and 1.5) read 0x6D0A as
@@ -408,7 +417,7 @@ its marking alone.
 
 Every revision reads 0x6D in bits 15:8 and ``ORIENTATIONS`` = 2 in bits 2:0. A die
 that reads another value is of another build of the design. Software that
-compares the whole of ``ID`` with 0x6D02 rejects revisions 1 and 2. Such software
+compares the whole of ``ID`` with 0x6D02 rejects revisions 1 to 3. Such software
 must compare bits 15:8 and 2:0 only and take the revision from bits 7:3.
 
 8.2 Channel settings of revision 1
@@ -752,10 +761,15 @@ passing. The following limits and open items stand.
   coincidence history, after a long run of dropped lines.
 - In every release, a line that the receiver takes just before a link
   reset lands, and whose first pixels have not reached the core, is lost
-  and not counted. In revision 2 such a line also clears the receiver's
-  count of dropped starts, so the distance flag of the next line can be
-  missed after 16,320 or more dropped starts (design review record, row
-  N9).
+  and not counted in ``DROP_LINE``. In release 1.6 (revision 2) such a line
+  also clears the receiver's count of dropped starts, so after 16,320 or
+  more dropped starts ahead of it the next line is compared by its 14-bit
+  number alone and a trailing hit can match a leading hit 16,384 + D line
+  starts back (design review record, row N9). Release 1.7 counts the lost
+  line as dropped for coincidence, and a trailing hit is coincident only
+  with a leading hit exactly D line starts earlier. Software can avoid the
+  fault in release 1.6 as in the earlier releases, by clearing
+  ``CTRL.run`` and setting it again after a long run of dropped lines.
 
 12 Speed grade 2
 ================

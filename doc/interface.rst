@@ -19,13 +19,15 @@ One die serves one 1,024-pixel segment of a line-scan head. Pixels arrive on
 a forwarded-clock link, defect records leave on a forwarded-clock report port,
 and a 20 MHz serial register ring reaches the four dies of a head.
 
-The chip exists in three revisions. Revision 0 is release 1.0. Revision 1 gives
+The chip exists in four revisions. Revision 0 is release 1.0. Revision 1 gives
 channel 1 a CFAR factor and smallest response of its own (sections 6.1 and
 6.4) and carries its revision number in ``ID``. Revision 2 is revision 1 with
 two faults mended: a soft reset no longer disturbs the core or the receiver
 across the clock domains (section 6.2), and coincidence keeps the rule of
-section 7.4 after 16,384 or more dropped line starts. The pins and every other
-register are those of revision 0.
+section 7.4 after 16,384 or more dropped line starts. Revision 3 is revision 2
+with coincidence keeping that rule when a line that the receiver has taken is
+lost to a link reset. The pins and every other register are those of
+revision 0.
 
 2 Pins
 ======
@@ -241,50 +243,52 @@ them are ignored. The following table gives the map. The column Rev gives the
 revisions in which a row holds (all for every revision), and a register that
 changed has a row for each revision.
 
-===== =========== ===== ===== ========== ========================================================
-Addr  Name        Rev   Type  Reset      Content
-===== =========== ===== ===== ========== ========================================================
-0x00  ID          0     RO    0x6D0n     bits 15:8 0x6D, bits 7:3 revision (0), bits 2:0
-                                         ``ORIENTATIONS``
-0x00  ID          1     RO    0x6D08 + n bits 15:8 0x6D, bits 7:3 revision (1), bits 2:0
-                                         ``ORIENTATIONS``
-0x00  ID          2     RO    0x6D10 + n bits 15:8 0x6D, bits 7:3 revision (2), bits 2:0
-                                         ``ORIENTATIONS``
-0x01  CTRL        0     RW    0x0000     run (0), lead (1), single (2), marker (3),
-                                         segment (5:4)
-0x01  CTRL        1, 2  RW    0x0000     run (0), lead (1), single (2), marker (3),
-                                         segment (5:4), split (6)
-0x02  CMD         all   WO    -          core reset (0), link reset (1), BIST start (2),
-                                         statistics restart (3)
-0x03  DELAY       all   RW    0x0000     bits 5:0, D - 1
-0x04  SHIFT       all   RW    0x0004     bits 2:0, statistics update shift, 1 to 6
-0x05  LEARN       all   RW    0x0010     bits 9:0, lines of learning after a restart
-0x06  CFAR_K      all   RW    0x0040     bits 7:0, CFAR factor in sixteenths
-0x07  MIN_RESP    all   RW    0x0040     bits 10:0, smallest response that can be a hit
-0x08  STATUS      all   RO    -          BIST done (0), BIST running (1), BIST fail per
-                                         macro (11:2), table fill busy (12)
-0x09  LINE        all   RO    0x0000     bits 13:0, number of the last line accepted by the core
-0x0A  DROP_LINE   all   RO    0x0000     lines dropped, saturating at 0xFFFF
-0x0B  DROP_PIX    all   RO    0x0000     pixels beyond column 1,023 of accepted lines,
-                                         saturating
-0x0C  DROP_REC    all   RO    0x0000     records dropped, saturating
-0x0D  TAB_ADDR    all   RW    0x0000     column (9:0), channel (10)
-0x0E  TAB_DATA    all   RW    -          gain (15:6) and offset (5:0) of the column at
-                                         ``TAB_ADDR``
-0x0F  TAB_FILL    all   WO    -          gain (15:6) and offset (5:0) for all columns of
-                                         channel ``TAB_ADDR[10]``
-0x10  CFAR_K1     1, 2  RW    0x0040     bits 7:0, channel 1's CFAR factor in sixteenths while
-                                         ``CTRL.split`` = 1
-0x11  MIN_RESP1   1, 2  RW    0x0040     bits 10:0, channel 1's smallest response that can be
-                                         a hit while ``CTRL.split`` = 1
-===== =========== ===== ===== ========== ========================================================
+===== =========== ======= ===== ========== ========================================================
+Addr  Name        Rev     Type  Reset      Content
+===== =========== ======= ===== ========== ========================================================
+0x00  ID          0       RO    0x6D0n     bits 15:8 0x6D, bits 7:3 revision (0), bits 2:0
+                                           ``ORIENTATIONS``
+0x00  ID          1       RO    0x6D08 + n bits 15:8 0x6D, bits 7:3 revision (1), bits 2:0
+                                           ``ORIENTATIONS``
+0x00  ID          2       RO    0x6D10 + n bits 15:8 0x6D, bits 7:3 revision (2), bits 2:0
+                                           ``ORIENTATIONS``
+0x00  ID          3       RO    0x6D18 + n bits 15:8 0x6D, bits 7:3 revision (3), bits 2:0
+                                           ``ORIENTATIONS``
+0x01  CTRL        0       RW    0x0000     run (0), lead (1), single (2), marker (3),
+                                           segment (5:4)
+0x01  CTRL        1 to 3  RW    0x0000     run (0), lead (1), single (2), marker (3),
+                                           segment (5:4), split (6)
+0x02  CMD         all     WO    -          core reset (0), link reset (1), BIST start (2),
+                                           statistics restart (3)
+0x03  DELAY       all     RW    0x0000     bits 5:0, D - 1
+0x04  SHIFT       all     RW    0x0004     bits 2:0, statistics update shift, 1 to 6
+0x05  LEARN       all     RW    0x0010     bits 9:0, lines of learning after a restart
+0x06  CFAR_K      all     RW    0x0040     bits 7:0, CFAR factor in sixteenths
+0x07  MIN_RESP    all     RW    0x0040     bits 10:0, smallest response that can be a hit
+0x08  STATUS      all     RO    -          BIST done (0), BIST running (1), BIST fail per
+                                           macro (11:2), table fill busy (12)
+0x09  LINE        all     RO    0x0000     bits 13:0, number of the last line accepted by the core
+0x0A  DROP_LINE   all     RO    0x0000     lines dropped, saturating at 0xFFFF
+0x0B  DROP_PIX    all     RO    0x0000     pixels beyond column 1,023 of accepted lines,
+                                           saturating
+0x0C  DROP_REC    all     RO    0x0000     records dropped, saturating
+0x0D  TAB_ADDR    all     RW    0x0000     column (9:0), channel (10)
+0x0E  TAB_DATA    all     RW    -          gain (15:6) and offset (5:0) of the column at
+                                           ``TAB_ADDR``
+0x0F  TAB_FILL    all     WO    -          gain (15:6) and offset (5:0) for all columns of
+                                           channel ``TAB_ADDR[10]``
+0x10  CFAR_K1     1 to 3  RW    0x0040     bits 7:0, channel 1's CFAR factor in sixteenths while
+                                           ``CTRL.split`` = 1
+0x11  MIN_RESP1   1 to 3  RW    0x0040     bits 10:0, channel 1's smallest response that can be
+                                           a hit while ``CTRL.split`` = 1
+===== =========== ======= ===== ========== ========================================================
 
 In the reset value of ``ID``, n is ``ORIENTATIONS``. The chip is built with
-two orientations, so ``ID`` reads 0x6D02 in revision 0, 0x6D0A in revision 1
-and 0x6D12 in revision 2. In revision 0, ``CTRL`` bit 6 and the addresses 0x10
-and 0x11 are unused. Software written for revision 0 never sets ``CTRL`` bit
-6, and then sees in revisions 1 and 2 the behaviour of revision 0 in every
-register but ``ID``.
+two orientations, so ``ID`` reads 0x6D02 in revision 0, 0x6D0A in revision
+1, 0x6D12 in revision 2 and 0x6D1A in revision 3. In revision 0, ``CTRL`` bit
+6 and the addresses 0x10 and 0x11 are unused. Software written for revision 0
+never sets ``CTRL`` bit 6, and then sees in revisions 1 to 3 the behaviour of
+revision 0 in every register but ``ID``.
 
 The three counters are cleared by ``rst_n`` only. ``SHIFT`` values 0 and 7
 act as 1 and 6. ``CTRL.lead`` = 0 makes the
@@ -366,11 +370,11 @@ channel samples.
 Revision   ``CTRL.split`` Channel 0 (dark-field)       Channel 1 (laser-scatter)
 ========== ============== ============================ ============================
 0          (unused)       ``CFAR_K``, ``MIN_RESP``     ``CFAR_K``, ``MIN_RESP``
-1, 2       0              ``CFAR_K``, ``MIN_RESP``     ``CFAR_K``, ``MIN_RESP``
-1, 2       1              ``CFAR_K``, ``MIN_RESP``     ``CFAR_K1``, ``MIN_RESP1``
+1 to 3     0              ``CFAR_K``, ``MIN_RESP``     ``CFAR_K``, ``MIN_RESP``
+1 to 3     1              ``CFAR_K``, ``MIN_RESP``     ``CFAR_K1``, ``MIN_RESP1``
 ========== ============== ============================ ============================
 
-In revisions 1 and 2, channel 1 samples ``CTRL.split`` in the same cycle as the pair
+In revisions 1 to 3, channel 1 samples ``CTRL.split`` in the same cycle as the pair
 that it selects, so both values of a line come from the same pair. While
 ``CTRL.split`` = 1, a write of ``CFAR_K`` or ``MIN_RESP`` changes channel 0
 only, and a write of ``CFAR_K1`` or ``MIN_RESP1`` changes channel 1 only,
@@ -430,15 +434,15 @@ Write                           Lines that take it
 ``CFAR_K``, ``MIN_RESP``        channel 0 on every line, channel 1 in revision 0
                                 and on lines whose E sees ``CTRL.split`` = 0
 ``CFAR_K1``, ``MIN_RESP1``      channel 1 on lines whose E sees ``CTRL.split`` = 1,
-(revisions 1 and 2)             channel 0 on none
+(revisions 1 to 3)              channel 0 on none
 ``CTRL.split`` (revisions 1     channel 1 changes from one pair to the other on the
-and 2)                          line given by the first table; channel 0 is not
+to 3)                           line given by the first table; channel 0 is not
                                 affected
 =============================== ====================================================
 
 A factor and its smallest response are written by two frames, which land at
 least 32 ``ring_clk`` cycles apart. A line whose deciding edge falls between
-the two is processed with one new and one old value. In revisions 1 and 2,
+the two is processed with one new and one old value. In revisions 1 to 3,
 channel 1 can change both on one line: ``CFAR_K1`` and ``MIN_RESP1`` are written while
 ``CTRL.split`` = 0, and ``CTRL.split`` is then set, so that the one write of
 ``CTRL`` selects the new pair.
@@ -457,7 +461,13 @@ BIST is ignored. Table commands are ignored during BIST.
 The leading channel's hits of the last 64 lines are kept by line number. A
 line that was dropped, or that was not seen since the last reset, start,
 change of ``DELAY`` or change of ``CTRL.lead``, reads as having no hit. A
-trailing hit D lines after such a line is therefore not coincident.
+trailing hit D lines after such a line is therefore not coincident. A line
+that the receiver has taken and lost to a link reset (section 6.2) counts
+as dropped, so in revision 3 a trailing hit is coincident only with a
+leading hit exactly D line starts earlier, whatever was dropped or lost
+between them. Revision 2 can match a line 16,384 + D line starts back when
+such a loss follows 16,320 or more dropped line starts, and revisions 0 and 1
+after 16,384 or more dropped line starts alone.
 
 7.5 Report FIFO full
 --------------------

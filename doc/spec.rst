@@ -392,9 +392,15 @@ reference model and the RTL both keep them.
   word.
 * Line numbers wrap at 14 bits, and gaps between two written lines are
   taken modulo 16,384. A gap of more than 64 numbers invalidates every slot,
-  and so does a line that the receiver accepts after 64 or more dropped line
-  starts, which its line tag marks. Revisions 0 and 1 have no such mark, so
-  after 16,384 + k dropped starts they see a gap of k (section 14).
+  and so does a line whose line tag carries the distance flag. Pair issue
+  sets the flag on a line when 64 or more line starts since the last line
+  that entered the core were dropped, or taken by the receiver and lost to
+  a flush before their first entry was issued (section 14.4). The flag
+  therefore counts from the last line that entered the core, whatever the
+  receiver accepted in between. Revisions 0 and 1 have no flag, so after
+  16,384 + k dropped starts they see a gap of k, and revision 2 counts only
+  the starts dropped since the line that the receiver accepted before, so a
+  line lost to a flush takes the flag with it (section 14).
 * A change of D or of the leading channel is detected against the centre
   line processed just before. A register written before line L enters the
   core applies to line L in the noise floor and to centre line L - 3 in the
@@ -1609,8 +1615,8 @@ A base-layer revision would instead have the tree stage hang each gate on
 a net of gates and buffers only, as the present tree already does, and
 give the rule to the gated subtrees when it builds them.
 
-14 Revision 2
-=============
+14 Revisions 2 and 3
+====================
 
 14.1 Change
 -----------
@@ -1698,3 +1704,84 @@ capture register alone. With these entries, release 1.0's layout fails the
 crossing check on the crossings into its two FIFO reset synchronizers
 (``make rev2_crossing_case``), and ``make signoff_rev2`` runs that case
 after the level's whole sign-off and its own checks.
+
+Revision 2's layout make file (``flow/rev2.mk``) stays in the tree outside
+the build, since revision 3 replaces the layout, and the README gives the
+commit at which its targets run.
+
+14.4 Revision 3
+---------------
+
+Revision 3 is revision 2 with one more fault mended. In revision 2 the
+receiver clears its count of dropped line starts when it accepts a line, and
+gives the distance flag to that line alone. A line that the receiver accepts
+just before a link reset lands, and that the flush empties before pair issue
+takes its first entry, is lost (interface specification, section 6.2) and
+takes the flag with it. After 16,320 or more dropped starts ahead of such a
+line, the next line accepted within 64 starts was compared with the last
+line that entered the core by its 14-bit number alone, and a trailing hit
+could match a leading hit 16,384 + D line starts back.
+
+In revision 3 the receiver also gives each accepted line a toggle, held with
+its number and flag until the next accepted line start. At the end of a
+flush the receiver has been reset and takes no line until it sees the core
+idle, which it cannot before that cycle, so its line tag is held, and pair
+issue compares the toggle with that of the last line begun or found lost. A
+difference shows a line that was accepted and never begun. Pair issue then
+sets the flag on the next line that it begins when a lost line carried the
+flag, when a lost line lay 64 or more starts after the last line begun, or
+when the new line lies 65 or more starts after it. The second test is made
+at each lost line, and each step between lost lines adds at most 64 starts,
+so the count through several lost lines cannot wrap unseen. The flag thus
+marks a line after 64 or more starts since the last line that entered the
+core, dropped or lost (section 4.10). Before the first line after a core
+reset, whose history is cleared anyway, no line is taken as lost.
+
+The RTL of revisions 0 to 2 stays as it is, and revision 3's changes are
+patches under ``eco/rev3/``, applied to a copy of revision 2's patched
+sources. The following table gives what the RTL patch changes.
+
+============================== ===============================================================
+Module                         Change
+============================== ===============================================================
+gmel_link_rx                   the toggle ``line_toggle``, changed at each accepted line start
+                               and held with ``line_num``
+gmel_pair                      the end of a flush; a lost line found by the toggle; the
+                               distance flag from the receiver's flag, the lost lines and
+                               the gap in line numbers
+gmel_core                      the toggle from the receiver to pair issue
+gmel_regs                      revision 3 in bits 7:3 of ``ID``
+============================== ===============================================================
+
+Pair issue takes the receiver's line tag at a second point, the end of a
+flush, which the synchronized receiver reset ends. The tag changes at the
+fourth ``lnk_clk`` edge after that cycle at the earliest, and the mission file's
+bound of one core period between the link and core domains covers the new
+paths. Synthesis maps revision 3 into 37,160 cells with 9,667 registers,
+against 37,064 cells and 9,662 registers for revision 2.
+
+14.5 Layout of revision 3
+-------------------------
+
+Revision 3 is laid out anew by the release's flow at eight threads, from its
+own synthesized netlist, with the settings of revision 2 in its own folder
+(``flow/settings/rev3``). Its tree gives the macros a clock lead of 0.68 to
+0.73 ns, inside the 0.65 ns within 0.12 ns that the folder holds. One route
+ECO stage (``11_route_nets``) follows the detailed route. The clock gates
+of report FIFO entries 14 and 15 stand in adjacent rows with their clock
+pins 1.44 um apart, and the router joined them with a jog that left 0.96 um
+of default-width Metal2 on the leaf clock net. Entry 14's gate moves three
+sites west into fill, over entry 15's, and the net is routed again straight
+on Metal2 at the trunk width. Revision 3's constraint files
+(``constraints/rev3``) are revision 2's, with the reason of the link-core
+bound naming the second sampling point.
+
+14.6 Sign-off of revision 3
+---------------------------
+
+Revision 3 is signed off with ``signoff/gmelinite_rev3.toml``, which reads
+revision 3's patched design, netlist, layout and mode files, and lists the
+toggle as held data with the line's number and flag. Its reset crossing
+entries are revision 2's. ``make signoff_rev3`` runs the whole sign-off, the
+level's own checks and ``make rev3_crossing_case``, in which release 1.0's
+layout fails those entries as in section 14.3.
