@@ -95,3 +95,19 @@ gmelinite_rev2,setup_slack_ns,1.35673
 gmelinite_rev2,synth_cells,37034
 gmelinite_rev2,timed_endpoints,86537
 gmelinite_rev2,wire_length_um,2.67836e+06
+gmelinite_rev3,bench_line_cycles,1024
+gmelinite_rev3,bench_power_from_ns,336521
+gmelinite_rev3,bench_power_to_ns,582521
+gmelinite_rev3,cell_area_um2,965767
+gmelinite_rev3,core_area_um2,4.48084e+06
+gmelinite_rev3,die_area_um2,8.08015e+06
+gmelinite_rev3,excepted_endpoints,16578
+gmelinite_rev3,exceptions,18
+gmelinite_rev3,hold_slack_ns,0.028658
+gmelinite_rev3,max_delays_ns,8.5
+gmelinite_rev3,period_ns,8.511
+gmelinite_rev3,power_mw,120.92
+gmelinite_rev3,setup_slack_ns,1.61011
+gmelinite_rev3,synth_cells,37130
+gmelinite_rev3,timed_endpoints,86582
+gmelinite_rev3,wire_length_um,2.71752e+06
