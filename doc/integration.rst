@@ -684,6 +684,25 @@ port items). At the fast corner the earliest change of ``rpt_data`` after
 3.24 ns (2.93 ns), and the link data inputs need up to 4.15 ns of setup at
 the slow corner (3.96 ns).
 
+10.8 Views of revision 3
+------------------------
+
+The views of revision 3 (release 1.7) are built by ``make views_rev3`` and
+read back by ``make check_views_rev3`` from its own final database and
+sign-off run (``signoff/gmelinite_rev3.toml``), and lie in
+``build/rev3/views/``. ``make pin_timing_rev3`` writes its pin timing and
+ring chain tables (``doc/pin_timing_table_rev3.rst`` and
+``doc/ring_chain_table_rev3.rst``). The new layout moves the figures at the
+pins within the interface's budgets, which sign-off holds it to (34 of 34
+port items). At the fast corner the earliest change of ``rpt_data`` after
+``rpt_clk`` is 0.17 ns (release 1.6: 0.22 ns), at the slow corner the latest
+3.10 ns (3.24 ns), and the link data inputs need up to 3.89 ns of setup at
+the slow corner (4.15 ns). The ring chain allows 2.60 ns of ``ring_clk``
+skew between adjacent dies (2.45 ns) and 38.64 ns of trace delay plus skew
+from sender to receiver (38.64 ns). In release 1.7's run ``make
+check_views_rev3`` passed 88 of 89 items and failed on the verdict alone
+(OPEN), since it accepts only SIGNOFF PASS.
+
 11 Known limits and open items
 ==============================
 
