@@ -10,11 +10,12 @@ gmelinite-dfp Release Notes
 ==========
 
 gmelinite-dfp is a two-channel dark-field defect detection processor on IHP
-SG13G2. It has been released at six levels of one die: revision 0
+SG13G2. It has been released at seven levels of one die: revision 0
 (release 1.0), revision 1 as a change to the routed layout of release 1.0
 (release 1.1), speed grade 2 of revision 1 (releases 1.2 and 1.3), the
 metal revision of revision 1 (release 1.4), its second metal revision
-(release 1.5) and revision 2, laid out anew (release 1.6). Each release
+(release 1.5), revision 2, laid out anew (release 1.6), and revision 3,
+laid out anew (release 1.7). Each release
 was built and judged from a clean clone in a release run of its own, whose
 run record gives every step. No release is signed off, since the sign-off
 command signs off only a SIGNOFF PASS.
@@ -23,6 +24,10 @@ From release 1.6 on, the make files of revision 1's ECO and of both metal
 revisions (releases 1.1, 1.4 and 1.5) are no longer included in the build,
 so their targets in sections 3.4, 6.4 and 7.4 run at commit 424c5bd.
 Releases 1.0 to 1.5 carry two faults that revision 2 mends (section 8).
+From release 1.7 on, revision 2's layout make file is no longer included
+either, so its layout, sign-off, views and picture targets in section 8.4
+run at commit 14b11bc. Releases 1.0 to 1.6 carry the coincidence fault
+after a line lost to a link reset that revision 3 mends (section 9).
 
 The RTL is frozen at commit 7948210, where the sizing rule set
 ``ORIENTATIONS`` to 2 (design specification, sections 1.1 and 7.6).
@@ -1210,5 +1215,191 @@ following table gives its targets.
    * - ``make rev2_model rev2_bench rev2_bad rev2_units rev2_before_cases``
      - the model tests, the bench check, the bad runs, the unit benches and
        the coincidence run on revision 1's bench
+
+The level's stages run at eight threads. From release 1.7 on, the
+targets of ``flow/rev2.mk`` (``rev2_gds``, ``rev2_final_odb``,
+``signoff_rev2``, ``views_rev2``, ``check_views_rev2``,
+``pin_timing_rev2``, ``drc_extra_rev2`` and ``rev2_picture``) run at
+commit 14b11bc; the copy, model, bench, bad runs, unit benches and the
+coincidence run on revision 1 (``eco/rev2.mk``) stay in the build, since
+revision 3's copy starts from revision 2's.
+
+9 Release 1.7
+=============
+
+9.1 Release run
+---------------
+
+Release 1.7 is revision 3 (design specification, sections 14.4 to 14.6):
+revision 2 with a line that the receiver accepts and loses to a link
+reset's flush counted as dropped for coincidence. The receiver gives each
+accepted line a toggle, pair issue finds a lost line by it at the end of
+each flush, and the next line begun carries the distance flag when the
+starts since the last line that entered the core, dropped or lost, reach
+64, so that a trailing hit is coincident only with a leading hit exactly D
+line starts earlier. It is laid out anew by the release's flow with revision
+2's settings in its own folder, with one route ECO stage that moves one
+clock gate and routes four nets again.
+
+**Release 1.7 is not signed off.** Its release run from a clean clone at
+commit 374576d, with an empty build folder and an empty HOME, on a machine
+that held none of the development build's files (run record "Release 1.7
+run"), built release 1.0 with databases byte for byte its release's and
+revision 3's databases and GDS byte for byte the development build's. Its
+whole sign-off gave SIGNOFF OPEN with 30 checks passed and the mutant score
+open (24 of 30), and every check of the project's own passed in the same
+run. The release bars gave SIGNOFF FAIL with 30 checks passed, failed on
+the mutant score alone (lock 2 of 2, record 18 of 18).
+``make check_views_rev3`` passed 88 of 89 items, the verdict alone failing.
+The kit's extra DRC rules on the release GDS (b6823b4ec34d) did not end:
+sign-off stopped the deck's extra-rule step at its time-out of 180 minutes,
+so that check failed with no verdict on those rules, and the extra rules
+are not judged for release 1.7 (run record "Release 1.7 run", section 5).
+
+9.2 Targets and results
+-----------------------
+
+The following table gives revision 3's figures, from the release run of
+release 1.7 (``release_1_7``: the whole sign-off and the project's own
+checks at commit 374576d, on one layout). Release 1.6's figure stands beside
+each where it moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 40 18
+
+   * - Target
+     - Limit
+     - Revision 3 (release 1.6)
+     - Run, commit
+   * - Core clock, setup
+     - 8.511 ns, every mode and corner
+     - +1.610 ns worst, the link input ``lnk_dark[10]`` (+1.357 ns)
+     - ``release_1_7``, 374576d
+   * - Hold
+     - 50 ps uncertainty, every mode and corner
+     - +0.029 ns worst, the link input ``lnk_dark[6]`` as a scan input in
+       shift at the fast corner (+0.073 ns); +0.063 ns in func (+0.090 ns)
+     - ``release_1_7``, 374576d
+   * - Standard cells
+     - the count from 2 to 6 orientations nearest 31,000 (ceiling 62,000)
+     - 37,130 at two orientations, the setting nearest 31,000, in
+       sign-off's count of the synthesized netlist: 20% over the planned
+       31,000 (release 1.0: 36,698)
+     - ``release_1_7``, 374576d
+   * - Core clock insertion
+     - under 3.5 ns from the ``clk`` pad, slow corner
+     - 2.040 to 2.497 ns (1.885 to 2.347 ns), 2.679 ns in shift (2.503 ns)
+     - ``release_1_7``, 374576d
+   * - Clock trunks
+     - double width from every clock pad to the last buffer level
+     - 386 trunk nets with the walk through the clock gates (clk 340,
+       lnk_clk 27, ring_clk 16, rpt_div 3), 0 without the rule, tapers up
+       to 4.25 um (clock check 30 of 30, its three bad cases failing)
+     - ``release_1_7``, 374576d
+   * - Crossings
+     - every crossing bounded, with a true reason
+     - crossings 11 of 11 with the toggle among the held line tags and the
+       reset entries of revision 2; release 1.0 fails those on its 4
+       soft-reset crossings (``make rev3_crossing_case``); exceptions 3 of
+       3, constrained 26 of 26; the new line-tag paths into pair issue meet
+       their 8.5 ns bound by 3.695 ns at the slow corner
+     - ``release_1_7``, 374576d
+   * - Coincidence after dropped and lost lines
+     - a trailing hit is coincident only with a leading hit exactly D line
+       starts earlier
+     - bench runs ``coinc_wrap``, ``coinc_lost``, ``coinc_lost_near`` and
+       ``coinc_lost_many`` pass; on revision 2 ``coinc_lost`` gets the
+       coincident record of line 15 (``make rev3_before_cases``)
+     - ``release_1_7`` bench, 374576d; CI
+   * - Throughput
+     - 1,024 core cycles a line
+     - 1,024
+     - ``release_1_7`` bench, 374576d
+   * - Equivalence, rtl
+     - final netlist equal to the patched netlist and RTL
+     - 6 of 6, 7 of 7
+     - ``release_1_7``, 374576d
+   * - Static IR drop
+     - 1.6% at peak power
+     - 0.76% at 120.92 mW (0.74% at 120.48 mW)
+     - ``release_1_7``, 374576d
+   * - Electromigration
+     - half the LEF DC limit at 1.25 x peak
+     - worst 0.421 of the allowed half limit (0.475)
+     - ``release_1_7``, 374576d
+   * - DRC, LVS, antennas
+     - clean with fill and seal ring
+     - 0 markers (3 of 3); clean (24 of 24); 0 antenna violations
+     - ``release_1_7``, 374576d
+   * - Extra DRC rules
+     - clean
+     - not judged: the extra-rule step had not ended at sign-off's
+       180-minute time-out (the GDS checks 2 of 3 items passed, the run
+       item failed); release 1.6's GDS passed 3 of 3
+     - ``drc_extra_rev3``, 374576d
+   * - Scan
+     - 8 chains, shift on the final netlist
+     - 9,667 flops, 10,189 bits shifted, 0 wrong
+     - ``release_1_7``, 374576d
+   * - Memory BIST
+     - passes in simulation on the final netlist
+     - gate-level 24 of 24
+     - ``release_1_7``, 374576d
+   * - Mutants
+     - 26 of 30
+     - 24 of 30 (open), the six survivors of release 1.0
+     - ``release_1_7``, 374576d
+
+The picture of revision 3's layout stands in the README.
+
+9.3 Content
+-----------
+
+Revision 3 (eco/rev3.mk and flow/rev3.mk, design specification, sections
+14.4 to 14.6) holds the RTL patch, the model, bench and unit bench patches
+with the runs ``coinc_lost``, ``coinc_lost_near`` and ``coinc_lost_many``
+and three new bad runs, its own constraints and mode files, the settings
+folder with revision 2's trunk walk and macro lead and its own route ECO
+stage, and its sign-off configuration with the toggle among the held line
+tags. Each own check, the crossing case and the lost-line run on revision
+2 are seen to fail on their bad inputs. Its pin timing and ring chain
+tables, and review rows P1 to P5, are in place.
+
+9.4 Hand-off and targets
+------------------------
+
+The hand-off of revision 3 is built by make and is not committed. The
+following table gives its targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Builds
+   * - ``make rev3_sources``
+     - revision 3's patched copy of revision 2's sources, its vectors and
+       design description in ``build/rev3/``
+   * - ``make rev3_gds rev3_final_odb``
+     - synthesis, layout and final files in ``build/rev3/``
+   * - ``make signoff_rev3``
+     - release 1.0's final database, the whole sign-off of the level with
+       the project's own checks, and the crossing case on release 1.0
+   * - ``make views_rev3``
+     - the views of section 10 of the integration notes in
+       ``build/rev3/views/``
+   * - ``make check_views_rev3``
+     - reads them back against the interface pins and the level's sign-off
+       run; accepts only SIGNOFF PASS
+   * - ``make pin_timing_rev3``
+     - the level's pin timing and ring chain tables in doc/
+   * - ``make drc_extra_rev3``
+     - the kit's extra DRC rules on the level's GDS
+   * - ``make rev3_picture``
+     - the picture of the routed layout in doc/
+   * - ``make rev3_model rev3_bench rev3_bad rev3_units rev3_before_cases``
+     - the model tests, the bench check, the bad runs, the unit benches and
+       the lost-line run on revision 2's bench
 
 The level's stages run at eight threads.

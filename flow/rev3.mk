@@ -99,11 +99,19 @@ pin_timing_rev3: $(REV3_OUT)/design.json
 
 REV3_EXTRA_CONFIG := $(REV3_OUT)/gmelinite_rev3_extra_drc.toml
 
+# The deck's extra rules run on one core. In release 1.7's run they had not
+# ended when sign-off's time-out of 180 minutes (patience 3) stopped them,
+# where release 1.6's GDS had taken 97 minutes in all on another machine,
+# so the copy triples the patience once more.
+REV3_EXTRA_PATIENCE := 9
+
 .PHONY: drc_extra_rev3
 drc_extra_rev3:
 	@test -s $(REV3_OUT)/final.gds || { echo "rev3: no GDS at $(REV3_OUT)/final.gds; run make signoff_rev3 first"; exit 1; }
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(REV3_CONFIG) > $(REV3_EXTRA_CONFIG)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	    -e 's/^include = .*/&\npatience = $(REV3_EXTRA_PATIENCE)/' $(REV3_CONFIG) > $(REV3_EXTRA_CONFIG)
 	@grep -q '^extra_rules = true$$' $(REV3_EXTRA_CONFIG) || { echo "rev3: the copy does not turn the extra rules on"; exit 1; }
+	@grep -q '^patience = $(REV3_EXTRA_PATIENCE)$$' $(REV3_EXTRA_CONFIG) || { echo "rev3: the copy does not set the patience"; exit 1; }
 	sha256sum $(REV3_OUT)/final.gds
 	$(SIGNOFF) run $(REV3_EXTRA_CONFIG) --only drc -j 2 --out build/signoff/gmelinite_rev3_extra_drc
 

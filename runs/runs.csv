@@ -98,3 +98,9 @@ release_1_6,2026-12-27,38ee091,signoff,1.357,,0.073,14,0,966444,46874,"make sign
 release_1_6,2026-12-27,9235dd1,release,1.357,,0.073,14,0,966444,46874,"signoff run --release on revision 2: SIGNOFF FAIL (30 passed; failed: mutants); lock 2 of 2 and record 18 of 18 passed"
 release_1_6,2026-12-27,dd93b60,signoff,1.357,,0.073,14,0,966444,46874,"whole sign-off once more with the renewed rows: SIGNOFF OPEN (30 passed; open: mutants 24 of 30); check_views_rev2 88 of 89 (verdict alone)"
 release_1_6_extra_drc,2026-12-27,b6050d4,drc,,,,,0,,,"the kit's extra DRC rules alone on revision 2's GDS a3acb0638840 in the release run's clone: 3 of 3 items passed in 5809 s"
+rev3_layout_1,2026-12-27,ba686ab,route_detail,,,,,0,,,"revision 3 from synthesis at eight threads with revision 2's settings in its own folder; macro leads 0.68 to 0.73 ns; clock check 29 of 30 (0.96 um default-width Metal2 on clknet_leaf_8__00656_ at (2106.1 802.0), 1.2 um from report FIFO entry 14's gate pin)"
+rev3_layout_2,2026-12-27,817eb01,final,1.523,0.000,0.065,,0,965767,47064,"route ECO stage moved report FIFO entry 14's clock gate 1.44 um west and routed 4 nets again, 0 router violations; clock check 30 of 30 (386 trunk nets, 0 without the rule); whole sign-off before the bench patch: 22 passed, bench and its dependants failed on ID; setup +1.610 hold +0.029 (shift fast); crossings 11 of 11"
+rev3_signoff_2,2026-12-27,0d1349f,signoff,1.610,,0.029,,0,965767,47064,"whole sign-off with the bench patch and --record: SIGNOFF FAIL (29 passed; failed: mutants 24 of 30, no pending row yet); bench 17 of 17, gate-level 24 of 24, power 120.92 mW, DRC 3 of 3, LVS 24 of 24; 18 exceptions on 16,578 endpoints; own checks of this run not ended when its machine was replaced"
+release_1_7,2026-12-27,374576d,signoff,1.610,,0.029,,0,965767,47064,"release run from a clean clone on a machine without the development build's files: release 1.0 byte for byte its release's, revision 3 byte for byte the development build's; make signoff_rev3 gave SIGNOFF OPEN (30 passed; open: mutants 24 of 30; record 18 of 18); every own check passed (clock 30 of 30, three clock cases, floorplan 19 of 19, scan shift, four-state run, electromigration 0.421, the crossing case on release 1.0); check_views_rev3 88 of 89 (verdict alone)"
+release_1_7,2026-12-28,374576d,release,1.610,,0.029,,0,965767,47064,"signoff run --release on revision 3: SIGNOFF FAIL (30 passed; failed: mutants); lock 2 of 2 and record 18 of 18 passed"
+release_1_7_extra_drc,2026-12-28,374576d,drc,,,,,,,,"the kit's extra DRC rules alone on revision 3's GDS b6823b4ec34d in the release run's clone: ERROR, 2 of 3 items passed in 11685 s; the extra-rule step had not ended at sign-off's 180-minute time-out (patience 3), so those rules gave no verdict"

@@ -10,15 +10,15 @@ Coincidence logic matches the two channels, and defects leave as 48-bit
 records on a forwarded-clock report port. The core runs at 117.5 MHz with ten
 SRAM macros in a 73-pad ring.
 
-![Release 1.6](doc/layout_rev2.png)
+![Release 1.7](doc/layout_rev3.png)
 
-*Release 1.6 (revision 2, 2,842.56 um die), routed, with its ten SRAM
-macros in two columns. Drawn by `make rev2_picture`.*
+*Release 1.7 (revision 3, 2,842.56 um die), routed, with its ten SRAM
+macros in two columns. Drawn by `make rev3_picture` in release 1.7's run.*
 
 ## Releases
 
 The following table gives every release of the die. The part to take at
-the requirements' 117.5 MHz core clock is release 1.6, and at a 141 MHz
+the requirements' 117.5 MHz core clock is release 1.7, and at a 141 MHz
 core it is release 1.3.
 
 | Release | Level | What it is | Commit | Sign-off verdict |
@@ -29,39 +29,43 @@ core it is release 1.3.
 | 1.3 | `gmelinite_g2` | speed grade 2 of revision 1, 141.0 MHz core and 120 MHz link; **the part to take at 141 MHz** | 555773f | OPEN: mutants |
 | 1.4 | `gmelinite_rev1_metal` | metal revision of revision 1, link and ring trunks at double width; replaced by 1.5 | ed826f9 (sign-off at e628ac6) | OPEN: mutants |
 | 1.5 | `gmelinite_rev1_metal2` | second metal revision, trunks below the clock gates and on the report clock at double width; replaced by 1.6 | 803042f | OPEN: mutants |
-| 1.6 | `gmelinite_rev2` | revision 2: revision 1 with the link FIFO flushed by soft resets and the distance flag of lines after dropped starts, laid out anew with every clock trunk at double width; **the part to take at 117.5 MHz** | b6050d4 (sign-off at dd93b60) | OPEN: mutants |
+| 1.6 | `gmelinite_rev2` | revision 2: revision 1 with the link FIFO flushed by soft resets and the distance flag of lines after dropped starts, laid out anew with every clock trunk at double width; replaced by 1.7 | b6050d4 (sign-off at dd93b60) | OPEN: mutants |
+| 1.7 | `gmelinite_rev3` | revision 3: revision 2 with a line that the receiver takes and loses to a link reset counted as dropped for coincidence, laid out anew; **the part to take at 117.5 MHz** | 374576d | OPEN: mutants |
 
 No release is signed off, since in each release's own run (run records
-"Release 1.0 run" to "Release 1.6 run" in runs/) the level's whole
+"Release 1.0 run" to "Release 1.7 run" in runs/) the level's whole
 sign-off ended on the mutant score, and in release 1.2 on one link input's
 setup as well. Releases 1.0 to 1.5, release 1.3 among them, carry the two
-faults that revision 2 mends (integration notes, section 11). The
+faults that revision 2 mends, and releases 1.0 to 1.6 the fault that
+revision 3 mends (integration notes, section 11). The
 [release notes](doc/releases.rst) give each release's run, figures and
 hand-off.
 
 ## Targets and results
 
-The following table gives release 1.6's figures against the targets, from
-its release run (`release_1_6`: the whole sign-off at dd93b60 and the
-project's own checks at 38ee091, on the same layout), with release 1.5's
-figure in parentheses where it moved.
+The following table gives release 1.7's figures against the targets, from
+its release run (`release_1_7`: the whole sign-off and the project's own
+checks at 374576d, on one layout), with release 1.6's figure in
+parentheses where it moved.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +1.357 ns worst, a link input (+1.457 ns) | `release_1_6`, dd93b60 |
-| Hold | 50 ps uncertainty, every mode and corner | +0.073 ns worst, a link input in shift (+0.045 ns) | `release_1_6`, dd93b60 |
-| Throughput | 1,024 core cycles a line | 1,024 | `release_1_6` bench, dd93b60 |
-| Core clock insertion | under 3.5 ns from the `clk` pad, slow corner | 2.347 ns (2.517 ns), 2.503 ns in shift | `release_1_6`, 38ee091 |
-| Clock trunks | double width from every clock pad to the last buffer level | 393 trunk nets with the walk through the clock gates, 0 without the rule; tapers up to 4.25 um | `release_1_6`, 38ee091 |
-| Crossings | every crossing bounded, each with a true reason | crossings 11 of 11 with the reset entries narrowed; release 1.0 fails them on 4 crossings; 8.5 ns bounds, lnk_clk to ring_clk +7.384 ns under its bound | `release_1_6`, dd93b60 |
-| Equivalence, rtl | final netlist equal to the patched netlist and RTL | 6 of 6, 7 of 7 | `release_1_6`, dd93b60 |
-| Static IR drop | 1.6% at peak power | 0.74% at 120.48 mW | `release_1_6`, dd93b60 |
-| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.475 of the half limit (0.513) | `release_1_6`, 38ee091 |
-| DRC, LVS, antennas | clean with fill and seal ring | 0 markers; clean; 0 violations | `release_1_6`, dd93b60 |
-| Extra DRC rules | clean | 3 of 3 on the release GDS (a3acb0638840) | `drc_extra_rev2`, b6050d4 |
-| Scan | 8 chains, shift on the final netlist | 9,662 flops, 10,178 bits, 0 wrong | `release_1_6`, 38ee091 |
-| Memory BIST | passes on the final netlist | gate-level 24 of 24 | `release_1_6`, dd93b60 |
-| Mutants | 26 of 30 | 24 of 30 (open), the six survivors of release 1.0 | `release_1_6`, dd93b60 |
+| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +1.610 ns worst, a link input (+1.357 ns) | `release_1_7`, 374576d |
+| Hold | 50 ps uncertainty, every mode and corner | +0.029 ns worst, a link input as a scan input in shift (+0.073 ns); +0.063 ns in func | `release_1_7`, 374576d |
+| Throughput | 1,024 core cycles a line | 1,024 | `release_1_7` bench, 374576d |
+| Coincidence | a trailing hit matches a leading hit exactly D line starts earlier | `coinc_wrap`, `coinc_lost`, `coinc_lost_near`, `coinc_lost_many` pass; revision 2 fails `coinc_lost` | `release_1_7` bench, 374576d; CI |
+| Standard cells | nearest 31,000 with the sizing parameter set | 37,130 at two orientations, 20% over the plan | `release_1_7`, 374576d |
+| Core clock insertion | under 3.5 ns from the `clk` pad, slow corner | 2.497 ns (2.347 ns), 2.679 ns in shift | `release_1_7`, 374576d |
+| Clock trunks | double width from every clock pad to the last buffer level | 386 trunk nets with the walk through the clock gates, 0 without the rule; tapers up to 4.25 um | `release_1_7`, 374576d |
+| Crossings | every crossing bounded, each with a true reason | crossings 11 of 11 with the line toggle held with the line tags; release 1.0 fails the reset entries on 4 crossings; 8.5 ns bounds, the new line-tag paths +3.695 ns under theirs | `release_1_7`, 374576d |
+| Equivalence, rtl | final netlist equal to the patched netlist and RTL | 6 of 6, 7 of 7 | `release_1_7`, 374576d |
+| Static IR drop | 1.6% at peak power | 0.76% at 120.92 mW (0.74% at 120.48 mW) | `release_1_7`, 374576d |
+| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.421 of the half limit (0.475) | `release_1_7`, 374576d |
+| DRC, LVS, antennas | clean with fill and seal ring | 0 markers; clean; 0 violations | `release_1_7`, 374576d |
+| Extra DRC rules | clean | **not judged**: the extra-rule step had not ended at sign-off's 180-minute time-out on the release GDS (b6823b4ec34d); release 1.6's passed 3 of 3 | `drc_extra_rev3`, 374576d |
+| Scan | 8 chains, shift on the final netlist | 9,667 flops, 10,189 bits, 0 wrong | `release_1_7`, 374576d |
+| Memory BIST | passes on the final netlist | gate-level 24 of 24 | `release_1_7`, 374576d |
+| Mutants | 26 of 30 | 24 of 30 (open), the six survivors of release 1.0 | `release_1_7`, 374576d |
 
 ## Status
 
@@ -79,7 +83,12 @@ Closed:
   distance flag after 64 or more dropped line starts, with a new layout
   whose tree stage gives every trunk net the rule; the crossing case on
   release 1.0 and the coincidence run on revision 1, each seen to fail.
-- In release 1.6's run: timing in every mode and corner, DRC, LVS,
+- Revision 3: a line that the receiver takes and loses to a link reset's
+  flush counts as dropped for the distance flag, so that a trailing hit is
+  coincident only with a leading hit exactly D line starts earlier, with a
+  new layout; the lost-line run on revision 2's bench, seen to fail, and
+  the crossing case on release 1.0.
+- In release 1.7's run: timing in every mode and corner, DRC, LVS,
   antennas, equivalence, crossings, the gate-level bench, the goals, IR
   drop, the grid and every own check.
 
@@ -87,8 +96,17 @@ Open, each a row of `signoff/pending` with its reasons:
 
 - `gmelinite:mutants:all`: 24 of 30 caught, 26 needed (release 1.0).
 - `gmelinite_rev1:mutants:all`, `gmelinite_g2:mutants:all`,
-  `gmelinite_rev1_metal:mutants:all`, `gmelinite_rev1_metal2:mutants:all`
-  and `gmelinite_rev2:mutants:all`: 24 of 30, the same six survivors.
+  `gmelinite_rev1_metal:mutants:all`, `gmelinite_rev1_metal2:mutants:all`,
+  `gmelinite_rev2:mutants:all` and `gmelinite_rev3:mutants:all`: 24 of
+  30, the same six survivors.
+
+Open without a pending row, since the run is outside the level's sign-off:
+
+- The kit's extra DRC rules on release 1.7's GDS: in the release run the
+  extra-rule step, which runs on one core, had not ended when sign-off's
+  time-out of 180 minutes stopped it, so the check failed with no verdict
+  on those rules. `make drc_extra_rev3` now gives the copy a patience of
+  9; that setting has not been run.
 
 In the mutants-only sign-off runs of release 1.0 and revision 1 of
 2026-12-27 at commit 33c6d10, sign-off's own proof left each of the six
@@ -99,8 +117,15 @@ Weaknesses, by their rows in the design review record:
 
 - N8: releases 1.0 to 1.5, speed grade 2 among them, carry the reset
   crossing and coincidence faults; speed grade 2 has no mended layout.
-- N9: a line taken just before a link reset lands can be lost uncounted,
-  and then clear the count of dropped starts that the distance flag uses.
+- N9: in releases 1.0 to 1.6, speed grade 2 among them, a line taken just
+  before a link reset lands can be lost uncounted and take the distance
+  flag with it, so that a later line matches a leading hit 16,384 + D line
+  starts back. Revision 3 (release 1.7) mends it.
+- P4 and P5: the bench's lost-line run cannot tell the lost line's own
+  flag from the gap test, which only the link unit bench separates, and
+  the forms "64 or more" and "more than 64" at a lost line are equivalent,
+  so no run tells them apart. The lost-line runs depend on the bench's
+  fixed phase between `clk` and `lnk_clk`.
 - F8: RTL simulation of the divided `rpt_clk` cannot show record timing
   after a core soft reset.
 - C3: split taking effect in mid-line has no bad run.
@@ -111,11 +136,11 @@ Weaknesses, by their rows in the design review record:
 - T9: speed grade 2 routes 119 trunk nets below its clock gates and on its
   report clock at the default width.
 - L3, M6, M7, W2 and T12: the trunk nets at the default width and the later
-  gated groups of releases 1.0 to 1.5, which revision 2's new layout does
-  not carry.
+  gated groups of releases 1.0 to 1.5, which the new layouts of revisions 2
+  and 3 do not carry.
 
 Every views check fails on the verdict alone, since it accepts only
-SIGNOFF PASS (88 of 89 items pass on release 1.6's views). The integration
+SIGNOFF PASS (88 of 89 items pass on release 1.7's views). The integration
 notes, section 11, give the known limits.
 
 ## Building and testing
@@ -126,13 +151,14 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model tests, sign-off's lock, design, bench, coverage and
 mutant checks, revision 1's copy and speed grade 2 with its bench and bad
-runs, revision 2's copy with its model tests, bench, bad runs, unit
-benches and its coincidence run on revision 1's bench, synthesis, the
-layouts to detailed placement of release 1.0, speed grade 2 and revision 2
-with their own checks, the early sign-off and equivalence of the placed
-netlists, and the reset sweep. On a clean clone of commit dd93b60,
+runs, revision 2's copy with its model tests, bench, bad runs and its
+coincidence run on revision 1's bench, revision 3's copy with its model
+tests, bench, bad runs, unit benches and its lost-line run on revision 2's
+bench, synthesis, the layouts to detailed placement of release 1.0, speed
+grade 2 and revision 3 with their own checks, the early sign-off and
+equivalence of the placed netlists, and the reset sweep. On a clean clone of commit d338485,
 whose code and checks the README's commit holds, with an empty HOME it
-passed in 16.2 minutes.
+passed in 39.9 minutes, beside one single-threaded DRC run.
 
 `make signoff` rebuilds release 1.0 from a clean checkout and runs its
 whole sign-off with the project's own checks. The following table gives
@@ -142,7 +168,8 @@ each level's own targets, and the release notes list the rest.
 |---|---|---|---|
 | `gmelinite` | `make signoff` | `make views check_views` | section 2.4 |
 | `gmelinite_g2` | `make signoff_g2` | `make views_g2 check_views_g2` | section 4.3 |
-| `gmelinite_rev2` | `make signoff_rev2` | `make views_rev2 check_views_rev2` | section 8.4 |
+| `gmelinite_rev2` | `make signoff_rev2` at 14b11bc | `make views_rev2 check_views_rev2` at 14b11bc | section 8.4 |
+| `gmelinite_rev3` | `make signoff_rev3` | `make views_rev3 check_views_rev3` | section 9.4 |
 
 Revision 1's ECO on release 1.0 and the two metal revisions on it
 (releases 1.1, 1.4 and 1.5; `flow/eco.mk`, `flow/metal.mk` and
@@ -150,7 +177,11 @@ Revision 1's ECO on release 1.0 and the two metal revisions on it
 configurations) stay in the tree but are no longer built, since revision 2
 is laid out anew and needs none of their stages. They run at commit
 424c5bd, with `make signoff_rev1`, `make signoff_rev1_metal` and `make
-signoff_rev1_metal2`.
+signoff_rev1_metal2`. Revision 2's layout make file (`flow/rev2.mk`, release
+1.6) stays in the tree in the same way, since revision 3 is laid out anew;
+its layout, sign-off, views and picture targets run at commit 14b11bc,
+while revision 2's copy, model, bench and bad runs stay in the build, as
+revision 3's copy starts from it.
 
 The machine's `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS counts as signed off. The project also needs the synthesis,
@@ -168,9 +199,9 @@ before `make ci`, fails where a design tool is missing from `PATH`.
 | tb/ | top-level testbench, SRAM models |
 | model/ | reference model |
 | tests/ | model tests, unit benches, vectors, planted faults, check cases |
-| constraints/ | SDC by mode (the grade's in g2/, revision 2's in rev2/, the link-ring bound in rev1_metal/) |
-| flow/ | layout stages and their settings, and the ECO and metal stages that are no longer built |
-| eco/ | the patches of revisions 1 and 2 (RTL, model, bench, unit benches) and the make rules that apply them |
+| constraints/ | SDC by mode (the grade's in g2/, revision 2's in rev2/, revision 3's in rev3/, the link-ring bound in rev1_metal/) |
+| flow/ | layout stages and their settings, and the ECO, metal and revision 2 layout stages that are no longer built |
+| eco/ | the patches of revisions 1 to 3 (RTL, model, bench, unit benches) and the make rules that apply them |
 | grade2/ | speed grade 2's bench patch, design description, vector checks and make rules |
 | tools/ | tool-specific scripts, versions and steps |
 | signoff/ | sign-off configuration, locked limits, own checks |
