@@ -155,6 +155,7 @@ run.
 * The kit's extra DRC rules were not judged on the release GDS (section
   5).
 * CI on this machine took 39.9 minutes on a clean clone of d338485,
-  against 20.9 minutes on the machine of the development build.
+  beside the extra DRC run, and 36.9 minutes on one of 634c1c4 alone,
+  against 20.9 minutes at 5abb0fb on the machine of the development build.
 * Speed grade 2 was not laid out with the mend, so release 1.3 carries the
   coincidence faults of revisions 0 to 2.

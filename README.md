@@ -156,9 +156,10 @@ coincidence run on revision 1's bench, revision 3's copy with its model
 tests, bench, bad runs, unit benches and its lost-line run on revision 2's
 bench, synthesis, the layouts to detailed placement of release 1.0, speed
 grade 2 and revision 3 with their own checks, the early sign-off and
-equivalence of the placed netlists, and the reset sweep. On a clean clone of commit d338485,
+equivalence of the placed netlists, and the reset sweep. On a clean clone of commit 634c1c4,
 whose code and checks the README's commit holds, with an empty HOME it
-passed in 39.9 minutes, beside one single-threaded DRC run.
+passed in 36.9 minutes on this machine (20.9 minutes at 5abb0fb on the
+machine of the development build).
 
 `make signoff` rebuilds release 1.0 from a clean checkout and runs its
 whole sign-off with the project's own checks. The following table gives
