@@ -215,6 +215,7 @@ check_floorplan_cases:
 include signoff/scan_shift.mk
 include signoff/xprop.mk
 include signoff/check_em.mk
+include signoff/check_ring_drc.mk
 
 # ----------------------------------------------------------------------------
 # GDS: cell layouts, seal ring and density fill
@@ -351,6 +352,10 @@ check_clock_frozen:
 # again from the judged database (a kept one had come from an earlier
 # layout and failed the shift of its chains).
 SIGNOFF_CHECKS += check_clock check_floorplan scan_sim xprop check_em
+
+# The kit's DRC decks on the pad ring band with the pads' own layouts, which
+# sign-off's DRC takes as black boxes, and on the band's case
+SIGNOFF_CHECKS += check_ring_drc
 
 # A layout that holds more clock pads' trunks to the rule is also seen to
 # fail its trunk case

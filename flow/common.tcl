@@ -71,6 +71,30 @@ proc microns_to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# A box of a master, as {x0 y0 x1 y1}, where an instance of it with the
+# orientation and origin given puts it: turned or mirrored first, then
+# moved, as the database's own transform does
+proc placed_box {orient origin x0 y0 x1 y1} {
+  lassign $origin ox oy
+  set corners {}
+  foreach {x y} [list $x0 $y0 $x1 $y1] {
+    switch -- $orient {
+      R0      { lappend corners $x $y }
+      R90     { lappend corners [expr {-$y}] $x }
+      R180    { lappend corners [expr {-$x}] [expr {-$y}] }
+      R270    { lappend corners $y [expr {-$x}] }
+      MY      { lappend corners [expr {-$x}] $y }
+      MYR90   { lappend corners [expr {-$y}] [expr {-$x}] }
+      MX      { lappend corners $x [expr {-$y}] }
+      MXR90   { lappend corners $y $x }
+      default { error "placed_box: unknown orientation $orient" }
+    }
+  }
+  lassign $corners ax ay bx by
+  return [list [expr {min($ax, $bx) + $ox}] [expr {min($ay, $by) + $oy}] \
+               [expr {max($ax, $bx) + $ox}] [expr {max($ay, $by) + $oy}]]
+}
+
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------

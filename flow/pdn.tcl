@@ -273,6 +273,73 @@ proc via_key {box} {
   return [list [[$box getBlockVia] getName] [$box xMin] [$box yMin]]
 }
 
+# Pin shapes of the pad cells: for each pad, its outline and its pin
+# shapes as {layer x0 y0 x1 y1}, in the block's units. Where a joint lies
+# on a pad's supply band, the grid also draws a via between two of the
+# pad's own pin layers (Metal5 and TopMetal1 under each band, TopMetal1 and
+# TopMetal2 under the VDD pad's TopMetal2 pin), across the pad's whole
+# band. The kit's pad layouts already join those layers with cut arrays of
+# their own, which such a via would overlap off their pitch: the merged
+# cuts break the TopVia1 and TopVia2 width and spacing rules (TV1.a, TV1.b,
+# TV2.a, TV2.b). The pads' views in the layout platform show no TopVia1 or
+# TopVia2, so neither pdngen nor the router sees those cuts.
+proc pad_pin_shapes {} {
+  set pads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match PAD* [$master getType]]} {
+      continue
+    }
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] eq "NULL"} {
+            continue
+          }
+          lappend shapes [list [[$geometry getTechLayer] getName] \
+            {*}[placed_box [$inst getOrient] [$inst getOrigin] [$geometry xMin] [$geometry yMin] \
+                           [$geometry xMax] [$geometry yMax]]]
+        }
+      }
+    }
+    set outline [$inst getBBox]
+    lappend pads [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax] $shapes]
+  }
+  return $pads
+}
+
+# True where one pin shape on the layer covers the via's whole box
+proc pin_covers {shapes layer_name box} {
+  foreach shape $shapes {
+    lassign $shape shape_layer x0 y0 x1 y1
+    if {$shape_layer eq $layer_name && $x0 <= [$box xMin] && $y0 <= [$box yMin] &&
+        $x1 >= [$box xMax] && $y1 >= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# True for a via inside a pad between two layers that the pad's pins cover
+# at its place, which the pad joins with its own cuts
+proc inside_pad_pins {pads box} {
+  foreach pad $pads {
+    lassign $pad x0 y0 x1 y1 shapes
+    if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+      continue
+    }
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+      set via [$box getTechVia]
+    }
+    return [expr {[pin_covers $shapes [[$via getBottomLayer] getName] $box] &&
+                  [pin_covers $shapes [[$via getTopLayer] getName] $box]}]
+  }
+  return 0
+}
+set pad_views [pad_pin_shapes]
+
 set before_vias [dict create]
 foreach box [supply_boxes] {
   dict set before_vias $box 1
@@ -293,6 +360,7 @@ set reach_y0 [microns_to_dbu [expr {$keepout_y0 - $ring_reach}]]
 set reach_x1 [microns_to_dbu [expr {$core_x1 + $ring_reach}]]
 set reach_y1 [microns_to_dbu [expr {$core_y1 + $ring_reach}]]
 set ring_vias 0
+set pad_vias  0
 foreach box [supply_boxes] {
   if {[dict exists $before_vias $box] || ![$box isVia]} {
     continue
@@ -309,13 +377,17 @@ foreach box [supply_boxes] {
       set in_joint 1
     }
   }
-  if {($in_west || $in_south || $in_joint) && ![dict exists $before_vias [via_key $box]]} {
+  if {$in_joint && [inside_pad_pins $pad_views $box]} {
+    incr pad_vias
+    odb::dbSBox_destroy $box
+  } elseif {($in_west || $in_south || $in_joint) && ![dict exists $before_vias [via_key $box]]} {
     incr ring_vias
   } else {
     odb::dbSBox_destroy $box
   }
 }
 puts "pdn: $ring_vias vias join the keep-out ring segments and the pad joints"
+puts "pdn: $pad_vias vias between a pad's own pin layers left out"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -222,6 +222,81 @@ check "grid TM2.bR" {
     "[llength $faults] pairs of [llength $boxes] TopMetal2 supply wires closer than 5 um [lrange $faults 0 2]"
 }
 
+# A supply via inside a pad cell between two layers that the pad's own pins
+# cover at its place doubles the cut arrays with which the kit's pad
+# layouts join those layers, off their pitch, and breaks the TopVia1 and
+# TopVia2 width and spacing rules (TV1.a, TV1.b, TV2.a, TV2.b). The pads'
+# views show no such cuts, and sign-off's DRC takes the pads as black
+# boxes, so the vias are held here against the pads' pin shapes.
+check "pad vias" {
+  set pads {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match PAD* [$master getType]]} {
+      continue
+    }
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] eq "NULL"} {
+            continue
+          }
+          lappend shapes [list [[$geometry getTechLayer] getName] \
+            {*}[placed_box [$inst getOrient] [$inst getOrigin] [$geometry xMin] [$geometry yMin] \
+                           [$geometry xMax] [$geometry yMax]]]
+        }
+      }
+    }
+    set outline [$inst getBBox]
+    lappend pads [list [$inst getName] [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax] $shapes]
+  }
+  set inside 0
+  set faults {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        foreach pad $pads {
+          lassign $pad pad_name x0 y0 x1 y1 shapes
+          if {[$shape xMin] < $x0 || [$shape yMin] < $y0 || [$shape xMax] > $x1 || [$shape yMax] > $y1} {
+            continue
+          }
+          incr inside
+          set covered 0
+          foreach layer_name $layers {
+            foreach pin_shape $shapes {
+              lassign $pin_shape pin_layer px0 py0 px1 py1
+              if {$pin_layer eq $layer_name && $px0 <= [$shape xMin] && $py0 <= [$shape yMin] &&
+                  $px1 >= [$shape xMax] && $py1 >= [$shape yMax]} {
+                incr covered
+                break
+              }
+            }
+          }
+          if {$covered == 2} {
+            lappend faults [format "%s %s-%s at (%.2f %.2f)" $pad_name {*}$layers \
+                              [um [expr {([$shape xMin] + [$shape xMax]) / 2}]] [um [expr {([$shape yMin] + [$shape yMax]) / 2}]]]
+          }
+          break
+        }
+      }
+    }
+  }
+  verdict [expr {[llength $faults] == 0}] "pad vias" \
+    "[llength $faults] of $inside supply vias inside [llength $pads] pad cells join two of the pad's own pin layers [lrange $faults 0 2]"
+}
+
 # ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ def dbu(value):
     return round(value * 1000)
 
 
-def layout(name, expect, components, pins, nets, special_nets=(), core_side=core_side):
+def layout(name, expect, components, pins, nets, special_nets=(), core_side=core_side, vias=()):
     # The first and the last row span the core, the last one ending at the
     # keep-out as in the flow
     die = core_side + 2 * margin
@@ -49,6 +49,7 @@ def layout(name, expect, components, pins, nets, special_nets=(), core_side=core
         "UNITS DISTANCE MICRONS 1000 ;",
         f"DIEAREA ( 0 0 ) ( {dbu(die)} {dbu(die)} ) ;",
         *rows,
+        *([f"VIAS {len(vias)} ;", *vias, "END VIAS"] if vias else []),
         f"COMPONENTS {len(components)} ;",
         *components,
         "END COMPONENTS",
@@ -112,3 +113,12 @@ layout("port_off_pad", "port layers",
        [], [f"- stray + NET stray + DIRECTION INPUT + USE SIGNAL + LAYER TopMetal2 ( -5000 -5000 ) ( 5000 5000 )"
             f" + FIXED ( {dbu(margin + 200.0)} {dbu(margin + 200.0)} ) N ;"],
        ["- stray ( PIN stray ) + USE SIGNAL ;"])
+
+# A TopVia1 array between Metal5 and TopMetal1 inside the VDD band of the
+# west VDD pad, where the pad's own cuts join the two layers
+layout("pad_own_via", "pad vias: 1 of 1",
+       [f"- u_pad_vdd_w sg13g2_IOPadVdd + FIXED ( {dbu(140.0)} {dbu(1800.0)} ) FW ;"],
+       [], [],
+       [f"- VDD ( * VDD ) + ROUTED Metal5 0 + SHAPE STRIPE ( {dbu(289.0)} {dbu(1840.0)} ) pad_band_via + USE POWER ;"],
+       vias=["- pad_band_via + VIARULE viagen56 + CUTSIZE 420 420 + LAYERS Metal5 TopVia1 TopMetal1"
+             " + CUTSPACING 420 420 + ENCLOSURE 100 100 100 100 + ROWCOL 2 2 ;"])
