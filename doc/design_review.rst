@@ -1231,3 +1231,78 @@ worked out. The following table gives each finding with its fix and cover.
      - low
      - None; the two forms are equivalent, so no run can tell them apart.
      - Listed as a weakness of the runs, not of the design.
+
+10 Pad vias
+===========
+
+Every layout up to release 1.7 carries supply vias inside the core supply
+pads that break the kit's TopVia rules, which sign-off's DRC did not show
+(run record "Pad vias"). D1 is the fault and D2 to D5 what kept it hidden
+or stays unjudged. The following table gives each finding with its fix and
+cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - The power grid stage's last pdngen pass over the existing wires
+       drew vias between the pads' own pin layers, and the stage kept each
+       new via whose centre lay in a joint: a TopVia1 array over the supply
+       band of each of the twelve core supply pads and a TopVia2 array
+       under the TopMetal2 pin of each VDD pad, 24 in all. Their cuts
+       overlap the pads' own cut arrays off pitch and break TV1.a, TV1.b,
+       TV2.a and TV2.b, in releases 1.0 to 1.7 as built at their commits.
+     - high
+     - The stage leaves out a via inside a pad between two layers that the
+       pad's pin shapes cover at its place (design specification, section
+       8.2). The joints meet their pads on their own layers; the two
+       TopVia2 arrays of the east and west VSS joints stay. Routing and
+       timing are unchanged.
+     - Floorplan check item ``pad vias`` (release 1.0's unmended DEF fails
+       it with 24 of 26 vias; case ``pad_own_via``); ``check_ring_drc`` and
+       its case.
+   * - D2
+     - Sign-off's DRC takes the kit's pads, corner and filler cells, bond
+       pads and SRAM macros as black boxes, so a shape of the top that
+       meets their own layouts is not judged against them, and the pads'
+       views show no TopVia1 or TopVia2.
+     - high
+     - ``check_ring_drc`` runs the kit's main and maximal decks on the pad
+       ring band, 250 um to 362 um inside the die edge, cut from the final
+       GDS with the pads' own layouts, in every ``make signoff``.
+     - Its case, the layout's GDS with the two arrays put back into one VDD
+       pad, fails on the four rules in each run.
+   * - D3
+     - The shapes of the top over the SRAM macros (the macro grid's Via4
+       arrays on their Metal4 pins and the Metal5 straps) are judged
+       against the macros' own layouts by no check. A band over the macros
+       would also flag the kit's SRAM layout itself, whose GDS has 256
+       Metal1 pin shapes off the 5 nm grid.
+     - medium
+     - None; listed as a weakness.
+     - None.
+   * - D4
+     - Cutting the band makes shapes end at its edges, and the check counts
+       no marker within 5 um of the cut, so a fault there, 70 um inside
+       the pads or just short of the core, is listed and not judged.
+     - low
+     - None; the band's edges lie where the top draws least: deep in the
+       pads and across the core ring's straps.
+     - The check lists every marker at the cut by rule and place.
+   * - D5
+     - A first band that reached 37 um into the core gave ten pSD.d markers
+       of the maximal deck at the ``sg13g2_fill_2`` cells that end the
+       first eight rows at the core's east edge. A small window around
+       them from the mended GDS gave none, and release 1.0's whole-die
+       extra rules passed, so they may come from the cut; this was not
+       settled.
+     - low
+     - None.
+     - The kit's extra rules on revision 3's whole GDS (``make
+       drc_extra_rev3``).

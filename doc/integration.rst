@@ -747,6 +747,14 @@ passing. The following limits and open items stand.
   the default width.
 - The design has no metal-programmable revision bits, so the metal
   revisions read revision 1's ``ID``.
+- Releases 1.0 to 1.7, as built at their commits, carry 24 supply via
+  arrays inside the core supply pads, between two of each pad's own pin
+  layers, which break the kit's rules TV1.a, TV1.b, TV2.a and TV2.b
+  (design review record, finding D1). Release 1.8 is revision 3 laid out
+  again without them. Sign-off's DRC takes the kit's pads and SRAM macros
+  as black boxes, so only the project's ring DRC check judges the top's
+  shapes against the pads' own layouts, in the pad ring band, and no check
+  judges them against the macros' layouts (findings D2 to D5).
 - No package is defined, and no board-level signal integrity analysis has
   been made.
 - The tables and figures of this document are those of revision 0. The

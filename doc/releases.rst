@@ -14,10 +14,12 @@ SG13G2. It has been released at seven levels of one die: revision 0
 (release 1.0), revision 1 as a change to the routed layout of release 1.0
 (release 1.1), speed grade 2 of revision 1 (releases 1.2 and 1.3), the
 metal revision of revision 1 (release 1.4), its second metal revision
-(release 1.5), revision 2, laid out anew (release 1.6), and revision 3,
-laid out anew (release 1.7). Each release
-was built and judged from a clean clone in a release run of its own, whose
-run record gives every step. No release is signed off, since the sign-off
+(release 1.5), revision 2, laid out anew (release 1.6), revision 3, laid
+out anew (release 1.7), and revision 3 laid out again with the power grid
+stage mended (release 1.8). Releases 1.0 to 1.7 were each built and judged
+from a clean clone in a release run of its own, whose run record gives
+every step; release 1.8 was built and judged in a work tree at its commit
+with an empty build folder (run record "Pad vias"). No release is signed off, since the sign-off
 command signs off only a SIGNOFF PASS.
 
 From release 1.6 on, the make files of revision 1's ECO and of both metal
@@ -28,6 +30,9 @@ From release 1.7 on, revision 2's layout make file is no longer included
 either, so its layout, sign-off, views and picture targets in section 8.4
 run at commit 14b11bc. Releases 1.0 to 1.6 carry the coincidence fault
 after a line lost to a link reset that revision 3 mends (section 9).
+Releases 1.0 to 1.7 carry 24 supply via arrays inside the core supply
+pads that break the kit's TopVia1 and TopVia2 rules (section 10); release
+1.8 is revision 3 laid out again without them.
 
 The RTL is frozen at commit 7948210, where the sizing rule set
 ``ORIENTATIONS`` to 2 (design specification, sections 1.1 and 7.6).
@@ -1403,3 +1408,60 @@ following table gives its targets.
        the lost-line run on revision 2's bench
 
 The level's stages run at eight threads.
+
+10 Release 1.8
+==============
+
+10.1 Release run
+----------------
+
+Release 1.8 is revision 3 laid out again by the mended power grid stage,
+which leaves out the supply vias between a pad's own pin layers (design
+review, section 10, D1). Its sources, netlist, placement, trees and routed
+wires are release 1.7's; its final DEF differs from release 1.7's in the 24
+via arrays alone.
+
+**Release 1.8 is not signed off.** Its run (run record "Pad vias", section
+4) was made in a work tree at commit cd42293 whose build folder started
+empty on this machine, not from a fresh clone on a machine without the
+development build's files. The whole sign-off gave SIGNOFF OPEN with 30
+checks passed and the mutant score open (24 of 30), record 18 of 18, and
+every check of the project's own passed in the same run, the new ring DRC
+check among them with its case failing as it must. The release bars'
+outcome is in section 10.2.
+
+10.2 Targets and results
+------------------------
+
+Every figure of section 9.2 stands for release 1.8 as measured in its own
+run (``release_1_8``), apart from the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 40 18
+
+   * - Target
+     - Limit
+     - Release 1.8 (release 1.7)
+     - Run, commit
+   * - Static IR drop
+     - 1.6% at peak power
+     - 0.742% VSS, 0.653% VDD at 120.92 mW (0.76%, 0.67%)
+     - ``release_1_8``, cd42293
+   * - Electromigration
+     - half the LEF DC limit at 1.25 x peak
+     - worst 0.419 of the allowed half limit (0.421)
+     - ``release_1_8``, cd42293
+   * - DRC in the pad ring band
+     - the kit's main and maximal decks find nothing with the pads' own
+       layouts
+     - no marker clear of the cut; 12,900 markers within 5 um of the cut,
+       listed; the case with the old vias fails on TV1.a, TV1.b, TV2.a and
+       TV2.b (release 1.7 carries the vias: design review, D1)
+     - ``release_1_8``, cd42293
+
+10.3 Hand-off and targets
+-------------------------
+
+The targets of section 9.4 build release 1.8 at its commit. ``make
+signoff_rev3`` now includes ``check_ring_drc``.

@@ -800,6 +800,20 @@ its own supply. A joint reaches 19 um into a VSS pad and 38 um into a VDD pad
 the pad's core side), 7.5 um in from each side of the pad's TopMetal2 pin. It
 keeps 2 um from other TopMetal1 wires and 5 um from other TopMetal2 wires.
 
+A joint meets its pad on its own layer: a VDD joint overlaps the pad's
+TopMetal2 pin, and a VSS joint on the north and south overlaps the pad's
+TopMetal1 band. Only a VSS joint on the east and west, on TopMetal2 over the
+pad's TopMetal1 band, where the kit's VSS pad has no TopVia2, needs a via
+inside the pad. The layout places no via between two of a pad's own pin
+layers (Metal5 and TopMetal1 under each band, TopMetal1 and TopMetal2 under
+the VDD pad's TopMetal2 pin): the kit's pad layouts join those layers with
+cut arrays of their own, which such a via would overlap off their pitch,
+breaking the TopVia1 and TopVia2 width and spacing rules. The pads' views
+show no TopVia1 or TopVia2, so the floorplan check holds every supply via
+inside a pad against the pad's pin shapes, and ``check_ring_drc`` runs the
+kit's DRC decks on the pad ring band of the GDS with the pads' own layouts
+(design review, section 10).
+
 The band straps tie the TopMetal1 straps together below TopMetal2. Each is
 centred between two rails, because a strap over a rail would cut that rail's
 via stacks to TopMetal1, and the pairs take 2 x 2.0 / 60.48 = 6.6% of the

@@ -10,16 +10,18 @@ Coincidence logic matches the two channels, and defects leave as 48-bit
 records on a forwarded-clock report port. The core runs at 117.5 MHz with ten
 SRAM macros in a 73-pad ring.
 
-![Release 1.7](doc/layout_rev3.png)
+![Release 1.8](doc/layout_rev3.png)
 
-*Release 1.7 (revision 3, 2,842.56 um die), routed, with its ten SRAM
-macros in two columns. Drawn by `make rev3_picture` in release 1.7's run.*
+*Release 1.8 (revision 3, 2,842.56 um die), routed, with its ten SRAM
+macros in two columns. Drawn by `make rev3_picture` from release 1.8's
+layout.*
 
 ## Releases
 
 The following table gives every release of the die. The part to take at
-the requirements' 117.5 MHz core clock is release 1.7, and at a 141 MHz
-core it is release 1.3.
+the requirements' 117.5 MHz core clock is release 1.8, and at a 141 MHz
+core it is release 1.3, which carries the pad vias of design review row
+D1 (see Status).
 
 | Release | Level | What it is | Commit | Sign-off verdict |
 |---|---|---|---|---|
@@ -30,42 +32,48 @@ core it is release 1.3.
 | 1.4 | `gmelinite_rev1_metal` | metal revision of revision 1, link and ring trunks at double width; replaced by 1.5 | ed826f9 (sign-off at e628ac6) | OPEN: mutants |
 | 1.5 | `gmelinite_rev1_metal2` | second metal revision, trunks below the clock gates and on the report clock at double width; replaced by 1.6 | 803042f | OPEN: mutants |
 | 1.6 | `gmelinite_rev2` | revision 2: revision 1 with the link FIFO flushed by soft resets and the distance flag of lines after dropped starts, laid out anew with every clock trunk at double width; replaced by 1.7 | b6050d4 (sign-off at dd93b60) | OPEN: mutants |
-| 1.7 | `gmelinite_rev3` | revision 3: revision 2 with a line that the receiver takes and loses to a link reset counted as dropped for coincidence, laid out anew; **the part to take at 117.5 MHz** | 374576d | OPEN: mutants |
+| 1.7 | `gmelinite_rev3` | revision 3: revision 2 with a line that the receiver takes and loses to a link reset counted as dropped for coincidence, laid out anew; replaced by 1.8 | 374576d | OPEN: mutants |
+| 1.8 | `gmelinite_rev3` | revision 3 laid out again by the mended power grid stage, without the supply vias inside the pads that broke the kit's TopVia rules; **the part to take at 117.5 MHz** | cd42293 | OPEN: mutants |
 
 No release is signed off, since in each release's own run (run records
-"Release 1.0 run" to "Release 1.7 run" in runs/) the level's whole
-sign-off ended on the mutant score, and in release 1.2 on one link input's
-setup as well. Releases 1.0 to 1.5, release 1.3 among them, carry the two
-faults that revision 2 mends, and releases 1.0 to 1.6 the fault that
-revision 3 mends (integration notes, section 11). The
+"Release 1.0 run" to "Release 1.7 run" and "Pad vias" in runs/) the
+level's whole sign-off ended on the mutant score, and in release 1.2 on one
+link input's setup as well. Releases 1.0 to 1.5, release 1.3 among them,
+carry the two faults that revision 2 mends, releases 1.0 to 1.6 the fault
+that revision 3 mends (integration notes, section 11), and releases 1.0 to
+1.7 the 24 supply via arrays inside the core supply pads that break the
+kit's rules TV1.a, TV1.b, TV2.a and TV2.b (design review, section 10).
+Release 1.8's run was made in a work tree at its commit with an empty
+build folder, not from a fresh clone on another machine. The
 [release notes](doc/releases.rst) give each release's run, figures and
 hand-off.
 
 ## Targets and results
 
-The following table gives release 1.7's figures against the targets, from
-its release run (`release_1_7`: the whole sign-off and the project's own
-checks at 374576d, on one layout), with release 1.6's figure in
-parentheses where it moved.
+The following table gives release 1.8's figures against the targets, from
+its run (`release_1_8`: the whole sign-off and the project's own checks at
+cd42293, on one layout), with release 1.7's figure in parentheses where it
+moved. Release 1.8's sources, netlist and routed wires are release 1.7's.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +1.610 ns worst, a link input (+1.357 ns) | `release_1_7`, 374576d |
-| Hold | 50 ps uncertainty, every mode and corner | +0.029 ns worst, a link input as a scan input in shift (+0.073 ns); +0.063 ns in func | `release_1_7`, 374576d |
-| Throughput | 1,024 core cycles a line | 1,024 | `release_1_7` bench, 374576d |
-| Coincidence | a trailing hit matches a leading hit exactly D line starts earlier | `coinc_wrap`, `coinc_lost`, `coinc_lost_near`, `coinc_lost_many` pass; revision 2 fails `coinc_lost` | `release_1_7` bench, 374576d; CI |
-| Standard cells | nearest 31,000 with the sizing parameter set | 37,130 at two orientations, 20% over the plan | `release_1_7`, 374576d |
-| Core clock insertion | under 3.5 ns from the `clk` pad, slow corner | 2.497 ns (2.347 ns), 2.679 ns in shift | `release_1_7`, 374576d |
-| Clock trunks | double width from every clock pad to the last buffer level | 386 trunk nets with the walk through the clock gates, 0 without the rule; tapers up to 4.25 um | `release_1_7`, 374576d |
-| Crossings | every crossing bounded, each with a true reason | crossings 11 of 11 with the line toggle held with the line tags; release 1.0 fails the reset entries on 4 crossings; 8.5 ns bounds, the new line-tag paths +3.695 ns under theirs | `release_1_7`, 374576d |
-| Equivalence, rtl | final netlist equal to the patched netlist and RTL | 6 of 6, 7 of 7 | `release_1_7`, 374576d |
-| Static IR drop | 1.6% at peak power | 0.76% at 120.92 mW (0.74% at 120.48 mW) | `release_1_7`, 374576d |
-| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.421 of the half limit (0.475) | `release_1_7`, 374576d |
-| DRC, LVS, antennas | clean with fill and seal ring | 0 markers; clean; 0 violations | `release_1_7`, 374576d |
+| Core clock, setup | 117.5 MHz (8.511 ns), every mode and corner | +1.610 ns worst, a link input | `release_1_8`, cd42293 |
+| Hold | 50 ps uncertainty, every mode and corner | +0.029 ns worst, a link input as a scan input in shift; +0.063 ns in func | `release_1_8`, cd42293 |
+| Throughput | 1,024 core cycles a line | 1,024 | `release_1_8` bench, cd42293 |
+| Coincidence | a trailing hit matches a leading hit exactly D line starts earlier | `coinc_wrap`, `coinc_lost`, `coinc_lost_near`, `coinc_lost_many` pass; revision 2 fails `coinc_lost` | `release_1_8` bench, cd42293; CI |
+| Standard cells | nearest 31,000 with the sizing parameter set | 37,130 at two orientations, 20% over the plan | `release_1_8`, cd42293 |
+| Core clock insertion | under 3.5 ns from the `clk` pad, slow corner | 2.497 ns, 2.679 ns in shift | `release_1_8`, cd42293 |
+| Clock trunks | double width from every clock pad to the last buffer level | 386 trunk nets with the walk through the clock gates, 0 without the rule; tapers up to 4.25 um | `release_1_8`, cd42293 |
+| Crossings | every crossing bounded, each with a true reason | crossings 11 of 11 with the line toggle held with the line tags; release 1.0 fails the reset entries on 4 crossings; 8.5 ns bounds, the new line-tag paths +3.695 ns under theirs in release 1.7's run | `release_1_8`, cd42293 |
+| Equivalence, rtl | final netlist equal to the patched netlist and RTL | 6 of 6, 7 of 7 | `release_1_8`, cd42293 |
+| Static IR drop | 1.6% at peak power | 0.742% at 120.92 mW (0.76%) | `release_1_8`, cd42293 |
+| Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.419 of the half limit (0.421) | `release_1_8`, cd42293 |
+| DRC, LVS, antennas | clean with fill and seal ring | 0 markers with the kit's pads and SRAMs as black boxes; clean; 0 violations | `release_1_8`, cd42293 |
+| DRC in the pad ring band | the kit's main and maximal decks clean with the pads' own layouts | no marker clear of the cut (12,900 within 5 um of it, listed); the case with the pad vias put back fails on TV1.a, TV1.b, TV2.a, TV2.b; release 1.7 carries the vias | `release_1_8`, cd42293 |
 | Extra DRC rules | clean | **not judged**: the extra-rule step had not ended at sign-off's 180-minute time-out on the release GDS (b6823b4ec34d); release 1.6's passed 3 of 3 | `drc_extra_rev3`, 374576d |
-| Scan | 8 chains, shift on the final netlist | 9,667 flops, 10,189 bits, 0 wrong | `release_1_7`, 374576d |
-| Memory BIST | passes on the final netlist | gate-level 24 of 24 | `release_1_7`, 374576d |
-| Mutants | 26 of 30 | 24 of 30 (open), the six survivors of release 1.0 | `release_1_7`, 374576d |
+| Scan | 8 chains, shift on the final netlist | 9,667 flops, 10,189 bits, 0 wrong | `release_1_8`, cd42293 |
+| Memory BIST | passes on the final netlist | gate-level 24 of 24 | `release_1_8`, cd42293 |
+| Mutants | 26 of 30 | 24 of 30 (open), the six survivors of release 1.0 | `release_1_8`, cd42293 |
 
 ## Status
 
@@ -88,9 +96,15 @@ Closed:
   coincident only with a leading hit exactly D line starts earlier, with a
   new layout; the lost-line run on revision 2's bench, seen to fail, and
   the crossing case on release 1.0.
-- In release 1.7's run: timing in every mode and corner, DRC, LVS,
+- The supply vias inside the pads (design review, D1): the power grid
+  stage leaves out every via between two of a pad's own pin layers, the
+  floorplan check holds the supply vias inside pads against the pads' pin
+  shapes, and `check_ring_drc` runs the kit's main and maximal DRC decks on
+  the pad ring band of the GDS with the pads' own layouts; each is seen to
+  fail on its case, and release 1.0's unmended layout fails both.
+- In release 1.8's run: timing in every mode and corner, DRC, LVS,
   antennas, equivalence, crossings, the gate-level bench, the goals, IR
-  drop, the grid and every own check.
+  drop, the grid and every own check, the ring DRC among them.
 
 Open, each a row of `signoff/pending` with its reasons:
 
@@ -114,6 +128,23 @@ survivors undecided at its time limit, with no difference found on any
 output.
 
 Weaknesses, by their rows in the design review record:
+
+- D1: releases 1.0 to 1.7, as built at their commits, carry the 24
+  supply via arrays inside the core supply pads that break TV1.a, TV1.b,
+  TV2.a and TV2.b. Release 1.8 is the mended revision 3; speed grade 2
+  (release 1.3) is not released again.
+- D2: sign-off's DRC takes the kit's pads, SRAMs, bond pads and ring cells
+  as black boxes, so it cannot show a shape of the top that breaks a rule
+  against their own layouts; `check_ring_drc` stands in for the pad ring
+  band alone.
+- D3: the shapes of the top over the SRAM macros are judged against the
+  macros' own layouts by no check, and the kit's SRAM layout has 256
+  Metal1 pin shapes off the 5 nm grid.
+- D4 and D5: markers within 5 um of the band's cut are listed and not
+  counted; a first, wider band gave ten pSD.d markers of the maximal deck
+  at the fill cells ending the first rows at the core's east edge, which a
+  small window of the mended layout did not repeat, and this was not
+  settled.
 
 - N8: releases 1.0 to 1.5, speed grade 2 among them, carry the reset
   crossing and coincidence faults; speed grade 2 has no mended layout.
@@ -156,13 +187,14 @@ coincidence run on revision 1's bench, revision 3's copy with its model
 tests, bench, bad runs, unit benches and its lost-line run on revision 2's
 bench, synthesis, the layouts to detailed placement of release 1.0, speed
 grade 2 and revision 3 with their own checks, the early sign-off and
-equivalence of the placed netlists, and the reset sweep. On a clean clone of commit 634c1c4,
-whose code and checks the README's commit holds, with an empty HOME it
-passed in 36.9 minutes on this machine (20.9 minutes at 5abb0fb on the
-machine of the development build).
+equivalence of the placed netlists, the reset sweep, and the floorplan
+check's cases, `pad_own_via` among them. On a clean clone of commit
+cd42293, whose code and checks the README's commit holds, with an empty
+HOME it passed in 27 minutes on this machine.
 
 `make signoff` rebuilds release 1.0 from a clean checkout and runs its
-whole sign-off with the project's own checks. The following table gives
+whole sign-off with the project's own checks, the ring DRC of the pad ring
+band among them (about 7 minutes at four jobs). The following table gives
 each level's own targets, and the release notes list the rest.
 
 | Level | Sign-off | Views | Release notes |
