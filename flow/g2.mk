@@ -34,7 +34,7 @@ g2_synth: $(REV1_OUT)/design.json
 # ----------------------------------------------------------------------------
 
 G2_TARGETS := floorplan pads macros scan_swap pdn place_global scan_stitch place_detail place cts route_global \
-              fill route_detail final final_odb gds check_clock check_floorplan scan_sim xprop check_em early \
+              fill route_detail final final_odb gds check_clock check_floorplan check_ring_drc scan_sim xprop check_em early \
               final_timing final_correlation
 
 .PHONY: $(addprefix g2_,$(G2_TARGETS)) signoff_g2

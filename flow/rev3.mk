@@ -25,7 +25,7 @@ REV3_VARS     = THREADS=$(REV3_THREADS) SIGNOFF_JOBS=$(REV3_JOBS) SYNTH_OUT=$(RE
 # ----------------------------------------------------------------------------
 
 REV3_TARGETS := synth floorplan pads macros scan_swap pdn place_global scan_stitch place_detail place cts route_global \
-                fill route_detail final final_odb gds check_clock check_clock_cases check_floorplan scan_sim xprop \
+                fill route_detail final final_odb gds check_clock check_clock_cases check_floorplan check_ring_drc scan_sim xprop \
                 check_em early final_timing final_correlation ci_layout ci_equivalence signoff
 
 .PHONY: $(addprefix rev3_,$(REV3_TARGETS)) signoff_rev3

@@ -116,7 +116,11 @@ rev3_gds``                   12_final.odb 04b19c533af0, final.odb
 ============================ ==============================================
 
 The case failed in both runs with TV1.a 536, TV1.b 904, TV2.a 364 and
-TV2.b 500 markers clear of the cut, all at the west VDD pad. The kit's
+TV2.b 500 markers clear of the cut, all at the west VDD pad. After the runs
+the check also came to fail where a table of the main deck has no log or
+the kit's script reports an exception; ``make rev3_check_ring_drc`` with
+that version passed again on release 1.8's GDS, its case failing with the
+same four counts. The kit's
 script took 395 s and 416 s on the band at four jobs.
 
 The following table gives the figures that the mend moved or might have

@@ -31,6 +31,9 @@ import klayout.db as db
 import klayout.rdb as rdb
 
 
+KIT_DRC = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc")
+
+
 def parse_args():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True)
@@ -90,8 +93,7 @@ def cut_band(args, boxes, path):
 
 
 def run_kit_drc(args, band_gds, run_dir):
-    kit_drc = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc")
-    script = os.path.join(kit_drc, "run_drc.py")
+    script = os.path.join(KIT_DRC, "run_drc.py")
     if not os.path.isfile(script):
         fail(f"the kit's DRC script {script} is missing")
     command = [sys.executable, script, f"--path={band_gds}", "--topcell=ring_band", f"--run_dir={run_dir}",
@@ -108,8 +110,24 @@ def run_kit_drc(args, band_gds, run_dir):
     return status
 
 
-def deck_logs_complete(run_dir):
-    """Each deck's own log must hold its closing line."""
+def kit_tables(kit_drc):
+    """The main deck's tables, named as the kit's script names them."""
+    tables = set()
+    for folder in ("feol", "beol", "pin", "geometry", "forbidden"):
+        for path in glob.glob(os.path.join(kit_drc, "rule_decks", folder, "*.drc")):
+            parts = os.path.basename(path)[:-len(".drc")].split("_")
+            tables.add("_".join(parts[2:]) if len(parts) >= 3 else "_".join(parts))
+    if not tables:
+        fail("the kit's rule decks list no table")
+    return tables
+
+
+def deck_logs_complete(run_dir, out_dir, kit_drc):
+    """Each table of the main deck and the maximal deck must have run to its
+    closing line, and the kit's script must report no exception."""
+    script_log = open(os.path.join(out_dir, "run_drc.log"), errors="replace").read()
+    if "exception" in script_log.lower() or "Traceback" in script_log:
+        fail("the kit's script reports an exception in run_drc.log")
     logs = sorted(glob.glob(os.path.join(run_dir, "ring_band_ring_band_*.log")))
     main_logs = [log for log in logs if not log.endswith("_sg13g2_maximal.log")]
     maximal_logs = [log for log in logs if log.endswith("_sg13g2_maximal.log")]
@@ -126,6 +144,9 @@ def deck_logs_complete(run_dir):
     text = open(maximal_logs[0], errors="replace").read()
     if "KLayout DRC run for maximum ruleSet completed" not in text:
         fail("the maximal deck's log has no closing line")
+    missing = sorted(kit_tables(kit_drc) - set(tables))
+    if missing:
+        fail(f"the main deck's tables {' '.join(missing)} did not run")
     return tables
 
 
@@ -185,7 +206,7 @@ def main():
           f"{outer.area() - inner.area():,.0f} um2, cut from {args.gds}")
 
     status = run_kit_drc(args, band_gds, run_dir)
-    tables = deck_logs_complete(run_dir)
+    tables = deck_logs_complete(run_dir, args.out, KIT_DRC)
     print(f"check_ring_drc: main deck tables {' '.join(tables)}; maximal deck run")
     reports = glob.glob(os.path.join(run_dir, "ring_band_ring_band_full.lyrdb"))
     if len(reports) != 1:
