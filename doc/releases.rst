@@ -15,11 +15,12 @@ SG13G2. It has been released at seven levels of one die: revision 0
 (release 1.1), speed grade 2 of revision 1 (releases 1.2 and 1.3), the
 metal revision of revision 1 (release 1.4), its second metal revision
 (release 1.5), revision 2, laid out anew (release 1.6), revision 3, laid
-out anew (release 1.7), and revision 3 laid out again with the power grid
-stage mended (release 1.8). Releases 1.0 to 1.7 were each built and judged
-from a clean clone in a release run of its own, whose run record gives
-every step; release 1.8 was built and judged in a work tree at its commit
-with an empty build folder (run record "Pad vias"). No release is signed off, since the sign-off
+out anew (release 1.7), and revision 3 and speed grade 2 laid out again
+with the power grid stage mended (releases 1.8 and 1.9). Releases 1.0 to
+1.7 were each built and judged from a clean clone in a release run of its
+own, whose run record gives every step; releases 1.8 and 1.9 were built
+and judged in a work tree at their commit with an empty build folder (run
+record "Pad vias"). No release is signed off, since the sign-off
 command signs off only a SIGNOFF PASS.
 
 From release 1.6 on, the make files of revision 1's ECO and of both metal
@@ -31,8 +32,8 @@ either, so its layout, sign-off, views and picture targets in section 8.4
 run at commit 14b11bc. Releases 1.0 to 1.6 carry the coincidence fault
 after a line lost to a link reset that revision 3 mends (section 9).
 Releases 1.0 to 1.7 carry 24 supply via arrays inside the core supply
-pads that break the kit's TopVia1 and TopVia2 rules (section 10); release
-1.8 is revision 3 laid out again without them.
+pads that break the kit's TopVia1 and TopVia2 rules (section 10); releases
+1.8 and 1.9 are revision 3 and speed grade 2 laid out again without them.
 
 The RTL is frozen at commit 7948210, where the sizing rule set
 ``ORIENTATIONS`` to 2 (design specification, sections 1.1 and 7.6).
@@ -1427,8 +1428,12 @@ empty on this machine, not from a fresh clone on a machine without the
 development build's files. The whole sign-off gave SIGNOFF OPEN with 30
 checks passed and the mutant score open (24 of 30), record 18 of 18, and
 every check of the project's own passed in the same run, the new ring DRC
-check among them with its case failing as it must. The release bars'
-outcome is in section 10.2.
+check among them with its case failing as it must. The release bars
+(``signoff run signoff/gmelinite_rev3.toml --release`` in the same tree)
+gave SIGNOFF FAIL with 30 checks passed, failed on the mutant score alone
+(lock 2 of 2, record 18 of 18). The views were not built for release 1.8;
+the pin timing and ring chain tables and the picture were drawn again from
+its run and hold the same figures and image as release 1.7's.
 
 10.2 Targets and results
 ------------------------
@@ -1465,3 +1470,25 @@ run (``release_1_8``), apart from the following.
 
 The targets of section 9.4 build release 1.8 at its commit. ``make
 signoff_rev3`` now includes ``check_ring_drc``.
+
+11 Release 1.9
+==============
+
+Release 1.9 is speed grade 2 (release 1.3's level, section 5) laid out
+again by the mended power grid stage, in the same work tree at commit
+cd42293 (run record "Pad vias", section 4): 12_final.odb d0f4974faa87,
+final.odb 0b3bd78b02ad, final.gds accc2516aacb. Its final DEF was not
+compared with release 1.3's, whose build was not at hand; the stage log
+reads ``pdn: 24 vias between a pad's own pin layers left out``.
+
+**Release 1.9 is not signed off.** ``make signoff_g2`` (09:34 to 10:17)
+gave SIGNOFF OPEN with 31 checks passed and the mutant score open (24 of
+30), record 18 of 18. Every own check passed: clock 30 of 30, floorplan 21
+of 21, scan shift of 9,635 flops with 0 wrong, the four-state run,
+electromigration 0.588 of the allowed half limit (release 1.3: 0.593), and
+the ring DRC with no marker clear of the cut (12,906 within 5 um of it),
+its case failing on TV1.a, TV1.b, TV2.a and TV2.b. Setup is +0.227 ns and
+hold +0.018 ns, as in release 1.3; the static IR drop is 0.872% at 143.98
+mW (0.89%). The release bars and the views were not run for release 1.9.
+The other figures of section 5.2 are release 1.3's and were not compared
+with release 1.9's run.

@@ -101,7 +101,8 @@ Step                         Result
 ``make rev3_final_odb        revision 3: 11_route_nets.odb e8dcb191087d,
 rev3_gds``                   12_final.odb 04b19c533af0, final.odb
                              557606937120, final.gds e03dd853cc0c
-``make g2_final_odb g2_gds`` speed grade 2, mended in the same way
+``make g2_final_odb g2_gds`` speed grade 2: 12_final.odb d0f4974faa87,
+                             final.odb 0b3bd78b02ad, final.gds accc2516aacb
 ``make signoff_rev3``        07:13 to 08:00; SIGNOFF OPEN, 30 passed, open:
                              mutants (24 of 30); record 18 of 18; every own
                              check passed, floorplan 20 of 20, ring DRC
@@ -113,6 +114,17 @@ rev3_gds``                   12_final.odb 04b19c533af0, final.odb
                              passed, open: mutants; record 18 of 18; every
                              own check passed, ring DRC PASS (12,875 within
                              5 um of the cut), its case failing as it must
+``signoff run ... --release`` 09:34 to 10:19, release bars of revision 3
+                             (gmelinite_rev3.toml): SIGNOFF FAIL, 30 passed,
+                             failed: mutants; lock 2 of 2, record 18 of 18
+``make pin_timing_rev3       the tables and the picture of the mended layout:
+rev3_picture``               the same figures and the same picture bytes
+``make signoff_g2``          09:34 to 10:17; speed grade 2: SIGNOFF OPEN, 31
+                             passed, open: mutants; record 18 of 18; every
+                             own check passed, floorplan 21 of 21, ring DRC
+                             PASS (12,906 within 5 um of the cut), its case
+                             failing as it must; setup +0.227 ns, hold
+                             +0.018 ns, IR 0.872%, electromigration 0.588
 ============================ ==============================================
 
 The case failed in both runs with TV1.a 536, TV1.b 904, TV2.a 364 and

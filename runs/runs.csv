@@ -107,3 +107,5 @@ release_1_7_extra_drc,2026-12-28,374576d,drc,,,,,,,,"the kit's extra DRC rules a
 pad_vias_probe,2026-12-28,8ace4a6,drc,,,,,,,,"release 1.0's GDS rebuilt at 8ace4a6 (12_final 227f4d929109): a first version of check_ring_drc, band 250 to 400 um inside the die edge, kit main and maximal decks; clear of the cut TV1.a 9648, TV1.b 11624, TV2.a 2184, TV2.b 2934 at the twelve core supply pads, metal1_pin_Offgrid 220 in the kit's SRAM layout, pSD.d 10 at the core's east edge; the floorplan check's pad vias item on its final DEF: 24 of 26 vias fail"
 release_1_8,2026-12-28,cd42293,signoff,1.610,,0.029,,0,965767,47064,"work tree at cd42293 with an empty build folder: revision 3 laid out again with the pad vias left out (final DEF differs from release 1.7's in 24 via arrays alone); make signoff_rev3 gave SIGNOFF OPEN (30 passed; open: mutants 24 of 30; record 18 of 18); every own check passed (clock 30 of 30, floorplan 20 of 20, scan shift, four-state run, electromigration 0.419, ring DRC with no marker clear of the cut and its case failing on TV1.a, TV1.b, TV2.a, TV2.b, the crossing case on release 1.0); IR 0.742%"
 pad_vias_release_1_0,2026-12-28,cd42293,signoff,1.398,,0.085,,0,959137,46710,"release 1.0 laid out again with the pad vias left out, in the same work tree: make signoff gave SIGNOFF OPEN (30 passed; open: mutants; record 18 of 18); every own check passed (floorplan 20 of 20, electromigration 0.511, ring DRC with no marker clear of the cut, its case failing as it must); IR 0.725%"
+release_1_9,2026-12-28,cd42293,signoff,0.227,,0.018,,0,972557,46041,"same work tree: speed grade 2 laid out again with the pad vias left out; make signoff_g2 gave SIGNOFF OPEN (31 passed; open: mutants; record 18 of 18); every own check passed (clock 30 of 30, floorplan 21 of 21, scan shift 9,635 flops 0 wrong, four-state run, electromigration 0.588, ring DRC with no marker clear of the cut and its case failing as it must); IR 0.872%"
+release_1_8,2026-12-28,cd42293,release,1.610,,0.029,,0,965767,47064,"signoff run --release on revision 3 laid out again: SIGNOFF FAIL (30 passed; failed: mutants); lock 2 of 2 and record 18 of 18 passed"

@@ -20,20 +20,20 @@ layout.*
 
 The following table gives every release of the die. The part to take at
 the requirements' 117.5 MHz core clock is release 1.8, and at a 141 MHz
-core it is release 1.3, which carries the pad vias of design review row
-D1 (see Status).
+core it is release 1.9.
 
 | Release | Level | What it is | Commit | Sign-off verdict |
 |---|---|---|---|---|
 | 1.0 | `gmelinite` | revision 0 | ca50158 | OPEN: mutants |
 | 1.1 | `gmelinite_rev1` | revision 1, channel 1's own CFAR settings, an ECO on release 1.0's layout | 9bd3068 | OPEN: mutants |
 | 1.2 | `gmelinite_g2` | speed grade 2 of revision 1, replaced by release 1.3 | dfd0c36 | OPEN: mutants, setup of one link input |
-| 1.3 | `gmelinite_g2` | speed grade 2 of revision 1, 141.0 MHz core and 120 MHz link; **the part to take at 141 MHz** | 555773f | OPEN: mutants |
+| 1.3 | `gmelinite_g2` | speed grade 2 of revision 1, 141.0 MHz core and 120 MHz link; replaced by 1.9 | 555773f | OPEN: mutants |
 | 1.4 | `gmelinite_rev1_metal` | metal revision of revision 1, link and ring trunks at double width; replaced by 1.5 | ed826f9 (sign-off at e628ac6) | OPEN: mutants |
 | 1.5 | `gmelinite_rev1_metal2` | second metal revision, trunks below the clock gates and on the report clock at double width; replaced by 1.6 | 803042f | OPEN: mutants |
 | 1.6 | `gmelinite_rev2` | revision 2: revision 1 with the link FIFO flushed by soft resets and the distance flag of lines after dropped starts, laid out anew with every clock trunk at double width; replaced by 1.7 | b6050d4 (sign-off at dd93b60) | OPEN: mutants |
 | 1.7 | `gmelinite_rev3` | revision 3: revision 2 with a line that the receiver takes and loses to a link reset counted as dropped for coincidence, laid out anew; replaced by 1.8 | 374576d | OPEN: mutants |
 | 1.8 | `gmelinite_rev3` | revision 3 laid out again by the mended power grid stage, without the supply vias inside the pads that broke the kit's TopVia rules; **the part to take at 117.5 MHz** | cd42293 | OPEN: mutants |
+| 1.9 | `gmelinite_g2` | speed grade 2 laid out again by the mended power grid stage, as release 1.8; **the part to take at 141 MHz** | cd42293 | OPEN: mutants |
 
 No release is signed off, since in each release's own run (run records
 "Release 1.0 run" to "Release 1.7 run" and "Pad vias" in runs/) the
@@ -43,8 +43,8 @@ carry the two faults that revision 2 mends, releases 1.0 to 1.6 the fault
 that revision 3 mends (integration notes, section 11), and releases 1.0 to
 1.7 the 24 supply via arrays inside the core supply pads that break the
 kit's rules TV1.a, TV1.b, TV2.a and TV2.b (design review, section 10).
-Release 1.8's run was made in a work tree at its commit with an empty
-build folder, not from a fresh clone on another machine. The
+The runs of releases 1.8 and 1.9 were made in a work tree at their commit
+with an empty build folder, not from a fresh clone on another machine. The
 [release notes](doc/releases.rst) give each release's run, figures and
 hand-off.
 
@@ -131,8 +131,8 @@ Weaknesses, by their rows in the design review record:
 
 - D1: releases 1.0 to 1.7, as built at their commits, carry the 24
   supply via arrays inside the core supply pads that break TV1.a, TV1.b,
-  TV2.a and TV2.b. Release 1.8 is the mended revision 3; speed grade 2
-  (release 1.3) is not released again.
+  TV2.a and TV2.b. Releases 1.8 and 1.9 are revision 3 and speed grade 2
+  laid out again without them.
 - D2: sign-off's DRC takes the kit's pads, SRAMs, bond pads and ring cells
   as black boxes, so it cannot show a shape of the top that breaks a rule
   against their own layouts; `check_ring_drc` stands in for the pad ring
