@@ -93,39 +93,43 @@ this machine ran the following, with only ``PATH``, ``PYTHON_EXE``,
 ``PDK_ROOT`` and ``FLOW_HOME`` set and a HOME that held only KLayout's
 settings folder:
 
-============================ ==============================================
-Step                         Result
-============================ ==============================================
-``make gds final_odb``       release 1.0: 12_final.odb 72d0603a9f90,
-                             final.odb 564153f935a5, final.gds 09ce7a1cc05e
-``make rev3_final_odb        revision 3: 11_route_nets.odb e8dcb191087d,
-rev3_gds``                   12_final.odb 04b19c533af0, final.odb
-                             557606937120, final.gds e03dd853cc0c
-``make g2_final_odb g2_gds`` speed grade 2: 12_final.odb d0f4974faa87,
-                             final.odb 0b3bd78b02ad, final.gds accc2516aacb
-``make signoff_rev3``        07:13 to 08:00; SIGNOFF OPEN, 30 passed, open:
-                             mutants (24 of 30); record 18 of 18; every own
-                             check passed, floorplan 20 of 20, ring DRC
-                             PASS (12,900 markers within 5 um of the cut,
-                             none clear of it), its case failing as it must;
-                             the crossing case on release 1.0 failed as it
-                             must
-``make signoff``             07:38 to 08:31; release 1.0: SIGNOFF OPEN, 30
-                             passed, open: mutants; record 18 of 18; every
-                             own check passed, ring DRC PASS (12,875 within
-                             5 um of the cut), its case failing as it must
-``signoff run ... --release`` 09:34 to 10:19, release bars of revision 3
-                             (gmelinite_rev3.toml): SIGNOFF FAIL, 30 passed,
-                             failed: mutants; lock 2 of 2, record 18 of 18
-``make pin_timing_rev3       the tables and the picture of the mended layout:
-rev3_picture``               the same figures and the same picture bytes
-``make signoff_g2``          09:34 to 10:17; speed grade 2: SIGNOFF OPEN, 31
-                             passed, open: mutants; record 18 of 18; every
-                             own check passed, floorplan 21 of 21, ring DRC
-                             PASS (12,906 within 5 um of the cut), its case
-                             failing as it must; setup +0.227 ns, hold
-                             +0.018 ns, IR 0.872%, electromigration 0.588
-============================ ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Result
+   * - ``make gds final_odb``
+     - release 1.0: 12_final.odb 72d0603a9f90, final.odb 564153f935a5,
+       final.gds 09ce7a1cc05e
+   * - ``make rev3_final_odb rev3_gds``
+     - revision 3: 11_route_nets.odb e8dcb191087d, 12_final.odb
+       04b19c533af0, final.odb 557606937120, final.gds e03dd853cc0c
+   * - ``make g2_final_odb g2_gds``
+     - speed grade 2: 12_final.odb d0f4974faa87, final.odb 0b3bd78b02ad,
+       final.gds accc2516aacb
+   * - ``make signoff_rev3``
+     - 07:13 to 08:00; SIGNOFF OPEN, 30 passed, open: mutants (24 of 30);
+       record 18 of 18; every own check passed, floorplan 20 of 20, ring
+       DRC PASS (12,900 markers within 5 um of the cut, none clear of it),
+       its case failing as it must; the crossing case on release 1.0
+       failed as it must
+   * - ``make signoff``
+     - 07:38 to 08:31; release 1.0: SIGNOFF OPEN, 30 passed, open:
+       mutants; record 18 of 18; every own check passed, ring DRC PASS
+       (12,875 within 5 um of the cut), its case failing as it must
+   * - ``signoff run signoff/gmelinite_rev3.toml --release``
+     - 09:34 to 10:19, release bars of revision 3: SIGNOFF FAIL, 30
+       passed, failed: mutants; lock 2 of 2, record 18 of 18
+   * - ``make pin_timing_rev3 rev3_picture``
+     - the tables and the picture of the mended layout: the same figures
+       and the same picture bytes as release 1.7's
+   * - ``make signoff_g2``
+     - 09:34 to 10:17; speed grade 2: SIGNOFF OPEN, 31 passed, open:
+       mutants; record 18 of 18; every own check passed, floorplan 21 of
+       21, ring DRC PASS (12,906 within 5 um of the cut), its case failing
+       as it must; setup +0.227 ns, hold +0.018 ns, IR 0.872%,
+       electromigration 0.588
 
 The case failed in both runs with TV1.a 536, TV1.b 904, TV2.a 364 and
 TV2.b 500 markers clear of the cut, all at the west VDD pad. After the runs
