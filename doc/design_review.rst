@@ -1299,10 +1299,11 @@ cover.
      - A first band that reached 37 um into the core gave ten pSD.d markers
        of the maximal deck at the ``sg13g2_fill_2`` cells that end the
        first eight rows at the core's east edge. A small window around
-       them from the mended GDS gave none, and release 1.0's whole-die
-       extra rules passed, so they may come from the cut; this was not
-       settled.
+       them from the mended GDS gave none, and the whole-die extra rules
+       passed on release 1.0's GDS and on release 1.8's, whose rows end
+       alike, so they are taken to come from the cut; their cause was not
+       traced.
      - low
      - None.
-     - The kit's extra rules on revision 3's whole GDS (``make
-       drc_extra_rev3``).
+     - The kit's extra rules on release 1.8's whole GDS (``make
+       drc_extra_rev3``): 3 of 3, 0 errors of the maximum rule set.

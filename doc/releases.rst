@@ -1457,6 +1457,12 @@ run (``release_1_8``), apart from the following.
      - half the LEF DC limit at 1.25 x peak
      - worst 0.419 of the allowed half limit (0.421)
      - ``release_1_8``, cd42293
+   * - Extra DRC rules
+     - clean
+     - 3 of 3, 0 errors of the maximum rule set, on the GDS e03dd853cc0c
+       in 8,146 s with a patience of 9 (not judged: stopped at the
+       180-minute time-out)
+     - ``drc_extra_rev3``, cd42293
    * - DRC in the pad ring band
      - the kit's main and maximal decks find nothing with the pads' own
        layouts

@@ -49,9 +49,10 @@ rev3_final_odb rev3_gds`` rebuilt revision 3. Two probes ran on release
   ``RM_IHPSG13_1P_BLDRV``, in both macro sizes), the second from the
   maximal deck at the ``sg13g2_fill_2`` cells that end the first eight
   rows at the core's east edge. A window of 80 x 58 um around the pSD.d
-  markers, cut from the mended GDS, gave no pSD.d marker, and release 1.0's
-  whole-die extra DRC run passed; whether the ten markers come from the
-  cut was not settled. The check's band now ends 0.88 um short of the
+  markers, cut from the mended GDS, gave no pSD.d marker, and the
+  whole-die extra rules passed on release 1.0's GDS and on release 1.8's
+  (section 4), so the ten markers are taken to come from the cut; their
+  cause was not traced. The check's band now ends 0.88 um short of the
   core, and neither kind lies in it.
 * The floorplan check with its new item ``pad vias`` on release 1.0's
   final DEF: ``FAIL pad vias: 24 of 26 supply vias inside 294 pad cells
@@ -130,6 +131,10 @@ settings folder:
        21, ring DRC PASS (12,906 within 5 um of the cut), its case failing
        as it must; setup +0.227 ns, hold +0.018 ns, IR 0.872%,
        electromigration 0.588
+   * - ``make drc_extra_rev3``
+     - the kit's extra DRC rules on release 1.8's whole GDS (e03dd853cc0c)
+       with a patience of 9, at two jobs beside the rest: PASS, 3 of 3
+       items, 0 errors of the maximum rule set, 8,146 s
 
 The case failed in both runs with TV1.a 536, TV1.b 904, TV2.a 364 and
 TV2.b 500 markers clear of the cut, all at the west VDD pad. After the runs

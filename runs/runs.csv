@@ -109,3 +109,4 @@ release_1_8,2026-12-28,cd42293,signoff,1.610,,0.029,,0,965767,47064,"work tree a
 pad_vias_release_1_0,2026-12-28,cd42293,signoff,1.398,,0.085,,0,959137,46710,"release 1.0 laid out again with the pad vias left out, in the same work tree: make signoff gave SIGNOFF OPEN (30 passed; open: mutants; record 18 of 18); every own check passed (floorplan 20 of 20, electromigration 0.511, ring DRC with no marker clear of the cut, its case failing as it must); IR 0.725%"
 release_1_9,2026-12-28,cd42293,signoff,0.227,,0.018,,0,972557,46041,"same work tree: speed grade 2 laid out again with the pad vias left out; make signoff_g2 gave SIGNOFF OPEN (31 passed; open: mutants; record 18 of 18); every own check passed (clock 30 of 30, floorplan 21 of 21, scan shift 9,635 flops 0 wrong, four-state run, electromigration 0.588, ring DRC with no marker clear of the cut and its case failing as it must); IR 0.872%"
 release_1_8,2026-12-28,cd42293,release,1.610,,0.029,,0,965767,47064,"signoff run --release on revision 3 laid out again: SIGNOFF FAIL (30 passed; failed: mutants); lock 2 of 2 and record 18 of 18 passed"
+release_1_8_extra_drc,2026-12-28,cd42293,drc,,,,,0,,,"the kit's extra DRC rules alone on release 1.8's GDS e03dd853cc0c with a patience of 9, in the same work tree: 3 of 3 items passed in 8146 s; 0 errors of the maximum rule set; 894 Pad.fR markers where a bond pad meets its I/O cell noted and not counted by sign-off"

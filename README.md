@@ -70,7 +70,7 @@ moved. Release 1.8's sources, netlist and routed wires are release 1.7's.
 | Electromigration | half the LEF DC limit at 1.25 x peak | worst 0.419 of the half limit (0.421) | `release_1_8`, cd42293 |
 | DRC, LVS, antennas | clean with fill and seal ring | 0 markers with the kit's pads and SRAMs as black boxes; clean; 0 violations | `release_1_8`, cd42293 |
 | DRC in the pad ring band | the kit's main and maximal decks clean with the pads' own layouts | no marker clear of the cut (12,900 within 5 um of it, listed); the case with the pad vias put back fails on TV1.a, TV1.b, TV2.a, TV2.b; release 1.7 carries the vias | `release_1_8`, cd42293 |
-| Extra DRC rules | clean | **not judged**: the extra-rule step had not ended at sign-off's 180-minute time-out on the release GDS (b6823b4ec34d); release 1.6's passed 3 of 3 | `drc_extra_rev3`, 374576d |
+| Extra DRC rules | clean | 3 of 3, 0 errors of the maximum rule set, on release 1.8's GDS (e03dd853cc0c) in 8,146 s with a patience of 9 (release 1.7's: not judged, stopped at the 180-minute time-out) | `drc_extra_rev3`, cd42293 |
 | Scan | 8 chains, shift on the final netlist | 9,667 flops, 10,189 bits, 0 wrong | `release_1_8`, cd42293 |
 | Memory BIST | passes on the final netlist | gate-level 24 of 24 | `release_1_8`, cd42293 |
 | Mutants | 26 of 30 | 24 of 30 (open), the six survivors of release 1.0 | `release_1_8`, cd42293 |
@@ -114,13 +114,10 @@ Open, each a row of `signoff/pending` with its reasons:
   `gmelinite_rev2:mutants:all` and `gmelinite_rev3:mutants:all`: 24 of
   30, the same six survivors.
 
-Open without a pending row, since the run is outside the level's sign-off:
-
-- The kit's extra DRC rules on release 1.7's GDS: in the release run the
-  extra-rule step, which runs on one core, had not ended when sign-off's
-  time-out of 180 minutes stopped it, so the check failed with no verdict
-  on those rules. `make drc_extra_rev3` now gives the copy a patience of
-  9; that setting has not been run.
+The kit's extra DRC rules, which the whole sign-off leaves out at this
+size, passed on release 1.8's GDS with a patience of 9 (`make
+drc_extra_rev3`, 8,146 s). On release 1.7's GDS they had stopped at the
+180-minute time-out with no verdict, and they were not run again on it.
 
 In the mutants-only sign-off runs of release 1.0 and revision 1 of
 2026-12-27 at commit 33c6d10, sign-off's own proof left each of the six
@@ -142,9 +139,9 @@ Weaknesses, by their rows in the design review record:
   Metal1 pin shapes off the 5 nm grid.
 - D4 and D5: markers within 5 um of the band's cut are listed and not
   counted; a first, wider band gave ten pSD.d markers of the maximal deck
-  at the fill cells ending the first rows at the core's east edge, which a
-  small window of the mended layout did not repeat, and this was not
-  settled.
+  at the fill cells ending the first rows at the core's east edge, which
+  neither a small window of the mended layout nor the whole-die extra rules
+  on release 1.8's GDS repeat; where they came from was not traced.
 
 - N8: releases 1.0 to 1.5, speed grade 2 among them, carry the reset
   crossing and coincidence faults; speed grade 2 has no mended layout.
