@@ -310,7 +310,7 @@ core reset          Waits for a record boundary on the report port (at most six 
                     and counters keep their values. A line that the receiver has taken when
                     the reset begins is lost; neither it nor the rest of its pixels is
                     counted. The next accepted line restarts the statistics. Held off until a
-                    running BIST ends.
+                    running BIST ends, but not by a BIST that the same write starts.
 link reset          Resets the link domain for 8 ``lnk_clk`` cycles and empties the link FIFO.
                     A line in progress in the core is padded to column 1,023. The rest
                     of the cut line's pixels are not counted. A line that the receiver
