@@ -186,8 +186,9 @@ bench, synthesis, the layouts to detailed placement of release 1.0, speed
 grade 2 and revision 3 with their own checks, the early sign-off and
 equivalence of the placed netlists, the reset sweep, and the floorplan
 check's cases, `pad_own_via` among them. On a clean clone of commit
-a0afaf8, whose code and checks the README's commit holds, with an empty
-HOME it passed in 26 minutes on this machine (27 minutes at cd42293).
+2bd185b, whose code and checks the README's commit holds, with an empty
+HOME it passed in 24 minutes on this machine (26 minutes at a0afaf8 and
+27 minutes at cd42293).
 
 `make signoff` rebuilds release 1.0 from a clean checkout and runs its
 whole sign-off with the project's own checks, the ring DRC of the pad ring
